@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan of Carnelian-MOT was reviewed against the requirements before design work started, by working
+concrete cases through it: ordinary frames, limits, errors and mode changes, and the budgets of area, timing
+and power.
+Every finding below gives the case that failed, its severity, the fix taken into the specification (or
+the reason for none), and the test or run that covers it.
+Rows DR-13 to DR-16 come from a second reading of the plan and its requirements.
+What each test or run has shown so far is recorded in the runs table (Carnelian-MOT runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - DR-01
+     - With det_valid held high, the next frame fills the free bank about one frame before its own
+       processing starts, so a frame measured from its first accepted detection reads about 55,900 cycles
+       against the 40,000-cycle limit.
+     - high
+     - The throughput figure is measured without contention: each frame's detections are offered only
+       after the previous frame's last track word is accepted. The workload contains a frame that the model
+       shows to take all 2,080 solver steps. Back-to-back frames are a separate run.
+     - bench run ``test=workload`` (FIGURE frame_cycles, limit 40,000); bench run ``test=backtoback``
+   * - DR-02
+     - Two tracks and one detection with rows (0x2000, forbidden...) and (0x1000, forbidden...): with
+       saturated distances the second search moves row 0 onto a forbidden column at a finite reduced distance,
+       and the forbidden pair is accepted. Rows (60000, forbidden) and (100, 6000) lose a valid pair the same
+       way.
+     - high
+     - A forbidden cost is infinite in the lanes whatever the potentials are. Distances and potentials are
+       25-bit signed values that never saturate. Post-solve rejection drops forbidden pairs, columns past the
+       detection count, and costs above the non-assignment cost.
+     - model tests against a brute-force optimum (both matrices and random gated matrices); bench scenario
+       ``nonassign`` with the non-assignment cost at 0xFF
+   * - DR-03
+     - Apply A toggles the request, apply B reloads the hold register and toggles it back before the frame
+       boundary, so neither is taken, or the core captures a mix of A and B.
+     - high
+     - The hold register loads only while no transfer is pending. An apply made while one is pending is
+       queued (one deep) and sent after the acknowledge, and APPLY_PENDING and APPLY_QUEUED are readable.
+     - bench run ``test=cfg_sweep`` (second apply swept 0 to 3 cycles before the boundary); bench scenario
+       ``cfg_in_frame``
+   * - DR-04
+     - In update, the Kalman datapath and track management both write the mean word; a hit recorded by one
+       is overwritten with the old history by the other, and confirmation comes late or never.
+     - medium
+     - One sequencer in track_mgr owns both track-state macros in update and management, reads each word
+       once, merges, and writes once. Births run in a second pass.
+     - the SRAM wrappers' assertion of one driver per cycle, in every bench run; bench scenario ``confirm``
+       (confirmed in exactly frame M)
+   * - DR-05
+     - A core reset alone returns a toggle to 0 while the other side still holds 1, so a frame that never
+       ended is reported, or a request is seen that was never made. The resend after a core reset cancels
+       itself.
+     - high
+     - Both ends of every toggle crossing return to 0 while either domain is in reset. Receivers ignore
+       their synchronizers until three cycles after both domains are out of reset. The resend after a core
+       reset is a single toggle from 0.
+     - bench runs ``test=reset_core`` and ``test=reset_fab``, after odd and even numbers of frames and
+       applies
+   * - DR-06
+     - A synchronized fab reset would still hold the slave at the first edge after release, so a write in
+       that cycle would complete with OKAY and be lost.
+     - high
+     - ahb_hresetn is the AHB-Lite reset, released synchronously to fab_clk by the fabric, and is used as a
+       synchronous reset under the AHB-Lite input budget. ahb_hreadyout is high in reset.
+     - bench run ``test=reset_fab`` (an access in the first cycle after ahb_hresetn rises)
+   * - DR-07
+     - The later in-search non-assignment test is about 27 gates in five levels plus a hop between spare
+       clusters, about 275 ps at the slow corner, more than the 250 ps reserve; the scan flop has only an
+       inverted output, which can push the count past 30.
+     - high
+     - The end-at-dummy decision (``end_at_dummy``) steers only the solver's next state, never the address
+       path, and is computed in cycle 7 from registered values with at least 400 ps of setup slack. The
+       specification fixes the compared bits. The clusters beside the decision logic hold the needed gate
+       types, inverters included. A comparator in the base was not taken, because it would serve no function
+       of the base.
+     - slack of the paths from ``end_at_dummy`` in every placed run's timing report
+   * - DR-08
+     - The excess-detection event is a one-cycle core_clk pulse. A sticky flag on fab_clk would catch it
+       with a probability of about 44%, and a core_clk flag without a synchronized clear would cross unsafely.
+     - medium
+     - The flag is a core_clk spare flop set by the drop event and cleared by the held, synchronized status
+       clear, feeding a reserved bit of the core-side status capture.
+     - the respin's bench run with a frame of more than 64 detections
+   * - DR-09
+     - The bands added up to 214.75 of 215 um with no halos, so cost column B and the track-state column
+       abutted on the south edge, and the point (151.5, 0) was 33 um from any row.
+     - high
+     - A 10 um cell channel between cost column B and the track-state column, 2 um halos, spare clusters
+       along both long sides of every macro column at most 30 um apart, and a redrawn outline.
+     - the floorplan check in CI; the spare-distance script over a 1 um grid of the whole core
+   * - DR-10
+     - M6 and M8 both run horizontally, so without M7 straps current reaches M6 only where straps happen to
+       overlap; and one feed point a bump at about 1.8 W/mm2 scales to about 3.0% drop before the macros'
+       clock power is counted.
+     - high
+     - Sparse M7 straps at the kit's cut pitches, feed points under each 16 um bump pad, a clock gate on
+       each macro clock, and the budget counted with the Liberty macro power.
+     - signoff's power and ir checks on the routed layout, at most 3% on each rail
+   * - DR-11
+     - A 32-way minimum is five compare-select levels of about 225 ps each, 1,125 ps of logic, so two cycles
+       of the step as first planned missed 1.111 ns by about 260 ps.
+     - medium
+     - No cycle holds more than three levels. Each half's tree is split over cycles 4 to 6, and the halves
+       combine in cycle 6.
+     - placed slow-corner slack of the paths into the running minimum
+   * - DR-12
+     - Hold buffers on the 1,796 macro inputs (3,600 to 9,000 cells) and 8 to 24% area growth from the scan
+       netlist to routing were left out, giving 58 to 63% utilization and 55,000 to 62,000 placed cells.
+     - medium
+     - The outline is drawn from the predicted final area, the macro clocks are tapped early where read
+       paths allow, and the planned size is corrected if SOLVER_LANES cannot reach 50,000. The limits' cell
+       ceiling of 100,000 stays at twice the plan, since synthesis settings alone move the count by half.
+     - cells per unit at synthesis and at placement, in the runs table
+   * - DR-13
+     - Tracks 0 and 1 both gate only detection 0, at costs 1000 and 10. Row 0 takes column 0, row 1's
+       search finds no other finite column and is abandoned, and the result keeps the cost of 1000, against
+       an optimum of 10.
+     - high
+     - Each row has a private dummy column of cost 2^22, more than any full set of allowed pairs, so an
+       exhausted search releases the cheapest visited row instead of abandoning. Widths were rechecked:
+       potentials and distances stay within 25 bits.
+     - model tests (the compete case and random matrices against a brute-force optimum); bench scenario
+       ``compete``; the solver's unit testbench
+   * - DR-14
+     - A configuration applied while the core waits between prediction and the next frame's detections
+       reaches gating and update but not the prediction of that frame.
+     - medium
+     - A frame starts only when its detections are in and the previous frame has ended, prediction included.
+       The core captures a configuration only while no frame is in process, so a frame uses one
+       configuration throughout.
+     - bench scenario ``cfg_in_frame``; bench run ``test=cfg_sweep``
+   * - DR-15
+     - A status clear issued while servicing frame N's interrupt also clears a flag set early in frame N+1,
+       which is then never reported.
+     - medium
+     - A received clear is held until the next frame-end capture, and the flags are cleared in the cycle
+       after it. An event in the clearing cycle sets its flag again.
+     - bench run ``test=random`` with status clears between frames; the respin's bench run for the excess
+       flag
+   * - DR-16
+     - A deferred apply copies the staging registers when the acknowledge returns, so a staging write made
+       after the apply reaches the core with the rest of the earlier set.
+     - medium
+     - A deferred apply copies the staging registers into a snapshot register at once, and the snapshot is
+       sent when the acknowledge returns. A later deferred apply replaces the whole snapshot.
+     - bench run ``test=cfg_sweep`` (a staging write after a deferred apply)

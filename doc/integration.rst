@@ -1,0 +1,71 @@
+Carnelian-MOT integration notes
+===============================
+
+Carnelian-MOT is delivered as one hardened block, ``carnelian_mot``, with its GDS, LEF, Liberty, netlist,
+SPEF and SDC.
+These notes give what the chip level must provide and what it can rely on.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - requirement
+   * - core_clk
+     - 900 MHz in functional mode, 100 MHz in scan shift; asynchronous to fab_clk
+   * - fab_clk
+     - 400 MHz in functional mode, 100 MHz in scan shift; the AHB-Lite fabric clock
+   * - core_rst_n
+     - asynchronous assertion, any release; the block synchronizes the release itself
+   * - ahb_hresetn
+     - released synchronously to fab_clk, as AMBA requires; it is not synchronized inside the block
+
+Both clocks must run while their reset is asserted.
+Either domain can be reset alone; the outcome is given in the specification (Carnelian-MOT specification,
+Resets of one domain).
+
+Port timing
+-----------
+
+The block's port budgets count from the mean clock arrival at its port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - outside delay
+   * - detection stream (det_*)
+     - west
+     - 440 ps in and out
+   * - track stream (trk_*)
+     - east
+     - 500 ps in and out
+   * - AHB-Lite (ahb_*) and irq
+     - north
+     - 1.25 ns in and out
+   * - scan (scan_*)
+     - south
+     - 2.5 ns in and out, shift mode only
+
+Every output leaves a register, and no input reaches an output in the same cycle.
+Inputs are characterized with a BUFx2_ASAP7_75t_L driver and outputs with a 10 fF load.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, on an M8 and M9 mesh.
+Each supply is fed from a bump array at a 50 um pitch with 16 um pads, the arrays offset by 25 um.
+The static drop limit of 3% per rail is the block's whole share; no part of it is left to the chip level,
+so the chip's own grid drop comes on top and must be budgeted there.
+M8 and M9 carry only power, and signals use M1 to M7.
+
+Scan
+----
+
+Full scan has 16 chains (scan_in[15:0] to scan_out[15:0]) with scan_en shared by both clocks.
+Each chain holds flops of one clock, so no lockup latch is needed between chains of the two clocks when
+they are shifted at the same 100 MHz.
+Chain order is set by placement and is listed in the hand-off.

@@ -1,0 +1,233 @@
+Carnelian-MOT interface
+=======================
+
+Carnelian-MOT takes detections on a 64-bit valid/ready stream on its west edge, gives the track list
+on a 128-bit valid/ready stream on its east edge, and is configured over 32-bit AHB-Lite on its north
+edge.
+The function behind these ports is given in the specification (Carnelian-MOT specification).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low, asserted asynchronously, released through a synchronizer
+   * - fab_clk
+     - in
+     - 1
+     -
+     - fabric clock, 400 MHz
+   * - det_valid, det_ready
+     - in, out
+     - 1, 1
+     - core_clk
+     - detection stream handshake
+   * - det_last
+     - in
+     - 1
+     - core_clk
+     - last beat of a frame
+   * - det_data
+     - in
+     - 64
+     - core_clk
+     - detection word
+   * - trk_valid, trk_ready
+     - out, in
+     - 1, 1
+     - core_clk
+     - track stream handshake
+   * - trk_last
+     - out
+     - 1
+     - core_clk
+     - last word of a track list
+   * - trk_data
+     - out
+     - 128
+     - core_clk
+     - track word
+   * - ahb_hresetn
+     - in
+     - 1
+     - fab_clk
+     - AHB-Lite reset, active low, released synchronously to fab_clk
+   * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready
+     - in
+     -
+     - fab_clk
+     - AHB-Lite slave inputs
+   * - ahb_hreadyout, ahb_hresp, ahb_hrdata[31:0]
+     - out
+     -
+     - fab_clk
+     - AHB-Lite slave outputs
+   * - irq
+     - out
+     - 1
+     - fab_clk
+     - interrupt, active high
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable; 0 in functional mode
+   * - scan_in[15:0], scan_out[15:0]
+     - in, out
+     - 16, 16
+     - core_clk or fab_clk
+     - scan chains; scan_out is low until the chains are stitched
+
+A transfer takes place in a cycle in which valid and ready are both high.
+Every output is driven by a register, and no input reaches an output in the same cycle.
+
+Detection word
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 22:0
+     - x, two's complement, position units
+   * - 45:23
+     - y, two's complement, position units
+   * - 62:46
+     - ignored
+   * - 63
+     - no detection; legal only with det_last, and gives an empty frame when it is the frame's only beat
+
+Track word
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0, 47:24
+     - x, y (position units, two's complement)
+   * - 71:48, 95:72
+     - vx, vy (8 fraction bits)
+   * - 111:96
+     - identifier
+   * - 117:112
+     - slot
+   * - 118
+     - confirmed
+   * - 119
+     - associated with a detection in this frame (set at birth too)
+   * - 123:120
+     - miss count
+   * - 126:124
+     - 0
+   * - 127
+     - no track: the list is empty, and every other bit is 0
+
+Words come in ascending slot order, one per live slot, and trk_last marks the last.
+
+Registers
+---------
+
+Every register is 32 bits wide at a word address.
+Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - read
+     - 0x434D4F54
+     - constant
+   * - 0x004
+     - CONTROL
+     - read, write
+     - 0
+     - write 1 to bit 0 (APPLY) or bit 1 (STATUS_CLEAR); bits 0 and 1 read 0; bit 8 APPLY_PENDING and bit 9 APPLY_QUEUED read only
+   * - 0x008
+     - FRAME_INTERVAL
+     - read, write
+     - 0x0100
+     - 15:0 dt, 8 fraction bits
+   * - 0x00C
+     - Q_POS
+     - read, write
+     - 16
+     - 22:0 position process noise
+   * - 0x010
+     - Q_VEL
+     - read, write
+     - 16
+     - 22:0 velocity process noise
+   * - 0x014
+     - R_MEAS
+     - read, write
+     - 64
+     - 22:0 measurement noise variance
+   * - 0x018
+     - P0_POS
+     - read, write
+     - 256
+     - 22:0 initial position variance
+   * - 0x01C
+     - P0_VEL
+     - read, write
+     - 1600
+     - 22:0 initial velocity variance
+   * - 0x020
+     - GATE
+     - read, write
+     - 0x00FF0900
+     - 15:0 gate threshold; 23:16 non-assignment cost
+   * - 0x024
+     - MANAGE
+     - read, write
+     - 0x00000353
+     - 3:0 M; 7:4 N; 11:8 D
+   * - 0x028
+     - INT_ENABLE
+     - read, write
+     - 0
+     - 0 frame done; 1 error
+   * - 0x02C
+     - INT_STATUS
+     - read, write 1 to clear
+     - 0
+     - 0 frame done; 1 error
+   * - 0x030
+     - STATUS
+     - read
+     - 0
+     - 6:0 live tracks; 13:7 detections in the frame; 20:14 accepted pairs; 21 BIRTH_DROP (sticky); 22 0; 23 CORE_IN_RESET; 31:24 reserved, 0
+
+The configuration registers (0x008 to 0x024) are staging registers: writing them changes nothing in
+the core until APPLY.
+A read returns the staging value.
+STATUS, apart from CORE_IN_RESET, is the word that the core captured at the last frame end.
+irq is high while any bit of INT_STATUS AND INT_ENABLE is set.
+
+Every transfer completes with zero wait states and an OKAY response.
+Transfers of other sizes than a word act as word transfers, and addresses past 0x030 read 0 and
+ignore writes.

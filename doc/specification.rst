@@ -1,0 +1,613 @@
+Carnelian-MOT specification
+===========================
+
+Carnelian-MOT tracks up to 64 objects from frame to frame for the driver-assist perception SoC.
+Each frame's detections arrive on a 64-bit stream from the fusion block, every live track is predicted
+with a constant-velocity Kalman filter, every track-detection pair is gated into a 64 by 64 cost
+matrix, an optimal assignment is solved, assigned tracks are updated, tracks are confirmed, deleted
+and born, and the track list leaves on a 128-bit stream to the planner's DMA.
+Configuration and status use AHB-Lite on the fabric clock.
+
+The block is one flat level, ``carnelian_mot``, in ASAP7 at 900 MHz, with about 50,000 placed cells
+and 10 SRAM macros.
+Ports and registers as seen from outside are given in the interface manual (Carnelian-MOT interface).
+This manual gives the function that both the RTL and the reference model implement, bit for bit.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - core_clk
+     - 1.111 ns (900 MHz)
+     - all tracking logic, the macros, both streams
+   * - fab_clk
+     - 2.5 ns (400 MHz)
+     - AHB-Lite slave, configuration staging, status read side, irq
+
+The clocks are asynchronous to each other.
+``core_rst_n`` is asserted asynchronously and released through a two-stage synchronizer
+(``reset_sync``), whose flops are the only ones with an asynchronous reset.
+All other core_clk flops reset synchronously from the synchronized reset, because no ASAP7 scan flop
+has an asynchronous reset.
+The fab_clk domain is reset by ``ahb_hresetn``, which the fabric releases synchronously to fab_clk as
+AMBA requires.
+It is used as a synchronous reset without a synchronizer, so the slave serves a transfer in the first
+cycle after release.
+
+The block has two modes.
+In the functional mode (func) scan_en is 0 and the clocks run at their functional periods.
+In the scan shift mode (shift) scan_en is 1 and both clocks run at 10 ns.
+Full scan uses 16 chains, each holding flops of one clock only.
+Clock gates are the kit's integrated clock gate behind the ``clock_gate`` wrapper, with the test
+enable driven by scan_en.
+
+Number formats
+--------------
+
+All state values are 24-bit two's complement.
+``sat24(v)`` clamps v to the range -2^23 to 2^23-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - unit
+   * - position x, y
+     - integer
+     - one detection LSB (a position unit)
+   * - velocity vx, vy
+     - 8 fraction bits
+     - position units per time unit
+   * - frame interval dt
+     - 16-bit unsigned, 8 fraction bits
+     - time units
+   * - covariance entries, Q_POS, Q_VEL, R_MEAS, P0_POS, P0_VEL
+     - 4 fraction bits
+     - products of the units above
+   * - gain K
+     - 20 fraction bits
+     - none (position rows), per time unit (velocity rows)
+   * - S inverse
+     - three 24-bit mantissas and a 6-bit exponent e
+     - see below
+   * - cost
+     - 16-bit unsigned, 8 fraction bits
+     - squared Mahalanobis distance
+
+A detection carries x and y as 23-bit two's complement integers, which are sign-extended to 24 bits.
+The noise and initial-variance registers are 23-bit unsigned values, so they are never negative.
+
+The multiply-accumulate operation
+---------------------------------
+
+Every Kalman step is one operation of this form, on the two shared multiply-accumulators::
+
+    acc = s1 * a1 * b1 + s2 * a2 * b2 + c * 2^k        (exact, a and b 24-bit signed, s1 and s2 = +1 or -1)
+    k >  0:  result = sat24(floor((acc + 2^(k-1)) / 2^k))     (round half up)
+    k <= 0:  result = sat24(acc * 2^(-k))                     (only with c = 0)
+
+A product term may be absent.
+``add(a, b)`` is sat24(a + b), ``floor16(a)`` is max(a, 16) (a variance floor of 1.0), and
+``neg(a)`` is sat24(-a).
+The operations run in the order of the tables below; any schedule that gives the same results is
+allowed.
+
+Predict
+~~~~~~~
+
+Inputs are the stored mean (x, y, vx, vy), the covariance p (10 entries, symmetric, named by their
+two state indices) and the configuration dt, Q_POS, Q_VEL and R_MEAS.
+Primed values are predicted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - operation
+   * - P1
+     - x'
+     - vx * dt + x * 2^16, k = 16
+   * - P2
+     - y'
+     - vy * dt + y * 2^16, k = 16
+   * - P3
+     - p'_x,vx
+     - dt * p_vx,vx + p_x,vx * 2^8, k = 8
+   * - P4
+     - p'_y,vy
+     - dt * p_vy,vy + p_y,vy * 2^8, k = 8
+   * - P5
+     - p'_x,vy
+     - dt * p_vx,vy + p_x,vy * 2^8, k = 8
+   * - P6
+     - p'_y,vx
+     - dt * p_vx,vy + p_y,vx * 2^8, k = 8
+   * - P7
+     - t_xx
+     - dt * p_x,vx + dt * p'_x,vx + p_x,x * 2^8, k = 8
+   * - P8
+     - t_yy
+     - dt * p_y,vy + dt * p'_y,vy + p_y,y * 2^8, k = 8
+   * - P9
+     - p'_x,y
+     - dt * p_x,vy + dt * p'_y,vx + p_x,y * 2^8, k = 8
+   * - P10
+     - p'_x,x
+     - floor16(add(t_xx, Q_POS))
+   * - P11
+     - p'_y,y
+     - floor16(add(t_yy, Q_POS))
+   * - P12
+     - p'_vx,vx
+     - floor16(add(p_vx,vx, Q_VEL))
+   * - P13
+     - p'_vy,vy
+     - floor16(add(p_vy,vy, Q_VEL))
+   * - P14
+     - p'_vx,vy
+     - p_vx,vy unchanged
+
+dt is zero-extended to 24 bits.
+The innovation covariance and its inverse follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - operation
+   * - S1
+     - s_xx
+     - add(p'_x,x, R_MEAS)
+   * - S2
+     - s_yy
+     - add(p'_y,y, R_MEAS)
+   * - S3
+     - s_xy
+     - p'_x,y
+   * - S4
+     - det
+     - s_xx * s_yy - s_xy * s_xy, exact (49-bit signed); a value below 1 is replaced by 1
+   * - S5
+     - n
+     - number of significant bits of det (1 to 48)
+   * - S6
+     - r
+     - min(floor(2^(n+22) / det), 2^23 - 1), by the sequential divider
+   * - S7
+     - m_xx
+     - s_yy * r, k = 23
+   * - S8
+     - m_xy
+     - neg(s_xy) * r, k = 23
+   * - S9
+     - m_yy
+     - s_xx * r, k = 23
+   * - S10
+     - e
+     - n - 1
+
+The stored S inverse is (m_xx, m_xy, m_yy, e).
+Its entries stand for 16 * m * 2^-e in reciprocal position units squared, so the inverse has the
+range that 1/det(S) needs while every mantissa stays a 24-bit value.
+
+Update
+~~~~~~
+
+Inputs are the predicted mean and covariance as stored by the predict phase, the stored S inverse,
+and the detection (zx, zy).
+Every gain uses the shift k = e - 20, which is negative for small innovation covariances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - operation
+   * - U1
+     - dx, dy
+     - sat24(zx - x'), sat24(zy - y')
+   * - U2
+     - K_x,x and K_x,y
+     - p'_x,x * m_xx + p'_x,y * m_xy, and p'_x,x * m_xy + p'_x,y * m_yy
+   * - U3
+     - K_y,x and K_y,y
+     - p'_x,y * m_xx + p'_y,y * m_xy, and p'_x,y * m_xy + p'_y,y * m_yy
+   * - U4
+     - K_vx,x and K_vx,y
+     - p'_x,vx * m_xx + p'_y,vx * m_xy, and p'_x,vx * m_xy + p'_y,vx * m_yy
+   * - U5
+     - K_vy,x and K_vy,y
+     - p'_x,vy * m_xx + p'_y,vy * m_xy, and p'_x,vy * m_xy + p'_y,vy * m_yy
+   * - U6
+     - x, y
+     - K_x,x * dx + K_x,y * dy + x' * 2^20, k = 20 (y alike with the y row of K)
+   * - U7
+     - vx, vy
+     - K_vx,x * dx + K_vx,y * dy + vx' * 2^12, k = 12 (vy alike)
+   * - U8
+     - p_i,j
+     - p'_i,j * 2^20 - K_i,x * p'_x,j - K_i,y * p'_y,j, k = 20, for the 10 entries
+   * - U9
+     - diagonal
+     - floor16 on p_x,x, p_y,y, p_vx,vx and p_vy,vy
+
+In U8 the pairs (i, j) are (x, x), (x, y), (x, vx), (x, vy), (y, y), (y, vx), (y, vy), (vx, vx),
+(vx, vy) and (vy, vy), and p'_y,x means p'_x,y.
+All gains use the predicted covariance, never an entry already updated.
+
+Gate and cost
+-------------
+
+For each live track row, the gate lane walks detection columns 0 to 63 in order.
+For row t with predicted position (x', y') and S inverse (m_xx, m_xy, m_yy, e), and detection j at
+(zx, zy):
+
+1. If j is not below the frame's detection count, the cost is 0xFFFF (forbidden).
+2. dx = zx - x' and dy = zy - y', exactly. If either lies outside -32768 to 32767, the cost is 0xFFFF.
+3. num = m_xx * dx^2 + 2 * m_xy * dx * dy + m_yy * dy^2, exactly; a negative num is taken as 0.
+4. scaled = num * 2^(12 - e) for e up to 12, else floor(num / 2^(e - 12)).
+5. If scaled exceeds the gate threshold, the cost is 0xFFFF. Otherwise it is min(scaled, 0xFFFE).
+
+The scaled value is 256 times the squared Mahalanobis distance, rounded down.
+Every column of every live row is written in every frame, so no cost survives from an earlier frame.
+Rows of free slots are neither written nor read.
+
+Assignment
+----------
+
+The solver finds, among the live rows, a largest set of allowed pairs (cost below 0xFFFF), and among
+those a set of least total cost.
+It uses shortest augmenting paths over the 64 detection columns and one private dummy column for
+each row, which costs BIG = 2^22 and means that the row is left unassigned.
+BIG is more than 64 * 0xFFFE, so one more allowed pair always lowers the total more than any
+exchange of costs can raise it.
+A forbidden cost is infinite whatever the potentials are.
+
+The state is a column potential v_j and an owner row for each real column, a potential u_i for each
+row, and for each search a distance d_j, a predecessor row and a visited bit for each real column.
+Dummy columns always keep a potential of 0, because a search ends at the first dummy column it
+selects.
+At the start of each solve every potential is 0 and no column has an owner.
+Live rows are searched in ascending order, each once:
+
+.. code-block:: text
+
+   for each live row r, ascending:
+       d_j = infinite, visited_j = 0 for every real column j
+       best_dummy = infinite
+       i = r, dist = 0
+       loop (one step):
+           read cost row i
+           for each unvisited column j with c(i,j) != 0xFFFF:
+               t = dist + c(i,j) - u_i - v_j
+               if t < d_j:  d_j = t, pred_j = i
+           t = dist + BIG - u_i
+           if t < best_dummy:  best_dummy = t, dummy_row = i
+           j* = the unvisited column of least d_j, the lowest index among equals
+           if best_dummy < d_j* (or no unvisited column is finite):
+               end at the dummy column of dummy_row, with dmin = best_dummy
+           else:
+               dmin = d_j*, visited_j* = 1
+               if column j* has no owner: end at column j*
+               i = owner of j*, dist = d_j*
+       dual update:
+           v_j = v_j - (dmin - d_j) for every visited column j except the one the search ended at
+           u_i = u_i + (dmin - dist_i) for row r (dist 0) and each row whose column was visited
+       augment:
+           walk back from the end column along pred and owner, giving each column on the path to
+           its predecessor row; the row that ends at a dummy column loses its real column
+
+A step is one cost-row read.
+Before row k is searched at most k real columns are owned, so its search ends within k+1 steps, and
+a 64-row solve takes at most 2,080 steps.
+Potentials and distances are 25-bit signed values and never saturate: every u_i lies in 0 to BIG,
+every v_j in -BIG to 0, and every finite distance below 2 * BIG + 0xFFFF.
+A row that ends at its dummy column is never visited again, because only that row reaches that
+column.
+
+After the solve, a live row's pair (r, j) is accepted unless its cost is 0xFFFF, j is not below the
+detection count, or bits 15 to 8 of its cost exceed the non-assignment cost.
+A rejected pair leaves both its track and its detection unassigned.
+
+Track management
+----------------
+
+One sequencer in track_mgr owns both track-state macros and the detection bank during update and
+management.
+For each live slot in ascending order it reads the mean word and the covariance word once, lets the
+Kalman datapath update an accepted pair, and writes each word once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - accepted pair
+     - no accepted pair
+   * - mean, covariance
+     - Kalman update with the assigned detection
+     - the prediction, unchanged
+   * - hit history h (8 bits)
+     - (h << 1) | 1
+     - h << 1
+   * - miss count (4 bits)
+     - 0
+     - min(miss + 1, 15)
+   * - associated bit
+     - 1
+     - 0
+
+A track is confirmed once the number of ones among the low N bits of its hit history is at least M,
+and stays confirmed.
+It is deleted, and its slot freed, when its miss count is D or more.
+M, N and D come from the MANAGE register; N is taken as at most 8, and a D of 0 acts as 1.
+
+Births follow in a second pass.
+Each detection below the detection count that is in no accepted pair, in ascending order, takes the
+lowest free slot (slots freed in this frame included).
+The new track has the detection's position, zero velocity, the covariance diag(P0_POS, P0_POS,
+P0_VEL, P0_VEL) with zero off-diagonal entries, a hit history of 1, a miss count of 0, the
+associated bit set, and the next identifier from a 16-bit counter that is 0 after a core reset and
+wraps.
+Its S inverse fields are 0 until it is next predicted.
+Confirmation is evaluated at birth too, so with M = 1 a track is confirmed at once.
+A birth with no free slot is dropped, uses no identifier, and sets the sticky flag BIRTH_DROP.
+
+Frame sequence
+--------------
+
+1. Ingress. Detections fill the free detection bank (even or odd), up to 64 a frame. Beats past the
+   64th are accepted and dropped. det_last closes the bank. A beat with det_data[63] set carries no
+   detection.
+2. Start. A frame starts when its bank is closed and the previous frame has ended. The
+   configuration that the core holds at that moment applies to the whole frame.
+3. Predict every live track (steps P1 to S10), writing the mean and covariance words back.
+4. Gate every live row into the cost matrix.
+5. Assign.
+6. Update and manage, then births. The detection bank is released after the births.
+7. Egress. The track list (one word per live slot, ascending) is streamed out. The frame ends when
+   its last word is accepted. An empty list is one word with the no-track flag.
+
+At each frame end the status register is captured and a frame-done event is raised, with an error
+event too when a birth was dropped in the frame.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - u_trk_mean
+     - fakeram7_64x256
+     - mean word of each slot
+   * - u_trk_cov
+     - fakeram7_64x256
+     - covariance word of each slot
+   * - u_cost0 to u_cost3
+     - fakeram7_64x256
+     - cost row t (the track slot); macro q holds columns 16q to 16q+15, column j in bits 16(j mod 16)+15 to 16(j mod 16)
+   * - u_det0 to u_det3
+     - fakeram_32x46
+     - detection j of the even bank in u_det0 (j below 32) or u_det1, of the odd bank in u_det2 or u_det3, address j mod 32, x in bits 22 to 0, y in bits 45 to 23
+
+.. list-table:: Mean word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0, 47:24
+     - x, y
+   * - 71:48, 95:72
+     - vx, vy
+   * - 119:96, 143:120, 167:144
+     - m_xx, m_xy, m_yy
+   * - 173:168
+     - e
+   * - 189:174
+     - identifier
+   * - 197:190
+     - hit history
+   * - 201:198
+     - miss count
+   * - 202
+     - live
+   * - 203
+     - confirmed
+   * - 204
+     - associated in the last frame
+   * - 255:205
+     - 0
+
+.. list-table:: Covariance word
+   :header-rows: 1
+
+   * - bits
+     - entry
+   * - 23:0, 47:24, 71:48, 95:72
+     - p_x,x, p_x,y, p_x,vx, p_x,vy
+   * - 119:96, 143:120, 167:144
+     - p_y,y, p_y,vx, p_y,vy
+   * - 191:168, 215:192, 239:216
+     - p_vx,vx, p_vx,vy, p_vy,vy
+   * - 255:240
+     - 0
+
+Which slots are live is held in flops; the live bit in the mean word is a copy.
+After a core reset no slot is live, so the macros' contents are never used before they are written.
+Each macro has one user at a time, and its clock passes through a clock gate that is open only in
+cycles that access it.
+
+Configuration and status crossings
+----------------------------------
+
+Configuration is written over AHB-Lite into staging registers on fab_clk.
+Writing APPLY copies the staging registers into a hold register and toggles a request when no
+transfer is pending.
+When one is pending, the staging registers are copied into a snapshot register and a one-deep queued
+flag is set instead; a later apply replaces the snapshot.
+When the acknowledge returns, a queued snapshot is copied into the hold register and sent.
+The hold register changes only while no transfer is pending, so the core never sees a mix of two
+applies, and a staging write after an apply never reaches the core through that apply.
+
+The core takes a request into its shadow registers only while no frame is in process, that is at
+once when idle, or when the frame in process ends, ahead of the next frame's start, and then toggles
+the acknowledge.
+A frame therefore runs its predict, gate, solve and update with one configuration.
+
+Status travels the other way.
+The core captures a 32-bit status word and an error bit at each frame end and toggles a request.
+When the toggle arrives, the fab side copies the word into STATUS and, in the same cycle, sets the
+frame-done bit of INT_STATUS, and the error bit of INT_STATUS when the frame dropped a birth.
+So STATUS is always current once frame-done is seen.
+Bits 31 to 24 are reserved, built as flops with their inputs tied low.
+Sticky flags live in core_clk.
+A status clear written on fab_clk crosses as a toggle and is held until the next frame-end capture;
+the flags are cleared in the cycle after that capture, so every flag is captured at least once
+before it is cleared, and an event in the clearing cycle sets its flag again.
+
+Resets of one domain
+--------------------
+
+Each side synchronizes the other side's reset.
+While either domain is in reset, both ends of every toggle crossing return to 0, and each receiver
+ignores its synchronizer until three of its own cycles after both domains are out of reset, so a reset
+of one domain alone never creates a false request or event.
+
+A core reset alone empties the tracker: no slot is live, both banks are free, the identifier counter
+and sticky flags are 0, and the shadow configuration takes its defaults.
+det_ready and trk_valid are low from the assertion of core_rst_n until the synchronizer releases the
+core.
+Once both domains are out of reset, the fab side sends the hold register again unprompted, as a single
+toggle from 0, so the applied configuration is in place before the first frame that starts after it
+arrives.
+While the core is in reset, STATUS reads return the last captured status with the CORE_IN_RESET bit
+set.
+
+A fab reset alone returns the AHB-Lite registers to their defaults and clears the interrupt status.
+The tracker keeps running on the shadow configuration it holds, and no request reaches the core.
+
+Solver step schedule
+--------------------
+
+One solver step, from issuing a cost-row read to choosing the next row, takes 7 cycles at 32 lanes.
+The next row depends on that step's minimum, so steps are not pipelined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 1
+     - the row address register drives all four cost macros
+   * - 2
+     - 1,024 bits of cost are registered at the lane inputs
+   * - 3
+     - the lanes process columns 0 to 31
+   * - 4
+     - the lanes process columns 32 to 63, and the first half's minimum tree takes levels 1 to 3
+   * - 5
+     - the first half's tree takes levels 4 and 5, and the second half's levels 1 to 3
+   * - 6
+     - the second half's tree takes levels 4 and 5, the halves and the dummy candidate combine, and the chosen column and running minimum are registered and broadcast
+   * - 7
+     - the decision (end at a column, end at a dummy, or continue) and the next row's owner lookup
+
+A compare-select level of the minimum tree (a 25-bit compare, the select fan-out and a multiplexer)
+takes about 225 ps at the slow corner in LVT, so no cycle holds more than three levels.
+SOLVER_LANES may be 16, 32 or 64; each halving adds two cycles a step.
+
+Floorplan
+---------
+
+The core is a rectangle 1.6 times as wide as it is tall, at 56% utilization at the final layout.
+Utilization counts every standard cell except fill and decap (spare cells and taps included), plus the
+macros, over the core area.
+The outline is drawn from the predicted final cell area, not the synthesized one, and is fixed at RTL
+freeze.
+Its derivation is given under Sizes and margins.
+
+From west to east the core holds these bands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - contents
+   * - west band, about 30 um
+     - detection ingress, the four detection macros and the gate lane
+   * - cost column A
+     - u_cost0 (north) and u_cost1 (south), mirrored so their pins face east
+   * - solver, about 55 um
+     - the 64 column slices, the lanes and the minimum tree at its centre
+   * - cost column B
+     - u_cost2 (north) and u_cost3 (south), pins facing west
+   * - channel, 10 um
+     - standard cells
+   * - track-state column
+     - u_trk_mean (north) and u_trk_cov (south), pins facing east
+   * - east band
+     - the Kalman datapath, track management and egress
+
+A 15 um strip along the north edge holds the AHB-Lite slave, the crossings and the configuration
+registers, and the north macros sit against it.
+The south macros sit on the south edge.
+Every macro keeps a 2 um halo, and no macro is rotated, because its pins are on M4, which runs
+horizontally.
+The channel between the north and south macros carries the buses that cross the die, with a register
+stage about every 60 um.
+Within the solver, each lane and its two column slices (columns l and l+32) are placed together, so the
+broadcast of the running minimum reaches every lane over about the same distance.
+
+Detection ports are in the middle of the west edge and track ports in the middle of the east edge, both on
+M4 and M6.
+AHB-Lite, irq, the clocks and core_rst_n are on the north edge over the AHB-Lite logic, on M5 and M7.
+Scan ports are on the south edge.
+Signals route on M1 to M7.
+The power grid has M1 and M2 rails, vertical M5 and horizontal M6 straps, sparse vertical M7 straps that
+join M6 to M8, and an M8 and M9 mesh that carries only power.
+Each supply has a bump array at a 50 um pitch with 16 um pads, the two arrays offset by 25 um, and the
+points where M9 straps run under a pad are the supply's feed points.
+
+Clock structure
+---------------
+
+The core_clk root is at the middle of the north edge.
+The register tree is built first, and the SRAM clock pins, each behind its clock gate, are hung on it
+afterwards, so the macros are not balanced against the registers on a tree of their own.
+Each macro input has a 50 ps hold requirement, so macro clocks are tapped early where the read paths'
+slack allows, to keep hold buffering down.
+Registers at ports are kept near the mean clock arrival, which the port budgets count from.
+fab_clk drives only the north strip.
+
+Spare cells
+-----------
+
+Spare cells make up 2% of cell area.
+They stand in clusters on a 30 um grid and along both long sides of every macro column, at most 30 um
+apart, so that no point of the core, macros included, is more than 25 um from a spare flop.
+Each cluster has two scan flops on the nearest clock leaf and chain, and NAND2, NOR2, INV, AOI21, OAI21,
+XNOR2 and MUX2 cells with tied inputs.
+The clusters beside the solver's decision logic and beside detection ingress hold enough gates for each of
+the planned metal-only changes within two clusters.
+
+Planned metal-only changes
+--------------------------
+
+Revision A1 changes metal only, from spare cells, at most 30 gates a change.
+
+1. The solver ends a search, leaving the searched row unassigned and every other assignment as it was, when
+   bits 15 to 8 of min(dmin, 0xFFFF) exceed the non-assignment cost. The test is ORed into
+   ``end_at_dummy`` in cycle 7. In the base, ``end_at_dummy`` steers only
+   the solver's next state and has at least 400 ps of setup slack at the slow corner.
+2. A sticky status flag in STATUS bit 24, set by detection ingress's existing excess-drop event and cleared
+   by the held status clear, in core_clk, captured with the rest of the status word.
