@@ -1,0 +1,431 @@
+import filecmp
+import itertools
+import os
+import random
+import sys
+import tempfile
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import carnelian_model as model  # noqa: E402
+import gen_cases  # noqa: E402
+from carnelian_model import FORBIDDEN, STATE_MAX, STATE_MIN, STEP_BOUND, mac, sat24, solve  # noqa: E402
+
+F = FORBIDDEN
+
+
+def matrix(rows, columns=model.COLUMNS):
+    """Rows of costs, padded with forbidden columns."""
+    return {index: list(row) + [F] * (columns - len(row)) for index, row in enumerate(rows)}
+
+
+def pairs_of(solution):
+    return {row: column for row, column in solution.column_of.items() if column is not None}
+
+
+def brute_force(cost, rows, columns):
+    """Largest set of allowed pairs, then least total cost, by enumeration."""
+    for size in range(min(len(rows), columns), -1, -1):
+        best = None
+        for chosen in itertools.combinations(rows, size):
+            for picked in itertools.permutations(range(columns), size):
+                total = 0
+                for row, column in zip(chosen, picked):
+                    if cost[row][column] == F:
+                        break
+                    total += cost[row][column]
+                else:
+                    if best is None or total < best:
+                        best = total
+        if best is not None:
+            return size, best
+    return 0, 0
+
+
+def outcome(cost, solution):
+    pairs = pairs_of(solution)
+    return len(pairs), sum(cost[row][column] for row, column in pairs.items())
+
+
+def random_matrix(rng, rows, columns):
+    style = rng.choice(["wide", "narrow", "ties"])
+    density = rng.choice([0.2, 0.4, 0.7, 1.0])
+    cost = {}
+    for row in rows:
+        line = []
+        for _ in range(columns):
+            if rng.random() > density:
+                line.append(F)
+            elif style == "wide":
+                line.append(rng.randint(0, 0xFFFE))
+            elif style == "narrow":
+                line.append(rng.randint(0, 40))
+            else:
+                line.append(rng.choice([0, 5, 0xFFFE]))
+        cost[row] = line
+    return cost
+
+
+def chain_matrix():
+    """Every detection left of every track on a line: row k passes every owned column."""
+    return {row: [(10 + row + 2 * column) ** 2 for column in range(64)] for row in range(64)}
+
+
+class DesignReviewMatrices(unittest.TestCase):
+    first = matrix([[0x2000], [0x1000]])
+    second = matrix([[60000], [100, 6000]])
+
+    def forbidden_pairs(self, cost, solution):
+        return [(row, column) for row, column in pairs_of(solution).items() if cost[row][column] == F]
+
+    def test_first(self):
+        solution = solve(self.first, [0, 1])
+        self.assertEqual(pairs_of(solution), {1: 0})
+        self.assertEqual(self.forbidden_pairs(self.first, solution), [])
+        self.assertEqual(model.accepted_pairs(self.first, solution.column_of, 1, 0xFF), {1: 0})
+
+    def test_second(self):
+        solution = solve(self.second, [0, 1])
+        self.assertEqual(pairs_of(solution), {0: 0, 1: 1})
+        self.assertEqual(outcome(self.second, solution), (2, 66000))
+
+    def test_fails_with_finite_forbidden_cost(self):
+        solution = solve(self.first, [0, 1], forbidden_infinite=False, check_ranges=False)
+        self.assertEqual(self.forbidden_pairs(self.first, solution), [(0, 1)])
+        solution = solve(self.second, [0, 1], forbidden_infinite=False, check_ranges=False)
+        accepted = model.accepted_pairs(self.second, solution.column_of, 2, 0xFF)
+        self.assertNotEqual(accepted, {0: 0, 1: 1})
+
+
+class BruteForce(unittest.TestCase):
+    def cases(self, count, seed):
+        rng = random.Random(seed)
+        for _ in range(count):
+            columns = rng.randint(1, 7)
+            rows = sorted(rng.sample(range(9), rng.randint(1, 7)))
+            yield rng, rows, columns, random_matrix(rng, rows, columns)
+
+    def test_random_gated_matrices(self):
+        for _, rows, columns, cost in self.cases(1000, 5):
+            solution = solve(cost, rows, columns)
+            with self.subTest(rows=rows, cost=cost):
+                self.assertEqual(outcome(cost, solution), brute_force(cost, rows, columns))
+                self.assertTrue(all(cost[r][c] != F for r, c in pairs_of(solution).items()))
+
+    def test_fails_without_dummy_columns(self):
+        disagreements = 0
+        for _, rows, columns, cost in self.cases(1000, 5):
+            solution = solve(cost, rows, columns, dummy_columns=False, check_ranges=False)
+            if outcome(cost, solution) != brute_force(cost, rows, columns):
+                disagreements += 1
+        self.assertGreater(disagreements, 0)
+
+
+class Compete(unittest.TestCase):
+    cost = matrix([[1000], [10]])
+
+    def test_optimum_keeps_cheaper(self):
+        solution = solve(self.cost, [0, 1])
+        self.assertEqual(pairs_of(solution), {1: 0})
+        self.assertEqual(solution.steps, 3)
+
+    def test_fails_without_dummy_columns(self):
+        solution = solve(self.cost, [0, 1], dummy_columns=False, check_ranges=False)
+        self.assertNotEqual(pairs_of(solution), {1: 0})
+
+
+class StepBound(unittest.TestCase):
+    def within_bound(self, solution):
+        return solution.steps <= STEP_BOUND and all(
+            steps <= index + 1 for index, steps in enumerate(solution.steps_per_row))
+
+    def test_random_full_matrices(self):
+        rng = random.Random(17)
+        for density in (1.0, 0.5, 0.1):
+            for style in ("wide", "narrow"):
+                cost = {}
+                for row in range(64):
+                    cost[row] = [F if rng.random() > density else
+                                 rng.randint(0, 0xFFFE if style == "wide" else 20) for _ in range(64)]
+                solution = solve(cost, list(range(64)))
+                with self.subTest(density=density, style=style):
+                    self.assertTrue(self.within_bound(solution))
+
+    def test_attained(self):
+        solution = solve(chain_matrix(), list(range(64)))
+        self.assertEqual(solution.steps, STEP_BOUND)
+        self.assertEqual(solution.steps_per_row, list(range(1, 65)))
+        self.assertEqual(pairs_of(solution), {row: 63 - row for row in range(64)})
+
+    def test_attained_in_workload(self):
+        with open(os.path.join(ROOT, "tests", "cases", "workload.mem")) as handle:
+            steps = [int(line, 16) & 0xFFFFFFFF for line in handle
+                     if not line.startswith("//") and int(line[:2], 16) == gen_cases.STEPS]
+        self.assertIn(STEP_BOUND, steps)
+
+    def test_fails_without_visited_bits(self):
+        solution = solve(chain_matrix(), list(range(64)), honour_visited=False, step_limit=200,
+                         check_ranges=False)
+        self.assertFalse(self.within_bound(solution))
+
+
+def truncating_mac(products=(), c=0, k=0):
+    accumulator = sum(sign * a * b for sign, a, b in products)
+    if k > 0:
+        return sat24((accumulator + (c << k)) >> k)
+    return sat24(accumulator << -k)
+
+
+def wrapping_mac(products=(), c=0, k=0):
+    accumulator = sum(sign * a * b for sign, a, b in products)
+    if k > 0:
+        value = (accumulator + (c << k) + (1 << (k - 1))) >> k
+    else:
+        value = accumulator << -k
+    return model.signed(value, 24)
+
+
+MAC_CASES = [
+    (([(1, 3, 8)], 0, 4), 2),
+    (([(1, -3, 8)], 0, 4), -1),
+    (([(1, 5, 5)], 0, 4), 2),
+    (([(1, -5, 5)], 0, 4), -2),
+    (([(1, 1, 7)], 0, 4), 0),
+    (([(1, -1, 8)], 0, 4), 0),
+    (([(1, -1, 9)], 0, 4), -1),
+    (([(1, 2, 3)], 5, 2), 7),
+    (([(1, 7, 3), (-1, 2, 5)], 0, 1), 6),
+    (([(-1, 7, 3), (1, 2, 5)], 0, 1), -5),
+    (([(1, 256, 256)], -3, 16), -2),
+    (([(1, STATE_MAX, STATE_MAX)], 0, 16), STATE_MAX),
+    (([(1, STATE_MIN, STATE_MAX)], 0, 16), STATE_MIN),
+    (([(1, 1000, 1000)], STATE_MAX, 8), STATE_MAX),
+    (([(1, 3, 4)], 0, 0), 12),
+    (([(1, 3, 4)], 0, -3), 96),
+    (([(1, -3, 4)], 0, -3), -96),
+    (([(1, 1 << 20, 1 << 10)], 0, -1), STATE_MAX),
+    (([(1, -(1 << 20), 1 << 10)], 0, -1), STATE_MIN),
+    (([(1, 1 << 11, 1 << 11)], 0, -1), STATE_MAX),
+]
+
+
+def mac_mismatches(function):
+    return [(arguments, expected) for arguments, expected in MAC_CASES if function(*arguments) != expected]
+
+
+class MultiplyAccumulate(unittest.TestCase):
+    def test_rounding_and_saturation(self):
+        self.assertEqual(mac_mismatches(mac), [])
+
+    def test_operands(self):
+        with self.assertRaises(ValueError):
+            mac([(1, 1 << 23, 1)], 0, 4)
+        with self.assertRaises(ValueError):
+            mac([(1, 1, 1)], 1, 0)
+
+    def test_helpers(self):
+        self.assertEqual(model.floor16(3), 16)
+        self.assertEqual(model.floor16(17), 17)
+        self.assertEqual(model.neg(STATE_MIN), STATE_MAX)
+        self.assertEqual(model.add(STATE_MAX, 1), STATE_MAX)
+
+    def test_fails_with_truncation_or_wrapping(self):
+        self.assertNotEqual(mac_mismatches(truncating_mac), [])
+        self.assertNotEqual(mac_mismatches(wrapping_mac), [])
+
+
+def float_predict(track, config):
+    """Floating-point constant-velocity prediction in position units."""
+    dt = config.dt / 256.0
+    state = [track.x, track.y, track.vx / 256.0, track.vy / 256.0]
+    p = [[model.entry(track.p, a, b) / 16.0 for b in model.STATE_ORDER] for a in model.STATE_ORDER]
+    transition = [[1, 0, dt, 0], [0, 1, 0, dt], [0, 0, 1, 0], [0, 0, 0, 1]]
+
+    state = [sum(transition[i][k] * state[k] for k in range(4)) for i in range(4)]
+    fp = [[sum(transition[i][k] * p[k][j] for k in range(4)) for j in range(4)] for i in range(4)]
+    p = [[sum(fp[i][k] * transition[j][k] for k in range(4)) for j in range(4)] for i in range(4)]
+    for i, noise in enumerate((config.q_pos, config.q_pos, config.q_vel, config.q_vel)):
+        p[i][i] += noise / 16.0
+    return state, p
+
+
+def float_update(track, r_meas, z):
+    """Floating-point update from the fixed-point prediction in track."""
+    state = [track.x, track.y, track.vx / 256.0, track.vy / 256.0]
+    p = [[model.entry(track.p, a, b) / 16.0 for b in model.STATE_ORDER] for a in model.STATE_ORDER]
+    r = r_meas / 16.0
+    s = [[p[0][0] + r, p[0][1]], [p[1][0], p[1][1] + r]]
+    det = s[0][0] * s[1][1] - s[0][1] * s[1][0]
+    s_inverse = [[s[1][1] / det, -s[0][1] / det], [-s[1][0] / det, s[0][0] / det]]
+    gain = [[sum(p[i][k] * s_inverse[k][j] for k in range(2)) for j in range(2)] for i in range(4)]
+    innovation = [z[0] - state[0], z[1] - state[1]]
+    state = [state[i] + gain[i][0] * innovation[0] + gain[i][1] * innovation[1] for i in range(4)]
+    p = [[p[i][j] - gain[i][0] * p[0][j] - gain[i][1] * p[1][j] for j in range(4)] for i in range(4)]
+    return s_inverse, state, p
+
+
+def benign_tracks(seed, count):
+    rng = random.Random(seed)
+    for _ in range(count):
+        config = model.Config(dt=rng.choice([0x80, 0x100, 0x180]), q_pos=rng.randint(4, 100),
+                              q_vel=rng.randint(4, 100), r_meas=rng.randint(16, 400))
+        track = model.Track(slot=0, identifier=0, x=rng.randint(-5000, 5000), y=rng.randint(-5000, 5000),
+                            vx=rng.randint(-5000, 5000), vy=rng.randint(-5000, 5000))
+        variance = rng.randint(64, 4000)
+        velocity_variance = rng.randint(64, 2000)
+        # correlations of at most a half keep the covariance positive definite
+        limit = int(0.5 * (variance * velocity_variance) ** 0.5)
+        track.p = {"xx": variance, "xy": rng.randint(-variance // 4, variance // 4),
+                   "xvx": rng.randint(-limit, limit), "xvy": rng.randint(-limit // 4, limit // 4),
+                   "yy": variance + rng.randint(0, 200), "yvx": rng.randint(-limit // 4, limit // 4),
+                   "yvy": rng.randint(-limit, limit), "vxvx": velocity_variance,
+                   "vxvy": rng.randint(-velocity_variance // 4, velocity_variance // 4),
+                   "vyvy": velocity_variance + rng.randint(0, 200)}
+        z = (track.x + rng.randint(-20, 20), track.y + rng.randint(-20, 20))
+        yield config, track, z
+
+
+# tolerances of one predict or update on benign values, in position units and time units
+POSITION_TOLERANCE = 0.6
+VELOCITY_TOLERANCE = 0.025
+COVARIANCE_TOLERANCE = 0.004
+S_INVERSE_TOLERANCE = 0.004
+
+
+def covariance_error(fixed, p, prior):
+    """Largest error beyond one LSB, relative to the standard deviations of the prior."""
+    worst = 0.0
+    for i, a in enumerate(model.STATE_ORDER):
+        for j, b in enumerate(model.STATE_ORDER):
+            scale = (prior[i][i] * prior[j][j]) ** 0.5
+            worst = max(worst, (abs(model.entry(fixed.p, a, b) / 16.0 - p[i][j]) - 1 / 16.0) / scale)
+    return worst
+
+
+def as_matrix(track):
+    return [[model.entry(track.p, a, b) / 16.0 for b in model.STATE_ORDER] for a in model.STATE_ORDER]
+
+
+def kalman_errors(config, track, z, r_scale=1.0):
+    """Largest differences of one predict and one update between the model and floating point."""
+    fixed = model.Track(slot=0, identifier=0, x=track.x, y=track.y, vx=track.vx, vy=track.vy, p=dict(track.p))
+    state, p = float_predict(fixed, config)
+    model.predict_track(fixed, config)
+    position = max(abs(fixed.x - state[0]), abs(fixed.y - state[1]))
+    velocity = max(abs(fixed.vx / 256.0 - state[2]), abs(fixed.vy / 256.0 - state[3]))
+    covariance = covariance_error(fixed, p, as_matrix(track))
+
+    prior = as_matrix(fixed)
+    s_inverse, state, p = float_update(fixed, config.r_meas * r_scale, z)
+    scale = 16.0 * 2.0 ** -fixed.s_inverse.e
+    inverse = [[fixed.s_inverse.m_xx * scale, fixed.s_inverse.m_xy * scale],
+               [fixed.s_inverse.m_xy * scale, fixed.s_inverse.m_yy * scale]]
+    inverse_error = max(abs(inverse[i][j] - s_inverse[i][j]) / abs(s_inverse[i][i])
+                        for i in range(2) for j in range(2))
+    model.update_track(fixed, *z)
+    position = max(position, abs(fixed.x - state[0]), abs(fixed.y - state[1]))
+    velocity = max(velocity, abs(fixed.vx / 256.0 - state[2]), abs(fixed.vy / 256.0 - state[3]))
+    covariance = max(covariance, covariance_error(fixed, p, prior))
+    return position, velocity, covariance, inverse_error
+
+
+def within_tolerance(errors):
+    position, velocity, covariance, inverse_error = errors
+    return (position <= POSITION_TOLERANCE and velocity <= VELOCITY_TOLERANCE
+            and covariance <= COVARIANCE_TOLERANCE and inverse_error <= S_INVERSE_TOLERANCE)
+
+
+class KalmanAgainstFloat(unittest.TestCase):
+    def test_benign_values(self):
+        for config, track, z in benign_tracks(3, 400):
+            errors = kalman_errors(config, track, z)
+            with self.subTest(config=config, track=track, z=z, errors=errors):
+                self.assertTrue(within_tolerance(errors))
+
+    def test_fails_with_wrong_noise(self):
+        failures = sum(not within_tolerance(kalman_errors(config, track, z, r_scale=2.0))
+                       for config, track, z in benign_tracks(3, 50))
+        self.assertGreater(failures, 0)
+
+
+class GateAndCost(unittest.TestCase):
+    def test_cost_against_float(self):
+        rng = random.Random(9)
+        for config, track, z in benign_tracks(4, 200):
+            model.predict_track(track, config)
+            s = track.s_inverse
+            scale = 16.0 * 2.0 ** -s.e
+            dx, dy = z[0] - track.x, z[1] - track.y
+            distance = 256 * scale * (s.m_xx * dx * dx + 2 * s.m_xy * dx * dy + s.m_yy * dy * dy)
+            cost = model.gate_cost(track.x, track.y, s, z[0], z[1], 0xFFFF)
+            self.assertEqual(cost, min(int(distance), 0xFFFE) if distance <= 0xFFFF else F)
+            self.assertEqual(model.gate_cost(track.x, track.y, s, track.x + 32768, track.y, 0xFFFF), F)
+            threshold = rng.randint(0, 0xFFFF)
+            expected = F if cost == F or cost > threshold else cost
+            self.assertEqual(model.gate_cost(track.x, track.y, s, z[0], z[1], threshold), expected)
+
+
+class TrackManagement(unittest.TestCase):
+    def test_confirmed_in_mth_frame_and_deleted_after_d_misses(self):
+        for m, d in ((1, 1), (2, 3), (3, 3), (4, 2)):
+            tracker = model.Tracker()
+            tracker.write(model.ADDRESS_MANAGE, (d << 8) | (5 << 4) | m)
+            tracker.apply()
+            confirmed_in = None
+            for frame in range(6):
+                result = tracker.run_frame([model.encode_detection(100, 100)])
+                if confirmed_in is None and result.words[0] >> 118 & 1:
+                    confirmed_in = frame
+            self.assertEqual(confirmed_in, m - 1)
+            for miss in range(1, d + 1):
+                result = tracker.run_frame([model.EMPTY_BEAT])
+                self.assertEqual(result.words == [model.NO_TRACK_WORD], miss == d)
+
+    def test_birth_drop(self):
+        tracker = model.Tracker()
+        tracker.run_frame([model.encode_detection(1000 * i, 0) for i in range(64)])
+        result = tracker.run_frame([model.encode_detection(1000 * i, 5000) for i in range(64)])
+        self.assertTrue(result.error)
+        self.assertTrue(result.status & model.STATUS_BIRTH_DROP)
+        tracker.write(model.ADDRESS_CONTROL, 2)
+        result = tracker.run_frame([model.encode_detection(1000 * i, 0) for i in range(64)])
+        self.assertFalse(result.error)
+        self.assertTrue(result.status & model.STATUS_BIRTH_DROP)
+        result = tracker.run_frame([model.encode_detection(1000 * i, 0) for i in range(64)])
+        self.assertFalse(result.status & model.STATUS_BIRTH_DROP)
+
+
+class ScenarioFiles(unittest.TestCase):
+    def test_committed_files_match_generator(self):
+        with tempfile.TemporaryDirectory() as folder:
+            committed = gen_cases.CASES
+            gen_cases.CASES = folder
+            try:
+                for name, build in gen_cases.SCENARIOS.items():
+                    build()
+            finally:
+                gen_cases.CASES = committed
+            for name in gen_cases.SCENARIOS:
+                with self.subTest(name=name):
+                    self.assertTrue(filecmp.cmp(os.path.join(folder, name + ".mem"),
+                                                os.path.join(committed, name + ".mem"), shallow=False))
+
+    def test_record_order(self):
+        for name in gen_cases.SCENARIOS:
+            with open(os.path.join(gen_cases.CASES, name + ".mem")) as handle:
+                lines = handle.read().splitlines()
+            self.assertEqual(lines[0], gen_cases.HEADER)
+            kinds = []
+            for line in lines[1:]:
+                self.assertRegex(line, "^[0-9a-f]{40}$")
+                kinds.append(int(line[:2], 16))
+            text = "".join({0x10: "w", 0x11: "a", 0x12: "i", 0x20: "b", 0x21: "d", 0x30: "t", 0x31: "s",
+                            0x32: "n", 0x40: "e", 0xFF: "z"}[kind] for kind in kinds)
+            with self.subTest(name=name):
+                self.assertRegex(text, r"^([wa]*b[wi]*d+t+nse)+[wa]*z$")
+
+
+if __name__ == "__main__":
+    unittest.main()
