@@ -1,0 +1,156 @@
+module cfg_sync #(
+  parameter int                 WIDTH    = 167,
+  parameter logic [WIDTH-1:0]   DEFAULTS = '0
+) (
+  input  logic             fab_clk,
+  input  logic             fab_rst_n,
+  input  logic             core_seen_rst_n,
+  input  logic             apply,
+  input  logic [WIDTH-1:0] staging,
+  output logic             apply_pending,
+  output logic             apply_queued,
+
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             fab_seen_rst_n,
+  input  logic             frame_busy,
+  output logic             request,
+  output logic [WIDTH-1:0] shadow
+);
+
+  logic             fab_both_n;
+  logic [1:0]       fab_link;
+  logic             fab_up;
+  logic [WIDTH-1:0] hold;
+  logic [WIDTH-1:0] snapshot;
+  logic             queued;
+  logic             send_wanted;
+  logic             request_toggle;
+  logic             ack_sync;
+  logic             inflight;
+  logic             sending;
+  logic             free;
+  logic             queued_next;
+  logic             load_staging;
+  logic             load_snapshot;
+  logic             take_snapshot;
+
+  logic             core_both_n;
+  logic [1:0]       core_link;
+  logic             core_up;
+  logic             request_sync;
+  logic             ack_toggle;
+
+  // fab side: link after both resets
+  assign fab_both_n = fab_rst_n & core_seen_rst_n;
+  assign fab_up = (fab_link == 2'd3);
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_both_n) begin
+      fab_link <= '0;
+    end else if (!fab_up) begin
+      fab_link <= fab_link + 2'd1;
+    end
+  end
+
+  sync_2ff u_ack_sync (
+    .clk   (fab_clk),
+    .rst_n (fab_both_n),
+    .d     (ack_toggle),
+    .q     (ack_sync)
+  );
+
+  assign inflight = request_toggle ^ (fab_up & ack_sync);
+  assign sending = send_wanted & fab_up & ~inflight;
+  assign free = ~inflight & ~sending;
+
+  // apply, queue and resend
+  always_comb begin
+    queued_next = queued;
+    load_staging = 1'b0;
+    load_snapshot = 1'b0;
+    take_snapshot = 1'b0;
+    if (apply && free) begin
+      load_staging = 1'b1;
+      queued_next = 1'b0;
+    end else if (apply) begin
+      take_snapshot = 1'b1;
+      queued_next = 1'b1;
+    end else if (queued && free) begin
+      load_snapshot = 1'b1;
+      queued_next = 1'b0;
+    end
+  end
+
+  // The hold register loads only while no toggle is outstanding, so the core
+  // never samples a word that is changing.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      hold <= DEFAULTS;
+      snapshot <= DEFAULTS;
+      queued <= 1'b0;
+      send_wanted <= 1'b0;
+      request_toggle <= 1'b0;
+    end else begin
+      queued <= queued_next;
+      if (load_staging) begin
+        hold <= staging;
+      end else if (load_snapshot) begin
+        hold <= snapshot;
+      end
+      if (take_snapshot) begin
+        snapshot <= staging;
+      end
+      if (!core_seen_rst_n) begin
+        send_wanted <= 1'b1;
+        request_toggle <= 1'b0;
+      end else if (load_staging || load_snapshot) begin
+        send_wanted <= 1'b1;
+      end else if (sending) begin
+        request_toggle <= ~request_toggle;
+        send_wanted <= 1'b0;
+      end
+    end
+  end
+
+  assign apply_pending = inflight | send_wanted | apply;
+  assign apply_queued = queued_next;
+
+  // core side: link after both resets
+  assign core_both_n = core_rst_n & fab_seen_rst_n;
+  assign core_up = (core_link == 2'd3);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_both_n) begin
+      core_link <= '0;
+    end else if (!core_up) begin
+      core_link <= core_link + 2'd1;
+    end
+  end
+
+  sync_2ff u_request_sync (
+    .clk   (core_clk),
+    .rst_n (core_both_n),
+    .d     (request_toggle),
+    .q     (request_sync)
+  );
+
+  assign request = core_up & (request_sync ^ ack_toggle);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_both_n) begin
+      ack_toggle <= 1'b0;
+    end else if (request && !frame_busy) begin
+      ack_toggle <= request_sync;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      shadow <= DEFAULTS;
+    end else if (request && !frame_busy) begin
+      shadow <= hold;
+    end
+  end
+
+endmodule

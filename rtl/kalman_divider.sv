@@ -1,0 +1,102 @@
+module kalman_divider (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               load,
+  input  logic signed [48:0] determinant,
+  output logic [5:0]         exponent,
+  output logic [23:0]        reciprocal
+);
+
+  logic        positive;
+  logic [47:0] magnitude;
+  logic [5:0]  group_any;
+  logic [5:0]  group_higher;
+  logic [47:0] local_higher;
+  logic [47:0] higher;
+  logic [47:0] leading;
+  logic [5:0]  position;
+  logic [48:0] divisor;
+  logic [48:0] remainder;
+  logic [23:0] quotient;
+  logic [3:0]  count;
+
+  logic [49:0]        double_one;
+  logic signed [50:0] less_one;
+  logic [48:0]        partial;
+  logic [49:0]        double_two;
+  logic signed [50:0] less_two;
+
+  // leading one of the determinant, in groups of eight bits
+  assign positive = !determinant[48] && (determinant[47:0] != 48'd0);
+  assign magnitude = positive ? determinant[47:0] : 48'd1;
+
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      group_any[g] = |determinant[8 * g +: 8];
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      group_higher[g] = |(group_any >> (g + 1));
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      for (int i = 0; i < 8; i++) begin
+        local_higher[8 * g + i] = |(determinant[8 * g +: 8] >> (i + 1));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 48; i++) begin
+      higher[i] = group_higher[i / 8] || local_higher[i];
+    end
+  end
+
+  assign leading = positive ? (determinant[47:0] & ~higher) : 48'd1;
+
+  always_comb begin
+    position = 6'd0;
+    for (int i = 0; i < 48; i++) begin
+      if (leading[i]) begin
+        position = 6'(i);
+      end
+    end
+  end
+
+  // Dividing 2^(n-1) by twice the determinant gives the same quotient bits as 2^(n+22) / det
+  // without a normalizing shift, and keeps the first remainder below the divisor.
+  assign double_one = {remainder, 1'b0};
+  assign less_one = $signed({1'b0, double_one}) - $signed({2'b00, divisor});
+  assign partial = less_one[50] ? double_one[48:0] : less_one[48:0];
+  assign double_two = {partial, 1'b0};
+  assign less_two = $signed({1'b0, double_two}) - $signed({2'b00, divisor});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 4'd0;
+    end else if (load) begin
+      count <= 4'd12;
+    end else if (count != 4'd0) begin
+      count <= count - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      exponent <= position;
+      divisor <= {magnitude, 1'b0};
+      remainder <= {1'b0, leading};
+      quotient <= 24'd0;
+    end else if (count != 4'd0) begin
+      remainder <= less_two[50] ? double_two[48:0] : less_two[48:0];
+      quotient <= {quotient[21:0], !less_one[50], !less_two[50]};
+    end
+  end
+
+  assign reciprocal = quotient[23] ? 24'h7fffff : quotient;
+
+endmodule

@@ -1,0 +1,163 @@
+module kalman_mac (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               issue_valid,
+  input  logic signed [24:0] issue_a1,
+  input  logic signed [23:0] issue_b1,
+  input  logic signed [24:0] issue_a2,
+  input  logic signed [23:0] issue_b2,
+  input  logic signed [23:0] issue_c,
+  input  logic signed [6:0]  issue_shift,
+  input  logic [4:0]         issue_dest,
+  input  logic               issue_floor,
+  output logic signed [48:0] sum,
+  output logic               result_valid,
+  output logic [4:0]         result_dest,
+  output logic signed [23:0] result
+);
+
+  logic               op_valid;
+  logic signed [24:0] op_a1;
+  logic signed [23:0] op_b1;
+  logic signed [24:0] op_a2;
+  logic signed [23:0] op_b2;
+  logic signed [23:0] op_c;
+  logic signed [6:0]  op_shift;
+  logic [4:0]         op_dest;
+  logic               op_floor;
+
+  logic signed [36:0] high1;
+  logic signed [37:0] low1;
+  logic signed [36:0] high2;
+  logic signed [37:0] low2;
+  logic               product_valid;
+  logic signed [23:0] product_c;
+  logic signed [6:0]  product_shift;
+  logic [4:0]         product_dest;
+  logic               product_floor;
+
+  logic signed [48:0] scaled_c;
+  logic signed [48:0] rounding;
+  logic               sum_valid;
+  logic [5:0]         sum_position;
+  logic [6:0]         sum_limit;
+  logic [4:0]         sum_dest;
+  logic               sum_floor;
+
+  logic signed [68:0] widened;
+  logic signed [68:0] aligned;
+  logic [48:0]        differs;
+  logic               overflow;
+  logic signed [23:0] clamped;
+
+  // operand registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_a1 <= issue_a1;
+    op_b1 <= issue_b1;
+    op_a2 <= issue_a2;
+    op_b2 <= issue_b2;
+    op_c <= issue_c;
+    op_shift <= issue_shift;
+    op_dest <= issue_dest;
+    op_floor <= issue_floor;
+  end
+
+  // partial products, b split into a signed high and an unsigned low half
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    high1 <= op_a1 * $signed(op_b1[23:12]);
+    low1 <= op_a1 * $signed({1'b0, op_b1[11:0]});
+    high2 <= op_a2 * $signed(op_b2[23:12]);
+    low2 <= op_a2 * $signed({1'b0, op_b2[11:0]});
+    product_c <= op_c;
+    product_shift <= op_shift;
+    product_dest <= op_dest;
+    product_floor <= op_floor;
+  end
+
+  // accumulate
+  // The addend c is scaled only by the shifts that the tables pair with it. Every other
+  // operation issues c = 0.
+  always_comb begin
+    case (product_shift)
+      7'sd8: scaled_c = 49'(product_c) <<< 8;
+      7'sd12: scaled_c = 49'(product_c) <<< 12;
+      7'sd16: scaled_c = 49'(product_c) <<< 16;
+      7'sd20: scaled_c = 49'(product_c) <<< 20;
+      default: scaled_c = '0;
+    endcase
+  end
+
+  always_comb begin
+    if (product_shift > 7'sd0) begin
+      rounding = 49'sd1 <<< 6'(product_shift - 7'sd1);
+    end else begin
+      rounding = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum <= (49'(high1) <<< 12) + 49'(low1) + (49'(high2) <<< 12) + 49'(low2) + scaled_c + rounding;
+    sum_position <= 6'(product_shift + 7'sd20);
+    sum_limit <= 7'(product_shift + 7'sd23);
+    sum_dest <= product_dest;
+    sum_floor <= product_floor;
+  end
+
+  // shift, saturate and floor
+  assign widened = {sum, 20'b0};
+  assign aligned = widened >>> sum_position;
+
+  always_comb begin
+    for (int i = 0; i < 49; i++) begin
+      differs[i] = (sum[i] != sum[48]) && (7'(i) >= sum_limit);
+    end
+  end
+
+  assign overflow = |differs;
+
+  always_comb begin
+    if (overflow && sum[48]) begin
+      clamped = 24'sh800000;
+    end else if (overflow) begin
+      clamped = 24'sh7fffff;
+    end else begin
+      clamped = aligned[23:0];
+    end
+  end
+
+  always_comb begin
+    if (sum_floor && clamped < 24'sd16) begin
+      result = 24'sd16;
+    end else begin
+      result = clamped;
+    end
+  end
+
+  assign result_valid = sum_valid;
+  assign result_dest = sum_dest;
+
+endmodule

@@ -1,0 +1,161 @@
+`timescale 1ns / 1ps
+
+module kalman_tb;
+
+  localparam int WIDTH = 1164;
+  localparam int DEPTH = 8192;
+  localparam int TIMEOUT = 200;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         start = 1'b0;
+  logic         mode = 1'b0;
+  logic [255:0] mean_in = '0;
+  logic [255:0] cov_in = '0;
+  logic [22:0]  det_x = '0;
+  logic [22:0]  det_y = '0;
+  logic [15:0]  frame_interval = '0;
+  logic [22:0]  q_pos = '0;
+  logic [22:0]  q_vel = '0;
+  logic [22:0]  r_meas = '0;
+  logic         busy;
+  logic         done;
+  logic [255:0] mean_out;
+  logic [255:0] cov_out;
+
+  logic [WIDTH-1:0] vectors [DEPTH];
+  logic [WIDTH-1:0] vector;
+  string            path;
+  int               count;
+  int               errors;
+  int               cycles;
+  int               predict_cycles;
+  int               update_cycles;
+  int               predicts;
+  int               updates;
+
+  always #0.5555 clk = ~clk;
+
+  kalman dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (start),
+    .mode           (mode),
+    .mean_in        (mean_in),
+    .cov_in         (cov_in),
+    .det_x          (det_x),
+    .det_y          (det_y),
+    .frame_interval (frame_interval),
+    .q_pos          (q_pos),
+    .q_vel          (q_vel),
+    .r_meas         (r_meas),
+    .busy           (busy),
+    .done           (done),
+    .mean_out       (mean_out),
+    .cov_out        (cov_out)
+  );
+
+  task automatic scramble_words();
+    mean_in[173:0] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    cov_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    det_x = 23'($urandom);
+    det_y = 23'($urandom);
+    mode = 1'($urandom);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("vectors=%s", path)) begin
+      path = "build/kalman/kalman_vectors.hex";
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      vectors[i] = '1;
+    end
+    $readmemh(path, vectors);
+    errors = 0;
+    predicts = 0;
+    updates = 0;
+    predict_cycles = 0;
+    update_cycles = 0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+
+    count = 0;
+    while (vectors[count][WIDTH-1 -: 4] != 4'hf) begin
+      vector = vectors[count];
+
+      // issue
+      mode = vector[1160];
+      mean_in = vector[1159:904];
+      cov_in = vector[903:648];
+      det_x = vector[646:624];
+      det_y = vector[622:600];
+      frame_interval = vector[599:584];
+      q_pos = vector[582:560];
+      q_vel = vector[558:536];
+      r_meas = vector[534:512];
+      start = 1'b1;
+      @(negedge clk);
+      start = 1'b0;
+      scramble_words();
+      cycles = 1;
+
+      // a start while busy is ignored
+      while (!done) begin
+        if (!busy) begin
+          $display("BENCH FAIL vector %0d: busy low before done", count);
+          errors++;
+        end
+        start = ($urandom_range(7) == 0);
+        @(negedge clk);
+        cycles++;
+        if (cycles > TIMEOUT) begin
+          $display("BENCH FAIL vector %0d: no done", count);
+          $finish;
+        end
+      end
+      start = 1'b0;
+
+      // check
+      if (mean_out !== vector[511:256] || cov_out !== vector[255:0]) begin
+        errors++;
+        if (errors < 10) begin
+          $display("BENCH FAIL vector %0d mode %0d", count, vector[1160]);
+          $display("  mean %h", mean_out);
+          $display("  want %h", vector[511:256]);
+          $display("  cov  %h", cov_out);
+          $display("  want %h", vector[255:0]);
+        end
+      end
+      if (vector[1160]) begin
+        updates++;
+        update_cycles = cycles;
+      end else begin
+        predicts++;
+        predict_cycles = cycles;
+      end
+
+      // outputs hold until the next start
+      @(negedge clk);
+      repeat ($urandom_range(3)) begin
+        if (busy || mean_out !== vector[511:256] || cov_out !== vector[255:0]) begin
+          $display("BENCH FAIL vector %0d: outputs not held after done", count);
+          errors++;
+        end
+        @(negedge clk);
+      end
+      count++;
+    end
+
+    $display("vectors %0d (predict %0d, update %0d)", count, predicts, updates);
+    $display("FIGURE predict_cycles %0d", predict_cycles);
+    $display("FIGURE update_cycles %0d", update_cycles);
+    if (errors == 0 && count > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
