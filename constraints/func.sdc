@@ -59,7 +59,9 @@ set_false_path -hold -from [get_ports ahb_hresetn] -to [get_clocks core_clk]
 
 # scan ports
 # the chains carry nothing while scan_en is low, so the scan ports are only bounded here and the
-# shift mode holds them to their budgets
+# shift mode holds them to their budgets; the zero delays only give the ports a clock
+set_input_delay 0 -clock core_clk [get_ports scan_in[*]]
+set_output_delay 0 -clock core_clk [get_ports scan_out[*]]
 set_max_delay 2500 -from [get_ports scan_in[*]]
 set_max_delay 2500 -to [get_ports scan_out[*]]
 

@@ -1,0 +1,73 @@
+# platform
+set platform_dir /opt/orfs/flow/platforms/asap7
+set site asap7sc7p5t
+set vt_flavours {L SL}
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_low TIELOx1_ASAP7_75t_L
+# repair keeps to LVT, so that SLVT stays at what synthesis chose against the 32% bar
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
+
+# floorplan
+# an empty core size derives the outline from the netlist; a width and height in um fix it
+set core_size {}
+set utilization 0.56
+set layout_growth 0.15
+set aspect 1.6
+set core_margin 2.16
+set macro_halo 2.0
+set north_strip 15.0
+set cell_channel 10.0
+set band_widths {west 30.0 solver 55.0 east 29.0}
+set min_row_piece 14.0
+set tap_distance 25.0
+
+# macros: instance, column, row, orientation
+set macro_plan {
+    u_cost0    cost_a north MY
+    u_cost1    cost_a south MY
+    u_cost2    cost_b north R0
+    u_cost3    cost_b south R0
+    u_trk_mean track  north MY
+    u_trk_cov  track  south MY
+    u_det0     west   even_low  MY
+    u_det1     west   even_high MY
+    u_det2     west   odd_high  MY
+    u_det3     west   odd_low   MY
+}
+
+# pins: port prefix, edge, layers
+set pin_plan {
+    det_        left   {M4 M6}
+    trk_        right  {M4 M6}
+    ahb_        top    {M5 M7}
+    irq         top    {M5 M7}
+    core_clk    top    {M5 M7}
+    fab_clk     top    {M5 M7}
+    core_rst_n  top    {M5 M7}
+    scan_       bottom {M5 M7}
+}
+set north_units {u_ahb_regs u_cfg_sync u_status_sync}
+
+# routing
+# M1 carries the cells' pins and rails, so signal routes start on M2
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_top_layer M9
+
+# scan and spares
+set scan_chains 16
+set spare_share 0.02
+set spare_grid 30.0
+set spare_side_step 30.0
+set spare_reach 25.0
+set post_place_growth 0.06
+
+# placement
+set place_density 0.62
+
+# timing reports after placement
+# end_at_dummy is the registered dummy_below, which steers only the solver's next state
+set timing_focus {
+    "into the running minimum" {-to u_solver/column_minimum*}
+    "from end_at_dummy" {-from u_solver/dummy_below*}
+}
