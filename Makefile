@@ -2,7 +2,8 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := layout
 .PHONY: ci synth layout floorplan power place picture spare-map floorplan-check \
-	ci-flow ci-floorplan-check ci-equivalence layout-clean FORCE
+	ci-flow ci-floorplan-check ci-equivalence layout-clean FORCE \
+	cts route final gds views signoff signoff-quick
 
 ci:
 	scripts/ci.sh
@@ -77,6 +78,19 @@ $(LAYOUT_STAMPS)/place_detail.sha: $(LAYOUT_RESULTS)/3_global.odb $(LAYOUT_SDC) 
 $(LAYOUT_RESULTS)/3_placed.odb: $(LAYOUT_STAMPS)/place_detail.sha
 	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/3_global.odb,flow/place_detail.tcl)
 
+# clock tree, routing and final outputs
+# these stages time both modes at the slow and the fast corner
+LAYOUT_MODES = constraints/func.sdc constraints/shift.sdc
+ROUTE_SETUP = flow/config.tcl flow/setup_corners.tcl flow/trace.tcl flow/checks.tcl flow/reports.tcl
+
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+
+$(LAYOUT_STAMPS)/cts.sha: $(LAYOUT_RESULTS)/3_placed.odb $(LAYOUT_MODES) $(ROUTE_SETUP) flow/clock_tree.tcl FORCE
+	@scripts/stamp.sh $@ "$(LAYOUT_RUN)" $(filter-out FORCE,$^)
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
+	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/3_placed.odb,flow/clock_tree.tcl)
+
 # pictures are drawn by the open viewer from the DEF
 picture: runs/placed.png
 
@@ -107,3 +121,102 @@ layout-clean:
 	rm -rf $(LAYOUT_RESULTS) $(LAYOUT_REPORTS) $(LAYOUT_LOGS) $(LAYOUT_STAMPS) $(LAYOUT_DIR)/ci
 
 FORCE:
+
+# own checks beside sign-off
+# each prints one PASS or FAIL line, and each -bad target runs its check on a copy of the input with a
+# planted fault, where it must fail
+include tools/scan_sim.mk
+
+.PHONY: checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
+	check-layout-figures-bad
+
+CHECKS_DIR = build/checks
+CHECK_THREADS = 2
+SCAN_NETLIST ?= $(LAYOUT_RESULTS)/3_placed.v
+SCAN_CHAINS ?= $(LAYOUT_REPORTS)/scan_chains.txt
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+FIGURES_DEF ?= $(LAYOUT_RESULTS)/3_placed.def
+
+# the kit models only its RVT cells, so a generated shim gives them the netlist's LVT and SLVT names
+KIT_VERILOG_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS = $(wildcard $(KIT_VERILOG_DIR)/asap7sc7p5t_*.v) $(KIT_VERILOG_DIR)/empty.v
+CELL_SHIM = $(CHECKS_DIR)/cell_shim.v
+CHECK_MODELS = $(CELL_SHIM) $(KIT_CELL_MODELS) $(wildcard rtl/models/*.sv)
+
+checks: check-scan check-reset-x check-layout-figures
+
+$(CELL_SHIM): scripts/cell_shim.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_shim.py --out $@ $(KIT_CELL_MODELS) > /dev/null
+
+# $(call file_list,LIST,FILES)
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+# scan shift through every chain: $(call scan_shift,NETLIST,FOLDER)
+define scan_shift
+	@$(call file_list,$(2)/files.f,$(CHECK_MODELS) $(1) tests/gate/scan_shift_tb.sv)
+	@$(call check_sim,$(2)/files.f,scan_shift_tb,$(2)/sim.log,+chains=$(SCAN_CHAINS))
+	@scripts/check_verdict.sh check-scan "$(1)=$(2)/sim.log"
+endef
+
+check-scan: $(CELL_SHIM)
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS_DIR)/scan)
+
+# one scan input of the netlist left open
+check-scan-bad: $(CELL_SHIM)
+	@mkdir -p $(CHECKS_DIR)/scan_bad
+	@awk '/\.SI\(/ && ++count == 500 { sub(/\.SI\([^)]*\)/, ".SI()") } 1' $(SCAN_NETLIST) \
+		> $(CHECKS_DIR)/scan_bad/netlist.v
+	@! cmp -s $(SCAN_NETLIST) $(CHECKS_DIR)/scan_bad/netlist.v \
+		|| { echo "check-scan-bad: the netlist has no scan input to open"; exit 2; }
+	$(call scan_shift,$(CHECKS_DIR)/scan_bad/netlist.v,$(CHECKS_DIR)/scan_bad)
+
+# four-state reset: $(call reset_x_run,FOLDER,FILES)
+define reset_x_run
+	@$(call file_list,$(1)/files.f,$(2))
+	@$(call check_sim,$(1)/files.f,reset_x_tb,$(1)/sim.log)
+endef
+
+check-reset-x: $(CELL_SHIM)
+	$(call reset_x_run,$(CHECKS_DIR)/reset_x/rtl,$(CHECK_MODELS) -f $(SYNTH_FILES) tests/gate/reset_x_tb.sv)
+	$(call reset_x_run,$(CHECKS_DIR)/reset_x/netlist,$(CHECK_MODELS) $(RESET_NETLIST) tests/gate/reset_x_tb.sv)
+	@scripts/check_verdict.sh check-reset-x "RTL=$(CHECKS_DIR)/reset_x/rtl/sim.log" \
+		"$(RESET_NETLIST)=$(CHECKS_DIR)/reset_x/netlist/sim.log"
+
+# the track egress's output valid flop without its reset
+check-reset-x-bad: $(CELL_SHIM)
+	@mkdir -p $(CHECKS_DIR)/reset_x_bad
+	@sed "/out_valid <= 1'b0;/d" rtl/trk_egress.sv > $(CHECKS_DIR)/reset_x_bad/trk_egress.sv
+	@! cmp -s rtl/trk_egress.sv $(CHECKS_DIR)/reset_x_bad/trk_egress.sv \
+		|| { echo "check-reset-x-bad: no reset of out_valid to remove"; exit 2; }
+	@sed 's|^rtl/trk_egress.sv$$|$(CHECKS_DIR)/reset_x_bad/trk_egress.sv|' $(SYNTH_FILES) \
+		> $(CHECKS_DIR)/reset_x_bad/rtl.f
+	$(call reset_x_run,$(CHECKS_DIR)/reset_x_bad,$(CHECK_MODELS) -f $(CHECKS_DIR)/reset_x_bad/rtl.f \
+		tests/gate/reset_x_tb.sv)
+	@scripts/check_verdict.sh check-reset-x "RTL without the out_valid reset=$(CHECKS_DIR)/reset_x_bad/sim.log"
+
+# utilization and SLVT share from a DEF, then the spare-cell map on a database written from it:
+# $(call layout_figures,DEF,FOLDER)
+define layout_figures
+	@mkdir -p $(2) && rm -f $(2)/layout.odb
+	@DEF=$(1) ODB=$(2)/layout.odb $(LAYOUT_RUN) scripts/layout_figures.tcl > $(2)/figures.log 2>&1; \
+		echo "exit status $$?" >> $(2)/figures.log
+	@INPUT_DB=$(2)/layout.odb REPORTS=$(2) $(LAYOUT_RUN) scripts/spare_map.tcl > $(2)/spares.log 2>&1; \
+		status=$$?; line=$$(grep -h '^spares: ' $(2)/spares.log); \
+		if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+		echo "$$verdict $${line:-the spare-cell map gave no figures}" >> $(2)/spares.log; \
+		echo "exit status $$status" >> $(2)/spares.log
+	@scripts/check_verdict.sh check-layout-figures "$(1)=$(2)/figures.log" "=$(2)/spares.log"
+endef
+
+check-layout-figures check-layout-figures-bad: THREADS = $(CHECK_THREADS)
+
+check-layout-figures:
+	$(call layout_figures,$(FIGURES_DEF),$(CHECKS_DIR)/figures)
+
+# every LVT logic cell swapped for its SLVT twin
+check-layout-figures-bad:
+	@mkdir -p $(CHECKS_DIR)/figures_bad
+	@sed -E '/TAPCELL|FILLER|DECAP/!s/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)L /\1SL /' $(FIGURES_DEF) \
+		> $(CHECKS_DIR)/figures_bad/layout.def
+	$(call layout_figures,$(CHECKS_DIR)/figures_bad/layout.def,$(CHECKS_DIR)/figures_bad)
