@@ -231,3 +231,48 @@ irq is high while any bit of INT_STATUS AND INT_ENABLE is set.
 Every transfer completes with zero wait states and an OKAY response.
 Transfers of other sizes than a word act as word transfers, and addresses past 0x030 read 0 and
 ignore writes.
+
+Requests that meet
+------------------
+
+Where two requests meet on one register or resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a write to a register followed at once by a read of it (pipelined AHB-Lite transfers)
+     - the read returns the value just written
+   * - a write of 1 to an INT_STATUS bit in the cycle in which its event arrives
+     - the bit stays set
+   * - a read of STATUS or INT_STATUS in the cycle in which a frame's status arrives
+     - the read returns the new status
+   * - APPLY while a transfer is pending, including two APPLY writes in consecutive cycles
+     - the staging registers are copied into the snapshot and APPLY_QUEUED reads 1; the snapshot is sent
+       when the pending transfer is acknowledged, and a later APPLY replaces it
+   * - a staging write after a queued APPLY
+     - it does not reach the core until the next APPLY
+   * - a configuration write or APPLY while a frame is in process
+     - the frame keeps its configuration; the applied set is taken at the frame's end, before the next
+       frame starts
+   * - an AHB-Lite access while the core is in reset
+     - served normally; STATUS returns the last captured word with CORE_IN_RESET set, and APPLY_PENDING reads
+       1 until the core is out of reset and has taken the resent configuration
+   * - ahb_hresetn asserted while an apply is pending or queued
+     - the pending and queued sets are lost, the registers return to their defaults, and the core keeps the
+       configuration it holds
+   * - an AHB-Lite transfer in the first cycle after ahb_hresetn rises
+     - served normally, with zero wait states and OKAY
+   * - a detection beat while both banks are full
+     - det_ready is low until the frame in process releases its bank after its births
+   * - more than 64 detection beats in a frame
+     - beats past the 64th are accepted and dropped; STATUS bits 13:7 read 64
+   * - a birth with 64 live tracks
+     - the birth is dropped, BIRTH_DROP is set, and the frame raises the error interrupt
+   * - trk_ready low at a frame boundary
+     - the frame ends only when its last word is accepted; the next frame's detections can fill the free bank
+       meanwhile, and its processing starts after the end
+   * - status clear while a frame is in process
+     - the clear is held until the next frame-end capture, so the flags appear in that capture and are
+       cleared after it
