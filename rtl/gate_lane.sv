@@ -79,11 +79,11 @@ module gate_lane (
   logic signed [15:0] offset_dx;
   logic signed [15:0] offset_dy;
 
-  logic [2:0]         stage_valid;
-  logic [1:0]         stage_first;
-  logic [5:0]         stage_row [3];
-  logic [5:0]         stage_column [3];
-  logic [2:0]         stage_forbidden;
+  logic [3:0]         stage_valid;
+  logic [2:0]         stage_first;
+  logic [5:0]         stage_row [4];
+  logic [5:0]         stage_column [4];
+  logic [3:0]         stage_forbidden;
 
   logic signed [23:0] form_xx;
   logic signed [23:0] form_xy;
@@ -281,7 +281,7 @@ module gate_lane (
       form_xy <= row_xy;
       form_yy <= row_yy;
     end
-    if (stage_valid[1] && stage_first[1]) begin
+    if (stage_valid[2] && stage_first[2]) begin
       scale_exponent <= row_exponent;
     end
   end
@@ -298,21 +298,23 @@ module gate_lane (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid <= 3'd0;
+      stage_valid <= 4'd0;
     end else begin
-      stage_valid <= {stage_valid[1:0], offset_valid};
+      stage_valid <= {stage_valid[2:0], offset_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_first <= {stage_first[0], offset_first};
-    stage_forbidden <= {stage_forbidden[1:0], offset_forbidden};
+    stage_first <= {stage_first[1:0], offset_first};
+    stage_forbidden <= {stage_forbidden[2:0], offset_forbidden};
     stage_row[0] <= offset_row;
     stage_row[1] <= stage_row[0];
     stage_row[2] <= stage_row[1];
+    stage_row[3] <= stage_row[2];
     stage_column[0] <= offset_column;
     stage_column[1] <= stage_column[0];
     stage_column[2] <= stage_column[1];
+    stage_column[3] <= stage_column[2];
   end
 
   // scale by 2^(12-e) and apply the threshold
@@ -327,7 +329,7 @@ module gate_lane (
   assign oversize = |above;
 
   always_comb begin
-    if (stage_forbidden[2]) begin
+    if (stage_forbidden[3]) begin
       cost = 16'hffff;
     end else if (num[56]) begin
       cost = 16'h0000;
@@ -344,13 +346,13 @@ module gate_lane (
     if (!rst_n) begin
       cost_valid <= 1'b0;
     end else begin
-      cost_valid <= stage_valid[2];
+      cost_valid <= stage_valid[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    cost_row <= stage_row[2];
-    cost_column <= stage_column[2];
+    cost_row <= stage_row[3];
+    cost_column <= stage_column[3];
     cost_value <= cost;
   end
 

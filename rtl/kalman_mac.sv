@@ -26,18 +26,22 @@ module kalman_mac (
   logic [4:0]         op_dest;
   logic               op_floor;
 
-  logic signed [36:0] high1;
-  logic signed [37:0] low1;
-  logic signed [36:0] high2;
-  logic signed [37:0] low2;
+  logic signed [48:0] scaled_c;
+  logic signed [48:0] rounding;
+
+  logic signed [32:0] high1;
+  logic signed [33:0] middle1;
+  logic signed [33:0] low1;
+  logic signed [32:0] high2;
+  logic signed [33:0] middle2;
+  logic signed [33:0] low2;
   logic               product_valid;
-  logic signed [23:0] product_c;
-  logic signed [6:0]  product_shift;
+  logic signed [48:0] product_addend;
+  logic [5:0]         product_position;
+  logic [6:0]         product_limit;
   logic [4:0]         product_dest;
   logic               product_floor;
 
-  logic signed [48:0] scaled_c;
-  logic signed [48:0] rounding;
   logic               sum_valid;
   logic [5:0]         sum_position;
   logic [6:0]         sum_limit;
@@ -70,7 +74,29 @@ module kalman_mac (
     op_floor <= issue_floor;
   end
 
-  // partial products, b split into a signed high and an unsigned low half
+  // addend
+  // The addend c is scaled only by the shifts that the tables pair with it. Every other
+  // operation issues c = 0. The rounding bit lies below the scaled addend, so the two merge
+  // without a carry.
+  always_comb begin
+    case (op_shift)
+      7'sd8: scaled_c = 49'(op_c) <<< 8;
+      7'sd12: scaled_c = 49'(op_c) <<< 12;
+      7'sd16: scaled_c = 49'(op_c) <<< 16;
+      7'sd20: scaled_c = 49'(op_c) <<< 20;
+      default: scaled_c = '0;
+    endcase
+  end
+
+  always_comb begin
+    if (op_shift > 7'sd0) begin
+      rounding = 49'sd1 <<< 6'(op_shift - 7'sd1);
+    end else begin
+      rounding = '0;
+    end
+  end
+
+  // partial products, b split into a signed high byte and two unsigned lower bytes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -80,37 +106,20 @@ module kalman_mac (
   end
 
   always_ff @(posedge clk) begin
-    high1 <= op_a1 * $signed(op_b1[23:12]);
-    low1 <= op_a1 * $signed({1'b0, op_b1[11:0]});
-    high2 <= op_a2 * $signed(op_b2[23:12]);
-    low2 <= op_a2 * $signed({1'b0, op_b2[11:0]});
-    product_c <= op_c;
-    product_shift <= op_shift;
+    high1 <= op_a1 * $signed(op_b1[23:16]);
+    middle1 <= op_a1 * $signed({1'b0, op_b1[15:8]});
+    low1 <= op_a1 * $signed({1'b0, op_b1[7:0]});
+    high2 <= op_a2 * $signed(op_b2[23:16]);
+    middle2 <= op_a2 * $signed({1'b0, op_b2[15:8]});
+    low2 <= op_a2 * $signed({1'b0, op_b2[7:0]});
+    product_addend <= scaled_c | rounding;
+    product_position <= 6'(op_shift + 7'sd20);
+    product_limit <= 7'(op_shift + 7'sd23);
     product_dest <= op_dest;
     product_floor <= op_floor;
   end
 
   // accumulate
-  // The addend c is scaled only by the shifts that the tables pair with it. Every other
-  // operation issues c = 0.
-  always_comb begin
-    case (product_shift)
-      7'sd8: scaled_c = 49'(product_c) <<< 8;
-      7'sd12: scaled_c = 49'(product_c) <<< 12;
-      7'sd16: scaled_c = 49'(product_c) <<< 16;
-      7'sd20: scaled_c = 49'(product_c) <<< 20;
-      default: scaled_c = '0;
-    endcase
-  end
-
-  always_comb begin
-    if (product_shift > 7'sd0) begin
-      rounding = 49'sd1 <<< 6'(product_shift - 7'sd1);
-    end else begin
-      rounding = '0;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
@@ -120,9 +129,9 @@ module kalman_mac (
   end
 
   always_ff @(posedge clk) begin
-    sum <= (49'(high1) <<< 12) + 49'(low1) + (49'(high2) <<< 12) + 49'(low2) + scaled_c + rounding;
-    sum_position <= 6'(product_shift + 7'sd20);
-    sum_limit <= 7'(product_shift + 7'sd23);
+    sum <= (49'(high1) <<< 16) + (49'(middle1) <<< 8) + 49'(low1) + (49'(high2) <<< 16) + (49'(middle2) <<< 8) + 49'(low2) + product_addend;
+    sum_position <= product_position;
+    sum_limit <= product_limit;
     sum_dest <= product_dest;
     sum_floor <= product_floor;
   end
