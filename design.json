@@ -72,7 +72,9 @@
       "+test=reset_core",
       "+test=reset_core +file=cfg_in_frame",
       "+test=reset_fab",
-      "+test=cfg_sweep"
+      "+test=cfg_sweep",
+      "+test=edges",
+      "+test=link +fab_period_ns=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -318,22 +318,25 @@ def update_track(track, zx, zy):
 
 # gate
 
-def gate_cost(x, y, s_inverse, zx, zy, threshold):
+def scaled_distance(x, y, s_inverse, zx, zy):
+    """256 times the squared Mahalanobis distance, or None when an offset is out of range."""
     dx = zx - x
     dy = zy - y
     if not (-32768 <= dx <= 32767 and -32768 <= dy <= 32767):
-        return FORBIDDEN
+        return None
 
     num = s_inverse.m_xx * dx * dx + 2 * s_inverse.m_xy * dx * dy + s_inverse.m_yy * dy * dy
     if num < 0:
         num = 0
     e = s_inverse.e
     if e <= 12:
-        scaled = num << (12 - e)
-    else:
-        scaled = num >> (e - 12)
+        return num << (12 - e)
+    return num >> (e - 12)
 
-    if scaled > threshold:
+
+def gate_cost(x, y, s_inverse, zx, zy, threshold):
+    scaled = scaled_distance(x, y, s_inverse, zx, zy)
+    if scaled is None or scaled > threshold:
         return FORBIDDEN
     return min(scaled, COST_MAX)
 

@@ -4,12 +4,13 @@ module carnelian_mot_tb;
 
   localparam int MAX_RECORDS = 65536;
   localparam int MAX_FRAMES = 2048;
-  localparam int MAX_EVENTS = 4;
+  localparam int MAX_EVENTS = 8;
   localparam int MAX_FAILURES = 10;
   localparam int WATCHDOG_CYCLES = 120000;
   localparam int DONE_POLLS = 400;
   localparam int APPLY_POLLS = 30000;
-  localparam real FAB_PERIOD_NS = 2.5;
+  localparam int LINK_POLLS = 8;
+  localparam int LINK_QUIET = 3;
   localparam real FAB_PHASE_NS = 0.377;
   localparam real DRIVE_DELAY_NS = 0.1;
 
@@ -49,6 +50,7 @@ module carnelian_mot_tb;
   localparam int ACTION_FAB_RESET_CUT = 1;
   localparam int ACTION_FAB_RESET_READ = 2;
   localparam int ACTION_FAB_RESET_WRITE = 3;
+  localparam int ACTION_FAB_RESET_LINK = 4;
 
   // ports
   logic         core_clk;
@@ -139,8 +141,10 @@ module carnelian_mot_tb;
   int    frame_limit;
   int    seed;
   real   core_period_ns;
+  real   fab_period_ns;
   bit    det_random;
   bit    trk_random;
+  bit    trk_sweep;
   bit    bus_random;
   bit    sweep_mode;
 
@@ -207,6 +211,7 @@ module carnelian_mot_tb;
   int trk_frame;
   int trk_word;
   int trk_stall_left;
+  int trk_stall_step;
   bit quiet;
   int quiet_settle;
 
@@ -221,6 +226,8 @@ module carnelian_mot_tb;
   int event_frame [MAX_EVENTS];
   int event_phase [MAX_EVENTS];
   int event_action [MAX_EVENTS];
+  int event_delay [MAX_EVENTS];
+  int link_arrivals;
   int core_reset_cycle;
   bit interrupted_play;
 
@@ -271,8 +278,8 @@ module carnelian_mot_tb;
     fab_clk = 1'b0;
     #(FAB_PHASE_NS);
     forever begin
-      #(FAB_PERIOD_NS / 2.0) fab_clk = 1'b1;
-      #(FAB_PERIOD_NS / 2.0) fab_clk = 1'b0;
+      #(fab_period_ns / 2.0) fab_clk = 1'b1;
+      #(fab_period_ns / 2.0) fab_clk = 1'b0;
     end
   end
 
@@ -911,6 +918,13 @@ module carnelian_mot_tb;
     end
     if (trk_random && trk_frame <= play_last && trk_word == trk_n[trk_frame] - 1 && $urandom_range(0, 1) == 1)
       trk_stall_left = $urandom_range(4, 60);
+
+    // stalls of 0 to 6 cycles in turn, so that over many lists every word meets every
+    // state of the output register and its spare
+    if (trk_sweep) begin
+      trk_stall_left = trk_stall_step % 7;
+      trk_stall_step++;
+    end
   endtask
 
   always @(posedge core_clk) begin
@@ -924,13 +938,11 @@ module carnelian_mot_tb;
     ready = 1'b1;
     if (at_hold && !hold_release)
       ready = 1'b0;
-    if (trk_random) begin
-      if (trk_stall_left > 0) begin
-        trk_stall_left--;
-        ready = 1'b0;
-      end else if ($urandom_range(0, 15) == 0) begin
-        trk_stall_left = $urandom_range(1, 12);
-      end
+    if (trk_stall_left > 0) begin
+      trk_stall_left--;
+      ready = 1'b0;
+    end else if (trk_random && $urandom_range(0, 15) == 0) begin
+      trk_stall_left = $urandom_range(1, 12);
     end
     trk_ready <= ready;
   end
@@ -1282,9 +1294,10 @@ module carnelian_mot_tb;
     endcase
   endfunction
 
-  task automatic fab_reset(input int action);
+  task automatic fab_reset(input int action, input int delay);
     logic [31:0] saved [REGISTERS];
     logic [31:0] value;
+    int arrival;
     saved = staging;
     ahb_acquire();
     if (action == ACTION_FAB_RESET_CUT) begin
@@ -1293,7 +1306,7 @@ module carnelian_mot_tb;
       ahb_idle();
       ahb_hwdata <= 32'h0012_3456;
     end
-    #(FAB_PERIOD_NS * 0.36);
+    #(fab_period_ns * 0.36);
     ahb_hresetn = 1'b0;
     clear_mirror();
     quiet_settle = 4;
@@ -1312,6 +1325,38 @@ module carnelian_mot_tb;
       note_write(REG_INT_ENABLE, saved[INDEX_INT_ENABLE] | 32'h1);
       reg_expect(REG_INT_ENABLE, saved[INDEX_INT_ENABLE] | 32'h1, 32'hFFFF_FFFF, "write in the first cycle after ahb_hresetn rose");
       reg_write(REG_INT_ENABLE, 32'h0);
+    end else if (action == ACTION_FAB_RESET_LINK) begin
+      // The held frame ends as the core's side of the status link comes up again, so its event
+      // can reach the synchronizer before this side listens. INT_STATUS is read in every cycle
+      // from the first after the release, and the first LINK_QUIET reads must show no event.
+      fork
+        begin
+          repeat (delay)
+            core_step();
+          hold_release = 1;
+        end
+      join_none
+      arrival = -1;
+      for (int poll = 0; poll <= LINK_POLLS; poll++) begin
+        if (poll < LINK_POLLS)
+          ahb_address(1'b0, REG_INT_STATUS, 3'd2);
+        else
+          ahb_idle();
+        fab_step();
+        if (poll > 0) begin
+          value = hrdata_seen;
+          transfers++;
+          if (value[1:0] != 2'b00 && arrival < 0)
+            arrival = poll - 1;
+        end
+      end
+      if (arrival >= 0 && arrival < LINK_QUIET)
+        fail($sformatf("INT_STATUS showed an event in read %0d after ahb_hresetn rose, before the status link may listen",
+                       arrival));
+      if (arrival >= 0)
+        link_arrivals++;
+      $display("%s: last word released %0d core cycles after ahb_hresetn rose, first event in INT_STATUS read %0d",
+               scenario, delay, arrival);
     end else begin
       ahb_address(1'b0, REG_ID, 3'd2);
       fab_step();
@@ -1322,7 +1367,8 @@ module carnelian_mot_tb;
       if (value !== ID_VALUE)
         fail($sformatf("read of ID in the first cycle after ahb_hresetn rose gave %h", value));
     end
-    check_defaults("register after ahb_hresetn");
+    if (action != ACTION_FAB_RESET_LINK)
+      check_defaults("register after ahb_hresetn");
     for (int index = FIRST_CONFIG; index <= INDEX_INT_ENABLE; index++)
       if (saved[index] !== register_default(index))
         reg_write(register_address(index), saved[index]);
@@ -1352,6 +1398,8 @@ module carnelian_mot_tb;
       if (event_phase[number] == PHASE_EGRESS) begin
         hold_frame = frame;
         hold_word = trk_n[frame] > 1 ? 1 : 0;
+        if (event_action[number] == ACTION_FAB_RESET_LINK)
+          hold_word = trk_n[frame] - 1;
         hold_release = 0;
       end
       while (!event_due(number) && !play_abort)
@@ -1368,7 +1416,7 @@ module carnelian_mot_tb;
         core_reset_cycle = core_cycle;
         play_abort = 1;
       end else begin
-        fab_reset(event_action[number]);
+        fab_reset(event_action[number], event_delay[number]);
         hold_release = 1;
       end
     end
@@ -1590,6 +1638,23 @@ module carnelian_mot_tb;
     event_count = 0;
   endtask
 
+  task automatic run_link();
+    load_scenario(file_names[0]);
+    set_interrupt_enable(32'h3);
+    event_count = 0;
+    for (int frame = 1; frame < frame_total && event_count < MAX_EVENTS; frame++) begin
+      event_frame[event_count] = frame;
+      event_phase[event_count] = PHASE_EGRESS;
+      event_action[event_count] = ACTION_FAB_RESET_LINK;
+      event_delay[event_count] = 2 + event_count;
+      event_count++;
+    end
+    play(0, frame_total - 1, 0, 0);
+    event_count = 0;
+    if (link_arrivals == 0)
+      fail("no frame event reached INT_STATUS within the reads after a fabric reset");
+  endtask
+
   task automatic run_cfg_sweep();
     int replays;
     sweep_offsets = '{3, 2, 1, 0, 5, -1, -3, -6};
@@ -1675,12 +1740,15 @@ module carnelian_mot_tb;
     hold_release = 0;
     hold_waiting = 0;
     event_count = 0;
+    link_arrivals = 0;
     core_reset_cycle = 0;
     interrupted_play = 0;
     sweep_count = 0;
     sweep_mode = 0;
     det_random = 0;
     trk_random = 0;
+    trk_sweep = 0;
+    trk_stall_step = 0;
     bus_random = 0;
     frame_total = 0;
     scenario = "none";
@@ -1694,6 +1762,8 @@ module carnelian_mot_tb;
       frame_limit = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("fab_period_ns=%f", fab_period_ns))
+      fab_period_ns = 2.5;
     void'($urandom(seed));
     case (test_name)
       "workload", "backtoback": names = "workload";
@@ -1702,12 +1772,14 @@ module carnelian_mot_tb;
       "reset_core": names = "nonassign";
       "reset_fab": names = "random";
       "cfg_sweep": names = "cfg_in_frame";
+      "edges": names = "limits,rows";
+      "link": names = "confirm";
       default: names = "";
     endcase
     void'($value$plusargs("file=%s", names));
     split_names(names);
     $display("test %s, scenarios %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns", test_name, names, seed,
-             core_period_ns, FAB_PERIOD_NS);
+             core_period_ns, fab_period_ns);
 
     power_on_reset();
     ahb_acquire();
@@ -1731,9 +1803,14 @@ module carnelian_mot_tb;
         run_files();
       end
       "cases": run_files();
+      "edges": begin
+        trk_sweep = 1;
+        run_files();
+      end
       "reset_core": run_reset_core();
       "reset_fab": run_reset_fab();
       "cfg_sweep": run_cfg_sweep();
+      "link": run_link();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20)

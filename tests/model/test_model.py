@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import carnelian_model as model  # noqa: E402
 import gen_cases  # noqa: E402
-from carnelian_model import FORBIDDEN, STATE_MAX, STATE_MIN, STEP_BOUND, mac, sat24, solve  # noqa: E402
+from carnelian_model import FORBIDDEN, SLOTS, STATE_MAX, STATE_MIN, STEP_BOUND, mac, sat24, solve  # noqa: E402
 
 F = FORBIDDEN
 
@@ -395,6 +395,94 @@ class TrackManagement(unittest.TestCase):
         self.assertTrue(result.status & model.STATUS_BIRTH_DROP)
         result = tracker.run_frame([model.encode_detection(1000 * i, 0) for i in range(64)])
         self.assertFalse(result.status & model.STATUS_BIRTH_DROP)
+
+
+def track_fields(word):
+    return {
+        "x": model.signed(word, 24),
+        "y": model.signed(word >> 24, 24),
+        "vx": model.signed(word >> 48, 24),
+        "vy": model.signed(word >> 72, 24),
+        "slot": (word >> 112) & 0x3F,
+        "misses": (word >> 120) & 0xF,
+        "none": word >> 127,
+    }
+
+
+def built(build):
+    """Scenario of a generator function, written to a folder that is thrown away."""
+    committed = gen_cases.CASES
+    with tempfile.TemporaryDirectory() as folder:
+        gen_cases.CASES = folder
+        try:
+            return build()
+        finally:
+            gen_cases.CASES = committed
+
+
+class LimitScenarios(unittest.TestCase):
+    def test_scaled_distance(self):
+        s_inverse = model.SInverse(4194304, 0, 4194304, 45)
+        self.assertEqual(model.scaled_distance(0, 0, s_inverse, 8191, 0), 8191 * 8191 >> 11)
+        self.assertEqual(model.scaled_distance(0, 0, s_inverse, -32768, 32767), (32768 ** 2 + 32767 ** 2) >> 11)
+        self.assertIsNone(model.scaled_distance(0, 0, s_inverse, 32768, 0))
+        self.assertIsNone(model.scaled_distance(0, 0, s_inverse, 0, -32769))
+        small = model.SInverse(16, 0, 16, 8)
+        self.assertEqual(model.scaled_distance(5, 5, small, 8, 1), (16 * 9 + 16 * 16) << 4)
+
+    def test_square_offset_hits_every_target(self):
+        s_inverse = model.SInverse(4194304, 0, 4194304, 45)
+
+        def scaled(dx, dy):
+            return model.scaled_distance(0, 0, s_inverse, dx, dy)
+
+        for target in (0, 1, 0x1300, 0xFFFE, 0xFFFF, 0x10000, 0x1FFFF):
+            dx, dy = gen_cases.square_offset(scaled, target, 16_000)
+            with self.subTest(target=target):
+                self.assertEqual(scaled(dx, dy), target)
+
+    def test_gate_reach(self):
+        track = model.Track(slot=0, identifier=0, x=100, y=-100, s_inverse=model.SInverse(356, 0, 356, 17))
+        config = model.Config(gate_threshold=0x4000)
+        reach = gen_cases.gate_reach(lambda step: gen_cases.cost_from(track, config, track.x + step, track.y))
+        self.assertNotEqual(gen_cases.cost_from(track, config, track.x + reach, track.y), F)
+        self.assertEqual(gen_cases.cost_from(track, config, track.x + reach + 1, track.y), F)
+
+    def test_steep_births_saturate_by_less_than_half(self):
+        config = model.Config(dt=1, q_pos=0, q_vel=0, r_meas=0)
+        pairs = gen_cases.steep_births(config)
+        shifts = []
+        for p0_pos, p0_vel in pairs:
+            trial = model.Config(dt=1, q_pos=0, q_vel=0, r_meas=0, p0_pos=p0_pos, p0_vel=p0_vel)
+            shift, gain = gen_cases.velocity_gain(trial)
+            shifts.append(shift)
+            self.assertGreater(gain, STATE_MAX)
+            self.assertLessEqual(gain, STATE_MAX * 3 // 2)
+        self.assertEqual(shifts, list(range(-12, 1)))
+
+    def test_rows_puts_every_slot_on_top(self):
+        scenario = built(gen_cases.rows)
+        tops = set()
+        gaps = 0
+        live = []
+        for result in scenario.results:
+            if live:
+                tops.add(max(live))
+                gaps += live != list(range(len(live)))
+            live = [track_fields(word)["slot"] for word in result.words if not track_fields(word)["none"]]
+        self.assertEqual(tops, set(range(SLOTS)))
+        self.assertGreater(gaps, 30)
+
+    def test_limits_saturates(self):
+        scenario = built(gen_cases.limits)
+        fields = [track_fields(word) for result in scenario.results for word in result.words]
+        for name in ("x", "y", "vx", "vy"):
+            with self.subTest(field=name):
+                self.assertIn(STATE_MAX, [item[name] for item in fields])
+                self.assertIn(STATE_MIN, [item[name] for item in fields])
+        self.assertIn(14, [item["misses"] for item in fields])
+        self.assertIn(-(1 << 22), [item["x"] for item in fields])
+        self.assertIn((1 << 22) - 1, [item["y"] for item in fields])
 
 
 class ScenarioFiles(unittest.TestCase):
