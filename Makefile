@@ -3,7 +3,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := layout
 .PHONY: ci synth layout floorplan power place picture spare-map floorplan-check \
 	ci-flow ci-floorplan-check ci-equivalence layout-clean FORCE \
-	cts route final gds views signoff signoff-quick
+	cts route final gds views signoff signoff-quick signoff-power routed-picture
 
 ci:
 	scripts/ci.sh
@@ -90,6 +90,88 @@ $(LAYOUT_STAMPS)/cts.sha: $(LAYOUT_RESULTS)/3_placed.odb $(LAYOUT_MODES) $(ROUTE
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
 	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/3_placed.odb,flow/clock_tree.tcl)
+
+route: $(LAYOUT_RESULTS)/5_route.odb
+
+$(LAYOUT_STAMPS)/global_route.sha: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_MODES) $(ROUTE_SETUP) flow/global_route.tcl FORCE
+	@scripts/stamp.sh $@ "$(LAYOUT_RUN)" $(filter-out FORCE,$^)
+
+$(LAYOUT_RESULTS)/5_global_route.odb: $(LAYOUT_STAMPS)/global_route.sha
+	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/4_cts.odb,flow/global_route.tcl)
+
+$(LAYOUT_STAMPS)/detailed_route.sha: $(LAYOUT_RESULTS)/5_global_route.odb $(LAYOUT_MODES) $(ROUTE_SETUP) \
+		flow/detailed_route.tcl FORCE
+	@scripts/stamp.sh $@ "$(LAYOUT_RUN)" $(filter-out FORCE,$^)
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_STAMPS)/detailed_route.sha
+	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/5_global_route.odb,flow/detailed_route.tcl)
+
+final: $(LAYOUT_RESULTS)/6_final.odb
+
+$(LAYOUT_STAMPS)/final.sha: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_MODES) $(ROUTE_SETUP) flow/final.tcl FORCE
+	@scripts/stamp.sh $@ "$(LAYOUT_RUN)" $(filter-out FORCE,$^)
+
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_STAMPS)/final.sha
+	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/5_route.odb,flow/final.tcl)
+
+# the GDS is merged from the DEF and the kit's cell layouts by the open layout viewer's module; the
+# SRAMs have no layout and stay empty cells
+PYTHON_EXE ?= python3
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_CELL_GDS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(LAYOUT_RESULTS)/6_final.gds
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $(LAYOUT_RESULTS)/6_final.def --lyt $(KIT_DIR)/KLayout/asap7.lyt \
+		--lef $(SYNTH_LEFS) --gds $(KIT_CELL_GDS) --empty 'fakeram*' --top $(TOP) --out $@ \
+		> $(LAYOUT_LOGS)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(LAYOUT_LOGS)/gds.log; exit 1; }
+
+# hand-off views
+# each corner's timing model is written in a session of its own, from constraints without the
+# driving cell, which would otherwise count into every arc
+VIEWS_DIR = $(LAYOUT_DIR)/views
+VIEW_CORNERS = slow fast
+
+views: $(VIEWS_DIR)/$(TOP).lef
+
+$(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_MODES) \
+		$(ROUTE_SETUP) flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_DIR)/func_views.sdc
+	@for corner in $(VIEW_CORNERS); do \
+		RESULTS=$(LAYOUT_RESULTS) REPORTS=$(LAYOUT_REPORTS) INPUT_DB=$(LAYOUT_RESULTS)/6_final.odb \
+		VIEWS=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_SDC=$(VIEWS_DIR)/func_views.sdc \
+			$(LAYOUT_RUN) -log $(LAYOUT_LOGS)/views_$$corner.log flow/views.tcl > /dev/null \
+			|| { tail -n 30 $(LAYOUT_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/$(TOP).gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/$(TOP).v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
+	cp $(LAYOUT_RESULTS)/6_final_func.sdc $(VIEWS_DIR)/$(TOP)_func.sdc
+	cp $(LAYOUT_RESULTS)/6_final_shift.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+
+# sign-off
+# the grid's feed points follow the outline, so they are copied into the configuration first
+SIGNOFF_CONFIG = signoff/carnelian_mot.toml
+
+signoff-power: $(LAYOUT_RESULTS)/2_power.odb
+	tclsh flow/power_sources.tcl $(SIGNOFF_CONFIG) $(LAYOUT_RESULTS)/power_sources.toml
+
+signoff-quick: final gds signoff-power
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/quick
+
+signoff: final gds views signoff-power
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) checks SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v FIGURES_DEF=$(LAYOUT_RESULTS)/6_final.def
+
+routed-picture: runs/routed.png
+
+runs/routed.png: $(LAYOUT_RESULTS)/6_final.odb flow/picture.tcl
+	mkdir -p runs
+	DEF=$(LAYOUT_RESULTS)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/routed_picture.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_LOGS)/routed_picture.log; exit 1; }
 
 # pictures are drawn by the open viewer from the DEF
 picture: runs/placed.png

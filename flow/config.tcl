@@ -71,3 +71,46 @@ set timing_focus {
     "into the running minimum" {-to u_solver/column_minimum*}
     "from end_at_dummy" {-from u_solver/dummy_below*}
 }
+
+# corners and modes after placement
+# the macros have one typical view, which serves both corners under the constraints' derates
+set corner_process {slow SS fast FF}
+set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}
+
+# ports
+set port_buffer BUFx2_ASAP7_75t_L
+
+# clock tree
+# clock wires are estimated on M5, where the trunks run, and the tree is built of BUFx12 alone; each
+# macro clock pin loads 25 fF, so the buffer behind its clock gate is a BUFx12 too
+set clock_wire_layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 55
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_lead 80
+
+# timing repair
+# slew and load keep a fifth of their limits in hand, which the routed wires took up to 4% past
+# the limit at the slow corner
+set setup_margin 15
+set hold_margin 5
+set slew_margin 20
+set cap_margin 20
+set repair_utilization 70
+
+# global route
+set route_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1}
+
+# fill
+# fillers of both flavours go in before detailed routing, because the decap cells carry M1 of their own
+set filler_cells {}
+foreach flavour $vt_flavours {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# supply rc
+# the platform gives M8 and M9 no resistance, which stops any analysis of the grid
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
