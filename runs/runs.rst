@@ -178,7 +178,8 @@ Whole sign-off (full-1)
   The unread inputs are the byte offset, size, htrans bit 0, write-data bits 31 to 24 and the ignored
   detection bits; they are now listed with their reasons, and ``--only structure`` then passes (7 of 7).
   The crossings are now listed by scheme (reset, synchroniser, and the configuration and status words
-  as qualified data).
+  as qualified data, and the scan output of the fab_clk chain as other, since it carries data only in
+  shift mode); ``--only crossings`` then passes (9 of 9).
   An earlier quick timing run had shown 57 ports with no buffer and 4 slew misses on a clock-gate net of
   u_trk_mean; both were mended in the flow before full-1, whose electrical check passed 13 of 13.
   Not yet run on the current layout: a whole sign-off with --record.
