@@ -161,9 +161,12 @@ signoff-power: $(LAYOUT_RESULTS)/2_power.odb
 signoff-quick: final gds signoff-power
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/quick
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; the project's own checks run whatever the verdict
+SIGNOFF_FLAGS ?=
 signoff: final gds views signoff-power
-	signoff run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) checks SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v FIGURES_DEF=$(LAYOUT_RESULTS)/6_final.def
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) checks SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v FIGURES_DEF=$(LAYOUT_RESULTS)/6_final.def || status=1; \
+	exit $$status
 
 routed-picture: runs/routed.png
 
