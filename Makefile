@@ -166,6 +166,7 @@ SIGNOFF_FLAGS ?=
 signoff: final gds views signoff-power
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) checks SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v FIGURES_DEF=$(LAYOUT_RESULTS)/6_final.def || status=1; \
+	$(MAKE) check-focus || status=1; \
 	exit $$status
 
 routed-picture: runs/routed.png
@@ -213,7 +214,7 @@ FORCE:
 include tools/scan_sim.mk
 
 .PHONY: checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
-	check-layout-figures-bad
+	check-layout-figures-bad check-focus check-focus-bad
 
 CHECKS_DIR = build/checks
 CHECK_THREADS = 2
@@ -293,6 +294,30 @@ define layout_figures
 		echo "exit status $$status" >> $(2)/spares.log
 	@scripts/check_verdict.sh check-layout-figures "$(1)=$(2)/figures.log" "=$(2)/spares.log"
 endef
+
+# setup slack of the focus paths (flow configuration) on the routed layout at the slow corner, against
+# their floors: $(call focus_run,SDC,FOLDER)
+define focus_run
+	@mkdir -p $(2)
+	@RESULTS=$(LAYOUT_RESULTS) REPORTS=$(2) INPUT_DB=$(LAYOUT_RESULTS)/6_final.odb VIEW_CORNER=slow \
+		VIEW_SDC=$(1) FOCUS_REPORT=$(2)/focus.txt $(LAYOUT_RUN) flow/focus.tcl > $(2)/focus.log 2>&1; \
+		echo "exit status $$?" >> $(2)/focus.log
+	@scripts/check_verdict.sh check-focus "=$(2)/focus.log"
+endef
+
+check-focus check-focus-bad: THREADS = $(CHECK_THREADS)
+
+check-focus:
+	$(call focus_run,constraints/func.sdc,$(CHECKS_DIR)/focus)
+
+# core_clk 400 ps faster
+check-focus-bad:
+	@mkdir -p $(CHECKS_DIR)/focus_bad
+	@sed 's/-name core_clk -period 1111 /-name core_clk -period 711 /' constraints/func.sdc \
+		> $(CHECKS_DIR)/focus_bad/func.sdc
+	@! cmp -s constraints/func.sdc $(CHECKS_DIR)/focus_bad/func.sdc \
+		|| { echo "check-focus-bad: no core_clk period to change"; exit 2; }
+	$(call focus_run,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad)
 
 check-layout-figures check-layout-figures-bad: THREADS = $(CHECK_THREADS)
 
