@@ -24,7 +24,7 @@ step() {
 
 
 step model python3 -m unittest discover -s tests/model -v
-step function signoff run signoff/carnelian_mot.toml --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/carnelian_mot.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step flow make ci-flow
 step equivalence make ci-equivalence
 step early signoff run signoff/carnelian_mot.toml --early build/layout/ci/placed.def --out build/ci/early
