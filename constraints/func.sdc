@@ -59,9 +59,31 @@ set_false_path -hold -from [get_ports ahb_hresetn] -to [get_clocks core_clk]
 
 # scan ports
 # the chains carry nothing while scan_en is low, so the scan ports are only bounded here and the
-# shift mode holds them to their budgets; the zero delays only give the ports a clock
-set_input_delay 0 -clock core_clk [get_ports scan_in[*]]
-set_output_delay 0 -clock core_clk [get_ports scan_out[*]]
+# shift mode holds them to their budgets; the zero delays give each port the clock of the flops it
+# meets, counted from their mean clock arrival as in the shift mode, so that the tree's insertion
+# delay reads as no hold miss
+set fab_flops {}
+foreach flop [all_registers -clock fab_clk -cells] {
+    lappend fab_flops [get_full_name $flop]
+}
+foreach port [get_ports scan_in[*]] {
+    set outside $core_outside
+    foreach flop [get_fanout -from $port -endpoints_only -only_cells -flat] {
+        if {[get_full_name $flop] in $fab_flops} {
+            set outside $fab_outside
+        }
+    }
+    set_input_delay {*}$outside 0 $port
+}
+foreach port [get_ports scan_out[*]] {
+    set outside $core_outside
+    foreach flop [get_fanin -to $port -startpoints_only -only_cells -flat] {
+        if {[get_full_name $flop] in $fab_flops} {
+            set outside $fab_outside
+        }
+    }
+    set_output_delay {*}$outside 0 $port
+}
 set_max_delay 2500 -from [get_ports scan_in[*]]
 set_max_delay 2500 -to [get_ports scan_out[*]]
 
