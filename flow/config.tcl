@@ -8,8 +8,10 @@ set tie_low TIELOx1_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 
 # floorplan
-# an empty core size derives the outline from the netlist; a width and height in um fix it
-set core_size {}
+# an empty core size derives the outline from the netlist; a width and height in um fix it, as they
+# are since RTL freeze, at the outline that the frozen RTL's netlist gave (specification, Sizes and
+# margins)
+set core_size {235.926 147.420}
 set utilization 0.56
 set layout_growth 0.15
 set aspect 1.6

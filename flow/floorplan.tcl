@@ -58,7 +58,10 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
 if {[llength $core_size] == 2} {
-    lassign $core_size core_width core_height
+    # a fixed size is taken in whole rows and sites, computed as a derived one is
+    lassign $core_size width height
+    set core_height [expr {round($height / $row_height) * $row_height}]
+    set core_width [expr {round($width / $site_width) * $site_width}]
 } else {
     set core_height [expr {ceil(sqrt($core_target / $aspect) / $row_height) * $row_height}]
     set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
