@@ -62,7 +62,9 @@ set spare_share 0.02
 set spare_grid 30.0
 set spare_side_step 30.0
 set spare_reach 25.0
-set post_place_growth 0.06
+# the spares' budget counts the growth of cell area from global placement to the routed layout; the
+# routed layout grew 6.3% (8,995 to 9,562 um2) and its spares came to 1.99% at a budget of 6%
+set post_place_growth 0.10
 
 # placement
 set place_density 0.62
