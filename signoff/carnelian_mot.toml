@@ -74,13 +74,6 @@ scheme = "qualified"
 from = ["u_status_sync.word", "u_status_sync.word_reserved", "u_status_sync.word_error"]
 reason = "the core holds the captured status word until the fab side acknowledges it, and the fab side takes it only on the synchronized request toggle"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flop of the fab_clk scan chain drives a scan output, which the functional constraints time on core_clk, and which carries data only in shift mode"
-
 [power.sources]
 VDD = [
     ["M9", 19.323, 19.870],
