@@ -136,7 +136,7 @@ VIEW_CORNERS = slow fast
 views: $(VIEWS_DIR)/$(TOP).lef
 
 $(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_MODES) \
-		$(ROUTE_SETUP) flow/views.tcl
+		$(ROUTE_SETUP) flow/views.tcl scripts/spare_map.tcl
 	@mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' constraints/func.sdc > $(VIEWS_DIR)/func_views.sdc
 	@for corner in $(VIEW_CORNERS); do \
@@ -150,6 +150,10 @@ $(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final
 	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
 	cp $(LAYOUT_RESULTS)/6_final_func.sdc $(VIEWS_DIR)/$(TOP)_func.sdc
 	cp $(LAYOUT_RESULTS)/6_final_shift.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+	cp $(LAYOUT_REPORTS)/scan_chains.txt $(VIEWS_DIR)/$(TOP)_scan_chains.txt
+	INPUT_DB=$(LAYOUT_RESULTS)/6_final.odb REPORTS=$(VIEWS_DIR) $(LAYOUT_RUN) scripts/spare_map.tcl \
+		> $(LAYOUT_LOGS)/views_spare_map.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/views_spare_map.log; exit 1; }
+	mv $(VIEWS_DIR)/spare_map.txt $(VIEWS_DIR)/$(TOP)_spare_map.txt
 
 # sign-off
 # the grid's feed points follow the outline, so they are copied into the configuration first

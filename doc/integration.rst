@@ -5,6 +5,36 @@ Carnelian-MOT is delivered as one hardened block, ``carnelian_mot``, with its GD
 SPEF and SDC.
 These notes give what the chip level must provide and what it can rely on.
 
+Hand-off views
+--------------
+
+``make views`` writes them to the layout's views folder from the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - carnelian_mot.gds
+     - the merged layout; the SRAMs are abstracts (fakeram) with no layout of their own
+   * - carnelian_mot.lef
+     - abstract of the block: outline 240.246 by 151.740 um, signal pins on M4 to M7, VDD and VSS on the
+       M9 straps, and obstructions on M1 to M9
+   * - carnelian_mot_slow.lib, carnelian_mot_fast.lib
+     - timing models at the slow (SS) and fast (FF) corners, each written in a session with that corner
+       alone, from the functional constraints without the driving cell
+   * - carnelian_mot.v, carnelian_mot.spef
+     - the routed netlist and its parasitics
+   * - carnelian_mot_func.sdc, carnelian_mot_shift.sdc
+     - the constraints of the functional and the scan shift mode
+   * - carnelian_mot_scan_chains.txt
+     - each chain's clock, length, ports and flops in shift order
+   * - carnelian_mot_spare_map.txt
+     - every spare cell with its master and position, for the metal-only respin
+
+The SRAMs' timing and power rest on one typical abstract view used at every corner, so figures that
+involve them are estimates.
+
 Clocks and resets
 -----------------
 

@@ -61,7 +61,7 @@ puts $map [format "spare cells      %d in %d clusters" [expr {[llength [join [di
 puts $map [format "spare area       %.1f um2 of %.1f um2, %.2f%%" $spare_area $cell_area [expr {100 * $share}]]
 puts $map [format "farthest point   %s, %.1f um from a spare flop" $worst_point $worst]
 puts $map ""
-puts $map "cell x_um y_um"
+puts $map "cell master x_um y_um"
 foreach cluster [lsort -integer [dict keys $clusters]] {
     foreach cell [lsort -index 0 [dict get $clusters $cluster]] {
         lassign $cell name master x y
