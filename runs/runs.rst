@@ -81,6 +81,80 @@ corner, so they are estimates.
      - 0
      - 65,803
      - 9,544 logic, 9,609 macros
+   * - full-2
+     - commit f60676e (flow e532a52)
+     - whole sign-off with --record
+     - +42.7
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 65,803
+     - 9,544 logic, 9,609 macros
+   * - route-2
+     - frozen
+     - routed, flow's own timing
+     - +32.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 64,982
+     - 19,031 with macros
+   * - route-3
+     - frozen
+     - routed, flow's own timing
+     - +17.7
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 64,994
+     - 19,091 with macros
+   * - route-4
+     - frozen
+     - routed, flow's own timing
+     - +32.1
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 64,982
+     - 19,031 with macros
+   * - route-5
+     - frozen
+     - routed, flow's own timing
+     - +22.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 66,589
+     - 19,186 with macros
+   * - full-3
+     - frozen (flow f19ca4a)
+     - stopped after crossings failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - full-4
+     - frozen (flow 8b6332c)
+     - whole sign-off with --record
+     - +34.2
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 66,579
+     - 9,577 logic, 9,609 macros
+
+The RTL of commit f60676e is the frozen RTL (Carnelian-MOT specification, RTL freeze); the runs after
+full-1 change the flow, the constraints and the sign-off configuration only, and name the commit of
+those.
 
 Records
 -------
@@ -182,4 +256,143 @@ Whole sign-off (full-1)
   shift mode); ``--only crossings`` then passes (9 of 9).
   An earlier quick timing run had shown 57 ports with no buffer and 4 slew misses on a clock-gate net of
   u_trk_mean; both were mended in the flow before full-1, whose electrical check passed 13 of 13.
-  Not yet run on the current layout: a whole sign-off with --record.
+  The next whole run on that layout is full-2.
+
+Whole sign-off with --record (full-2)
+  ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout rebuilt the same layout as full-1 (the same
+  figures to the last digit) and passed 28 checks.
+  record failed only because its pending row still stood over a check that now passed; five checks were
+  not applicable (frozen, antenna, rebuilt, levels, faults: no frozen database, the kit has no antenna
+  rules, no committed view is listed as rebuilt, no hardened block, no project-specific fault listed).
+  The project's own checks then ran on the routed layout for the first time, and the spare share
+  failed there: 1.97% of cell area, against 2.07% on the placed layout, because the spares' budget
+  allowed 6% of growth after global placement and the routed layout grew more.
+
+  .. code-block:: text
+
+     FAIL  record  fail pending/*: nothing fails under the pending row carnelian_mot:record: remove the row
+     SIGNOFF FAIL carnelian_mot (not signed off): 28 passed; failed: record
+     check-layout-figures: FAIL, spares: 1.97% of cell area (target 2%), farthest point (146, 96) 22.7 um
+
+Scan port delays in the functional mode (route-2)
+  In full-2, before repair behind the tree, 198 register scan inputs missed hold, the worst by 265.8 ps
+  (func, SS).
+  The functional constraints gave the scan ports zero delays on the ideal core_clk, so the port paths
+  were timed against the whole insertion delay of the tree; no data moves on them with scan_en low.
+  The ports now take the clock of their chain at its registers' mean arrival, as in the shift mode.
+  Before repair the scan-input misses fell to a worst of 25.2 ps (the shift-mode chain paths), and the
+  routed layout lost 831 cells (65,813 to 64,982) and 121 um2, with the flow's setup slack at +32.1 ps.
+
+Fixed outline (route-3, route-4)
+  At RTL freeze the outline that the netlist gives was written into the flow as a fixed size.
+  Taken as written, 147.420 um differed from the derived 546 rows by a rounding step, and the north
+  strip's region moved down by 1 nm; the layout then differed throughout, with the flow's setup slack at
+  +17.7 ps instead of +32.1 ps (route-3), which shows how much a small change moves this flow's result.
+  A fixed size is now snapped to rows and sites as a derived one is, and route-4 reproduced route-2.
+
+Spare share on the routed layout (route-5)
+  The spares' budget now allows 10% of growth after global placement.
+  The spares grew from 190.6 to 198.2 um2 (1,536 cells in 71 clusters), and on the routed layout they
+  came to 2.04% of cell area, with every point of the core within 22.7 um of a spare flop.
+  The layout differed throughout again: repair on the global routes resized 4,763 cells and added 935
+  buffers for a setup miss of 5.1 ps, and 860 hold buffers for the 5 ps hold margin on the shift-mode
+  chain paths; the routed layout holds 66,589 cells.
+
+Stale crossing entry (full-3)
+  With the scan ports timed on their own chain's clock, the crossing entry for the fab_clk chain's scan
+  output matched nothing, and crossings failed on it; the run was stopped and the entry removed
+  (``--only crossings,structure`` then passed, 7 of 7 each).
+
+Whole sign-off (full-4)
+  ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 8b6332c rebuilt synthesis, the
+  layout and the views in about 5 minutes, then ran the whole sign-off at -j 8 (38 minutes) and the
+  project's own checks.
+  The sign-off passed, and wrote runs/signoff.csv, which the next whole run compares against.
+
+  .. code-block:: text
+
+     PASS  crossings    7 of 7 items passed
+     PASS  slack        42 of 42 items passed
+     PASS  clocks       16 of 16 items passed
+     PASS  ir           2 of 2 items passed
+     PASS  mutants      2 of 2 items passed
+     N/A   faults       no [[fault]] is listed for this run
+     N/A   record       14 figures were written to runs/signoff.csv, not compared
+     figures: bench_frame_cycles=28876 synth_cells=56577 die_area_um2=36455 core_area_um2=34780
+       cell_area_um2=9576.5 power_mw=41.208 setup_slack_ns=0.034206 hold_slack_ns=0.006157
+     SIGNOFF PASS carnelian_mot: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     check-scan: PASS, 16 chains (10441 flops) shift 10599 known bits in and out
+     check-reset-x: PASS, RTL: 6 control outputs known in 651 samples over 200 fab_clk cycles after reset;
+       synthesized netlist: the same
+     check-layout-figures: PASS, utilization 55.6% (at most 56%), SLVT 2.5% of cells (at most 32%);
+       spares: 2.04% of cell area (target 2%), farthest point (146, 96) 22.7 um from a spare flop
+     check-focus: PASS, into the running minimum +84.0 ps (floor +0.0), from end_at_dummy +728.5 ps
+       (floor +400.0) at func_slow, routed and extracted
+
+  Against full-1: setup +42.7 to +34.2 ps (func, SS), hold +6.5 to +6.2 ps (FF), power 41.3 to 41.2 mW,
+  IR drop 1.78% (VSS; VDD 1.16%) in both, clock skew 19.8 to 29.1 ps, port registers within 11.9 and
+  15.1 ps of the mean arrival, insertion delay 261 ps at SS; cells 65,803 to 66,579.
+  Written down from the run's notes: the rtl check compared 527 of its 32,961 points (the gate lane's
+  quadratic-form products) by 20,000 random cycles, not by proof; the drc check ran the deck on 80 of the
+  die's 400 windows; 53,769 markers of 17 rules that stock blocks also break were not judged; the SRAMs'
+  power is the limits' estimate.
+
+Cells per unit at routing (full-4)
+  The routed netlist of full-4 holds 66,589 cells, taps and fill aside (signoff counts 66,579 placed
+  cells), and its synthesized netlist
+  56,587 (runs/records, the units files of full-4, written by the cells-per-unit script; signoff counts
+  56,577 synthesized cells).
+  The 5,427 cells at the top level of the routed netlist are the clock trees, the port, repair and hold buffers, the ties and
+  the 1,536 spare cells.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - unit
+       - plan
+       - synthesis, frozen RTL
+       - routed, full-4
+     * - u_solver
+       - 24,000
+       - 30,433
+       - 33,574
+     * - u_kalman
+       - 8,000
+       - 8,830
+       - 9,129
+     * - u_gate_lane
+       - 5,500
+       - 8,159
+       - 8,379
+     * - u_packer_a and u_packer_b
+       - 1,200
+       - 1,772
+       - 1,817
+     * - u_track_mgr
+       - 2,000
+       - 3,185
+       - 3,541
+     * - u_trk_egress
+       - 800
+       - 978
+       - 1,004
+     * - u_det_ingress and u_frame_ctrl
+       - 1,500
+       - 342
+       - 382
+     * - u_ahb_regs, u_cfg_sync and u_status_sync
+       - 2,500
+       - 2,761
+       - 2,813
+     * - top level and the macro wrappers
+       -
+       - 127
+       - 5,950
+     * - total
+       - about 47,000
+       - 56,587
+       - 66,589
+
+  Against the plan's 50,000 placed cells at 56%, the routed layout has 66,589 cells at 55.6%
+  utilization; the plan's size is corrected to the measured count (SOLVER_LANES), and the outline was
+  drawn for the measured area, so utilization holds.
