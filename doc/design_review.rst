@@ -11,13 +11,14 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 7 30 27
+   :widths: 5 25 6 25 19 20
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
      - test or run
+     - result so far
    * - DR-01
      - With det_valid held high, the next frame fills the free bank about one frame before its own
        processing starts, so a frame measured from its first accepted detection reads about 55,900 cycles
@@ -27,6 +28,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        after the previous frame's last track word is accepted. The workload contains a frame that the model
        shows to take all 2,080 solver steps. Back-to-back frames are a separate run.
      - bench run ``test=workload`` (FIGURE frame_cycles, limit 40,000); bench run ``test=backtoback``
+     - full-4: the workload frame took 28,876 cycles; backtoback passed
+
    * - DR-02
      - Two tracks and one detection with rows (0x2000, forbidden...) and (0x1000, forbidden...): with
        saturated distances the second search moves row 0 onto a forbidden column at a finite reduced distance,
@@ -38,6 +41,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        detection count, and costs above the non-assignment cost.
      - model tests against a brute-force optimum (both matrices and random gated matrices); bench scenario
        ``nonassign`` with the non-assignment cost at 0xFF
+     - model tests pass; ``nonassign`` passed in full-4
+
    * - DR-03
      - Apply A toggles the request, apply B reloads the hold register and toggles it back before the frame
        boundary, so neither is taken, or the core captures a mix of A and B.
@@ -46,6 +51,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        queued (one deep) and sent after the acknowledge, and APPLY_PENDING and APPLY_QUEUED are readable.
      - bench run ``test=cfg_sweep`` (second apply swept 0 to 3 cycles before the boundary); bench scenario
        ``cfg_in_frame``
+     - ``cfg_sweep`` and ``cfg_in_frame`` passed in full-4
+
    * - DR-04
      - In update, the Kalman datapath and track management both write the mean word; a hit recorded by one
        is overwritten with the old history by the other, and confirmation comes late or never.
@@ -54,6 +61,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        once, merges, and writes once. Births run in a second pass.
      - the SRAM wrappers' assertion of one driver per cycle, in every bench run; bench scenario ``confirm``
        (confirmed in exactly frame M)
+     - no assertion fired in full-4's bench runs; ``confirm`` passed
+
    * - DR-05
      - A core reset alone returns a toggle to 0 while the other side still holds 1, so a frame that never
        ended is reported, or a request is seen that was never made. The resend after a core reset cancels
@@ -64,6 +73,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        reset is a single toggle from 0.
      - bench runs ``test=reset_core`` and ``test=reset_fab``, after odd and even numbers of frames and
        applies
+     - ``reset_core`` (two runs) and ``reset_fab`` passed in full-4
+
    * - DR-06
      - A synchronized fab reset would still hold the slave at the first edge after release, so a write in
        that cycle would complete with OKAY and be lost.
@@ -71,6 +82,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - ahb_hresetn is the AHB-Lite reset, released synchronously to fab_clk by the fabric, and is used as a
        synchronous reset under the AHB-Lite input budget. ahb_hreadyout is high in reset.
      - bench run ``test=reset_fab`` (an access in the first cycle after ahb_hresetn rises)
+     - ``reset_fab`` passed in full-4
+
    * - DR-07
      - The later in-search non-assignment test is about 27 gates in five levels plus a hop between spare
        clusters, about 275 ps at the slow corner, more than the 250 ps reserve; the scan flop has only an
@@ -82,6 +95,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        types, inverters included. A comparator in the base was not taken, because it would serve no function
        of the base.
      - slack of the paths from ``end_at_dummy`` in every placed run's timing report
+     - full-4 (make check-focus): +728.5 ps from ``u_solver/dummy_below`` at SS on the routed, extracted layout, against the floor of 400 ps
+
    * - DR-08
      - The excess-detection event is a one-cycle core_clk pulse. A sticky flag on fab_clk would catch it
        with a probability of about 44%, and a core_clk flag without a synchronized clear would cross unsafely.
@@ -89,6 +104,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - The flag is a core_clk spare flop set by the drop event and cleared by the held, synchronized status
        clear, feeding a reserved bit of the core-side status capture.
      - the respin's bench run with a frame of more than 64 detections
+     - not run: the respin (revision A1) is not built yet
+
    * - DR-09
      - The bands added up to 214.75 of 215 um with no halos, so cost column B and the track-state column
        abutted on the south edge, and the point (151.5, 0) was 33 um from any row.
@@ -96,6 +113,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - A 10 um cell channel between cost column B and the track-state column, 2 um halos, spare clusters
        along both long sides of every macro column at most 30 um apart, and a redrawn outline.
      - the floorplan check in CI; the spare-distance script over a 1 um grid of the whole core
+     - the floorplan check passes in CI; full-4's routed layout: every point of a 1 um grid over the core, macros included, within 22.7 um of a spare flop (at most 25), spares 2.04% of cell area
+
    * - DR-10
      - M6 and M8 both run horizontally, so without M7 straps current reaches M6 only where straps happen to
        overlap; and one feed point a bump at about 1.8 W/mm2 scales to about 3.0% drop before the macros'
@@ -104,6 +123,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - Sparse M7 straps at the kit's cut pitches, feed points under each 16 um bump pad, a clock gate on
        each macro clock, and the budget counted with the Liberty macro power.
      - signoff's power and ir checks on the routed layout, at most 3% on each rail
+     - full-4: grid passed (M7 straps and the M6 to M9 vias), feed points at the M9 sites of both bump arrays, a clock gate on each macro clock; power 41.2 mW, IR drop 1.16% on VDD and 1.78% on VSS
+
    * - DR-11
      - A 32-way minimum is five compare-select levels of about 225 ps each, 1,125 ps of logic, so two cycles
        of the step as first planned missed 1.111 ns by about 260 ps.
@@ -111,6 +132,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - No cycle holds more than three levels. Each half's tree is split over cycles 4 to 6, and the halves
        combine in cycle 6.
      - placed slow-corner slack of the paths into the running minimum
+     - full-4 (make check-focus): +84.0 ps into ``u_solver/column_minimum`` at SS, routed and extracted
+
    * - DR-12
      - Hold buffers on the 1,796 macro inputs (3,600 to 9,000 cells) and 8 to 24% area growth from the scan
        netlist to routing were left out, giving 58 to 63% utilization and 55,000 to 62,000 placed cells.
@@ -119,6 +142,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        paths allow, and the planned size is corrected if SOLVER_LANES cannot reach 50,000. The limits' cell
        ceiling of 100,000 stays at twice the plan, since synthesis settings alone move the count by half.
      - cells per unit at synthesis and at placement, in the runs table
+     - full-4: 66,579 placed cells and 55.6% utilization against the plan's 50,000 and 56%; cells per unit at synthesis and at routing in the runs (SOLVER_LANES, Cells per unit at routing)
+
    * - DR-13
      - Tracks 0 and 1 both gate only detection 0, at costs 1000 and 10. Row 0 takes column 0, row 1's
        search finds no other finite column and is abandoned, and the result keeps the cost of 1000, against
@@ -129,6 +154,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        potentials and distances stay within 25 bits.
      - model tests (the compete case and random matrices against a brute-force optimum); bench scenario
        ``compete``; the solver's unit testbench
+     - model tests pass; ``compete`` passed in full-4; the solver's unit bench passes
+
    * - DR-14
      - A configuration applied while the core waits between prediction and the next frame's detections
        reaches gating and update but not the prediction of that frame.
@@ -137,6 +164,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        The core captures a configuration only while no frame is in process, so a frame uses one
        configuration throughout.
      - bench scenario ``cfg_in_frame``; bench run ``test=cfg_sweep``
+     - ``cfg_in_frame`` and ``cfg_sweep`` passed in full-4
+
    * - DR-15
      - A status clear issued while servicing frame N's interrupt also clears a flag set early in frame N+1,
        which is then never reported.
@@ -145,6 +174,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        after it. An event in the clearing cycle sets its flag again.
      - bench run ``test=random`` with status clears between frames; the respin's bench run for the excess
        flag
+     - ``random`` (seeds 1 and 2) passed in full-4; the excess flag is for the respin
+
    * - DR-16
      - A deferred apply copies the staging registers when the acknowledge returns, so a staging write made
        after the apply reaches the core with the rest of the earlier set.
@@ -152,3 +183,4 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - A deferred apply copies the staging registers into a snapshot register at once, and the snapshot is
        sent when the acknowledge returns. A later deferred apply replaces the whole snapshot.
      - bench run ``test=cfg_sweep`` (a staging write after a deferred apply)
+     - ``cfg_sweep`` passed in full-4

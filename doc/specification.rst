@@ -578,6 +578,39 @@ join M6 to M8, and an M8 and M9 mesh that carries only power.
 Each supply has a bump array at a 50 um pitch with 16 um pads, the two arrays offset by 25 um, and the
 points where M9 straps run under a pad are the supply's feed points.
 
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The outline is derived from the synthesized netlist.
+Each plain flop is counted at the area of its scan twin, which is about a quarter larger, and the sum is
+grown by 15% for the clock trees, timing repair, hold buffers, taps and spare cells.
+That area and the macros' area over 56% give the core area, and the core is then 1.6 times as wide as
+it is tall, rounded up to whole rows (0.27 um) and sites (0.054 um).
+The die adds a margin of 2.16 um on each side for the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized standard-cell area
+     - 7,808.7 um2
+   * - scan flops over plain ones
+     - 750.8 um2
+   * - predicted placed cell area (+15%)
+     - 9,843.5 um2
+   * - macro area (10 SRAMs)
+     - 9,609.0 um2
+   * - core at 56%
+     - 34,736.5 um2 asked, 235.926 by 147.420 um (34,780.2 um2) drawn
+   * - die
+     - 240.246 by 151.740 um (36,454.9 um2)
+
+These figures are from the layout flow's outline report on the frozen RTL (Carnelian-MOT runs, run
+``full-4``).
+The routed layout of that run holds 9,576.5 um2 of standard cells besides the macros, and its
+utilization as defined above is 55.6%.
+
 Clock structure
 ---------------
 
@@ -611,3 +644,17 @@ Revision A1 changes metal only, from spare cells, at most 30 gates a change.
    the solver's next state and has at least 400 ps of setup slack at the slow corner.
 2. A sticky status flag in STATUS bit 24, set by detection ingress's existing excess-drop event and cleared
    by the held status clear, in core_clk, captured with the rest of the status word.
+
+RTL freeze
+----------
+
+The RTL is frozen at the RTL of commit f60676e, which is the RTL that the whole sign-off runs ``full-1``,
+``full-2`` and ``full-4`` were built from (Carnelian-MOT runs); ``full-4`` gave SIGNOFF PASS.
+The outline of Sizes and margins is fixed with it: the layout flow now draws the core at 235.926 by
+147.420 um instead of deriving it from the netlist, and the die is 240.246 by 151.740 um.
+
+After freeze, an RTL change needs a reason from a sign-off or layout report, a review finding or a failing
+test, and is listed below with that reason; the planned metal-only changes of revision A1 are not RTL
+changes of the base.
+
+RTL changes after freeze: none.
