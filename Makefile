@@ -255,10 +255,7 @@ check-scan: $(CELL_SHIM)
 # one scan input of the netlist left open
 check-scan-bad: $(CELL_SHIM)
 	@mkdir -p $(CHECKS_DIR)/scan_bad
-	@awk '/\.SI\(/ && ++count == 500 { sub(/\.SI\([^)]*\)/, ".SI()") } 1' $(SCAN_NETLIST) \
-		> $(CHECKS_DIR)/scan_bad/netlist.v
-	@! cmp -s $(SCAN_NETLIST) $(CHECKS_DIR)/scan_bad/netlist.v \
-		|| { echo "check-scan-bad: the netlist has no scan input to open"; exit 2; }
+	@tests/faults/open_scan_input.sh $(SCAN_NETLIST) $(CHECKS_DIR)/scan_bad/netlist.v
 	$(call scan_shift,$(CHECKS_DIR)/scan_bad/netlist.v,$(CHECKS_DIR)/scan_bad)
 
 # four-state reset: $(call reset_x_run,FOLDER,FILES)
@@ -276,9 +273,8 @@ check-reset-x: $(CELL_SHIM)
 # the track egress's output valid flop without its reset
 check-reset-x-bad: $(CELL_SHIM)
 	@mkdir -p $(CHECKS_DIR)/reset_x_bad
-	@sed "/out_valid <= 1'b0;/d" rtl/trk_egress.sv > $(CHECKS_DIR)/reset_x_bad/trk_egress.sv
-	@! cmp -s rtl/trk_egress.sv $(CHECKS_DIR)/reset_x_bad/trk_egress.sv \
-		|| { echo "check-reset-x-bad: no reset of out_valid to remove"; exit 2; }
+	@patch -s -p1 -o - rtl/trk_egress.sv < tests/faults/trk_egress_no_reset.patch \
+		> $(CHECKS_DIR)/reset_x_bad/trk_egress.sv
 	@sed 's|^rtl/trk_egress.sv$$|$(CHECKS_DIR)/reset_x_bad/trk_egress.sv|' $(SYNTH_FILES) \
 		> $(CHECKS_DIR)/reset_x_bad/rtl.f
 	$(call reset_x_run,$(CHECKS_DIR)/reset_x_bad,$(CHECK_MODELS) -f $(CHECKS_DIR)/reset_x_bad/rtl.f \
@@ -317,10 +313,8 @@ check-focus:
 # core_clk 400 ps faster
 check-focus-bad:
 	@mkdir -p $(CHECKS_DIR)/focus_bad
-	@sed 's/-name core_clk -period 1111 /-name core_clk -period 711 /' constraints/func.sdc \
+	@patch -s -p1 -o - constraints/func.sdc < tests/faults/core_clk_faster.patch \
 		> $(CHECKS_DIR)/focus_bad/func.sdc
-	@! cmp -s constraints/func.sdc $(CHECKS_DIR)/focus_bad/func.sdc \
-		|| { echo "check-focus-bad: no core_clk period to change"; exit 2; }
 	$(call focus_run,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad)
 
 check-layout-figures check-layout-figures-bad: THREADS = $(CHECK_THREADS)
@@ -331,6 +325,5 @@ check-layout-figures:
 # every LVT logic cell swapped for its SLVT twin
 check-layout-figures-bad:
 	@mkdir -p $(CHECKS_DIR)/figures_bad
-	@sed -E '/TAPCELL|FILLER|DECAP/!s/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)L /\1SL /' $(FIGURES_DEF) \
-		> $(CHECKS_DIR)/figures_bad/layout.def
+	@tests/faults/slvt_swap.sh $(FIGURES_DEF) $(CHECKS_DIR)/figures_bad/layout.def
 	$(call layout_figures,$(CHECKS_DIR)/figures_bad/layout.def,$(CHECKS_DIR)/figures_bad)

@@ -74,6 +74,33 @@ scheme = "qualified"
 from = ["u_status_sync.word", "u_status_sync.word_reserved", "u_status_sync.word_error"]
 reason = "the core holds the captured status word until the fab side acknowledges it, and the fab side takes it only on the synchronized request toggle"
 
+# the project's own checks, each with a fault that it must catch
+[[fault]]
+name = "open_scan_input"
+build = "tests/faults/open_scan_input.sh build/layout/results/6_final.v build/layout/results/6_final.v"
+command = "make check-scan SCAN_NETLIST=build/layout/results/6_final.v"
+says = "check-scan: FAIL"
+needs = ["build/layout/results/6_final.v", "build/layout/reports/scan_chains.txt"]
+
+[[fault]]
+patch = "tests/faults/trk_egress_no_reset.patch"
+command = "make check-reset-x"
+says = "check-reset-x: FAIL"
+needs = ["build/synth/carnelian_mot.v"]
+
+[[fault]]
+name = "slvt_swap"
+build = "tests/faults/slvt_swap.sh build/layout/results/6_final.def build/layout/results/6_final.def"
+command = "make check-layout-figures FIGURES_DEF=build/layout/results/6_final.def"
+says = "check-layout-figures: FAIL"
+needs = ["build/layout/results/6_final.def"]
+
+[[fault]]
+patch = "tests/faults/core_clk_faster.patch"
+command = "make check-focus"
+says = "check-focus: FAIL"
+needs = ["build/layout/results/6_final.odb", "build/layout/results/6_final.spef"]
+
 [power.sources]
 VDD = [
     ["M9", 19.323, 19.870],
