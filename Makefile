@@ -1,3 +1,7 @@
+# the ASAP7 platform and a Python with the layout viewer's module, where this machine installs them
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= $(firstword $(wildcard /opt/eda/bin/python3) python3)
+
 include tools/tools.mk
 
 .DEFAULT_GOAL := layout
@@ -116,7 +120,6 @@ $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_STAMPS)/final.sha
 
 # the GDS is merged from the DEF and the kit's cell layouts by the open layout viewer's module; the
 # SRAMs have no layout and stay empty cells
-PYTHON_EXE ?= python3
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 KIT_CELL_GDS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
