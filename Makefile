@@ -174,6 +174,7 @@ signoff: final gds views signoff-power
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) checks SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v FIGURES_DEF=$(LAYOUT_RESULTS)/6_final.def || status=1; \
 	$(MAKE) check-focus || status=1; \
+	$(MAKE) check-equivalence-final || status=1; \
 	exit $$status
 
 routed-picture: runs/routed.png
@@ -210,6 +211,31 @@ ci-floorplan-check: floorplan-check spare-map
 ci-equivalence: $(LAYOUT_RESULTS)/3_placed.odb
 	$(call check_equivalence,$(LAYOUT_RESULTS)/3_placed.v,$(LAYOUT_DIR)/equivalence)
 
+# the routed netlist against the RTL, as CI checks the placed one; repair behind the tree resizes and
+# rebuilds logic, so the proof is made again on the netlist that is handed over
+# $(call equivalence_verdict,NETLIST,FOLDER): only a proof passes
+define equivalence_verdict
+	@mkdir -p $(2)
+	@if $(MAKE) --no-print-directory equivalence-run EQUIV_NETLIST=$(1) EQUIV_OUT=$(2)/run \
+			> $(2)/check.log 2>&1; then \
+		echo "check-equivalence-final: PASS, $(1) proved equal to the RTL with scan_en = 0 ($(2)/check.log)"; \
+	else \
+		echo "check-equivalence-final: FAIL, $(1) not proved equal to the RTL ($(2)/check.log)"; exit 1; \
+	fi
+endef
+
+equivalence-run:
+	$(call check_equivalence,$(EQUIV_NETLIST),$(EQUIV_OUT))
+
+check-equivalence-final:
+	$(call equivalence_verdict,$(LAYOUT_RESULTS)/6_final.v,$(CHECKS_DIR)/equivalence_final)
+
+# one NAND2 of the solver made an AND2
+check-equivalence-final-bad:
+	@mkdir -p $(CHECKS_DIR)/equivalence_final_bad
+	@tests/faults/swap_gate.sh $(LAYOUT_RESULTS)/6_final.v $(CHECKS_DIR)/equivalence_final_bad/netlist.v
+	$(call equivalence_verdict,$(CHECKS_DIR)/equivalence_final_bad/netlist.v,$(CHECKS_DIR)/equivalence_final_bad)
+
 layout-clean:
 	rm -rf $(LAYOUT_RESULTS) $(LAYOUT_REPORTS) $(LAYOUT_LOGS) $(LAYOUT_STAMPS) $(LAYOUT_DIR)/ci
 
@@ -221,7 +247,8 @@ FORCE:
 include tools/scan_sim.mk
 
 .PHONY: checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
-	check-layout-figures-bad check-focus check-focus-bad
+	check-layout-figures-bad check-focus check-focus-bad check-equivalence-final check-equivalence-final-bad \
+	equivalence-run
 
 CHECKS_DIR = build/checks
 CHECK_THREADS = 2

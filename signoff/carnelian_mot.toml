@@ -101,6 +101,13 @@ command = "make check-focus"
 says = "check-focus: FAIL"
 needs = ["build/layout/results/6_final.odb", "build/layout/results/6_final.spef"]
 
+[[fault]]
+name = "swap_gate"
+build = "tests/faults/swap_gate.sh build/layout/results/6_final.v build/layout/results/6_final.v"
+command = "make check-equivalence-final"
+says = "check-equivalence-final: FAIL"
+needs = ["build/layout/results/6_final.v", "build/synth/carnelian_mot.v"]
+
 [power.sources]
 VDD = [
     ["M9", 19.323, 19.870],
