@@ -151,6 +151,16 @@ corner, so they are estimates.
      - 0
      - 66,579
      - 9,577 logic, 9,609 macros
+   * - full-5
+     - frozen (flow e4ef168)
+     - whole sign-off
+     - +34.2
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 66,579
+     - 9,577 logic, 9,609 macros
 
 The RTL of commit f60676e is the frozen RTL (Carnelian-MOT specification, RTL freeze); the runs after
 full-1 change the flow, the constraints and the sign-off configuration only, and name the commit of
@@ -336,6 +346,23 @@ Whole sign-off (full-4)
   quadratic-form products) by 20,000 random cycles, not by proof; the drc check ran the deck on 80 of the
   die's 400 windows; 53,769 markers of 17 rules that stock blocks also break were not judged; the SRAMs'
   power is the limits' estimate.
+
+Whole sign-off with faults and record (full-5)
+  After full-4, the configuration gained a fault for each of the project's own checks (an open scan
+  input, the output valid flop without its reset, every LVT cell made SLVT, core_clk 400 ps faster, a
+  NAND2 of the solver made an AND2), and ``make signoff`` gained a proof of the routed netlist against
+  the RTL.
+  ``make signoff`` on a clean checkout of commit e4ef168 rebuilt the same layout (every figure equal to
+  full-4's) and took 48 minutes.
+
+  .. code-block:: text
+
+     PASS  faults       5 of 5 items passed, 177 s
+     PASS  record       16 of 16 items passed, 0 s
+     SIGNOFF PASS carnelian_mot: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+     check-equivalence-final: PASS, build/layout/results/6_final.v proved equal to the RTL with scan_en = 0
+
+  The other own checks gave the same lines as in full-4.
 
 Cells per unit at routing (full-4)
   The routed netlist of full-4 holds 66,589 cells, taps and fill aside (signoff counts 66,579 placed
