@@ -95,3 +95,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 40000
+
+# outline fixed at RTL freeze: 56% utilization at 1.6:1 gave a die of 240.246 by 151.740 um
+[[goal]]
+figure = "die_area_um2"
+max = 36455
