@@ -622,6 +622,41 @@ slack allows, to keep hold buffering down.
 Registers at ports are kept near the mean clock arrival, which the port budgets count from.
 fab_clk drives only the north strip.
 
+Clock gating
+------------
+
+Every core_clk and fab_clk register bank that holds its value for more than one cycle at a time is
+clocked through a ``clock_gate`` instance of its own, with the bank's load condition as the enable and
+scan_en as the test enable.
+A bank is the set of flops of one module that load under one condition.
+The gate replaces the multiplexer that would otherwise feed each flop's output back to its input, and it
+stops the bank's clock leaves in every cycle in which the bank keeps its value.
+
+These rules decide what is gated:
+
+* A bank of 8 flops or more is gated. A smaller bank keeps its multiplexer, since a gate costs about the
+  area of three multiplexers and adds a leaf to the tree.
+* The enable is the load condition ORed with the bank's synchronous reset, so a reset reaches a gated
+  bank like any other. During reset every gated bank is clocked.
+* The enable must come from flops through a few levels of logic. Where the load condition of single flops
+  depends on data late in the cycle, as the solver's distance and predecessor registers do on the lane's
+  compare, the gate takes the coarser condition of the cycle (the column group that the lanes process), and
+  the per-flop choice stays a multiplexer on D under that gate.
+* Flops that load in every cycle in which the unit works (pipeline stages, the lane and tree registers,
+  the step counters) stay on free-running clocks, because a gate would save nothing.
+* The stages of every synchronizer and reset synchronizer, the toggle flops of the crossings and the
+  link counters stay ungated, so that no crossing depends on an enable.
+* Spare flops stay on ungated core_clk leaves, because a flop added by a metal change must see every edge.
+* The macros' gates stay as they are: their enable is the access cycle and their clocks are hung on the
+  register tree after it is built.
+
+The register tree drives the gates and the ungated flops.
+Each gate is placed at its bank, and the tree builder gives the gate's output its own subtree.
+The gate's clock pin therefore sees the clock earlier than the bank's flops by the delay of that subtree,
+and the enable's setup is timed against that earlier edge.
+In the shift mode scan_en opens every gate, so the chains shift through gated and ungated banks alike.
+In the capture cycle of a scan test scan_en is low and each gate follows its functional enable.
+
 Spare cells
 -----------
 
