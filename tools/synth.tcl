@@ -48,6 +48,8 @@ set_timing_derate -late 1.10
 
 # the kit's clock gates stay as the rtl places them, enabled or not
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L"]
+# the tie cells that hold metal-change hooks low stay, with their loads
+set_dont_touch [get_cells -hierarchical -filter "ref_name == TIELOx1_ASAP7_75t_L"]
 
 synthesize -stages $option(-out)/stages
 
