@@ -4,6 +4,7 @@
     "rtl/reset_sync.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
+    "rtl/tie_low.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_32x46.sv",
     "rtl/kalman_mac.sv",

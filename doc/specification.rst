@@ -673,12 +673,59 @@ Planned metal-only changes
 
 Revision A1 changes metal only, from spare cells, at most 30 gates a change.
 
-1. The solver ends a search, leaving the searched row unassigned and every other assignment as it was, when
-   bits 15 to 8 of min(dmin, 0xFFFF) exceed the non-assignment cost. The test is ORed into
-   ``end_at_dummy`` in cycle 7. In the base, ``end_at_dummy`` steers only
-   the solver's next state and has at least 400 ps of setup slack at the slow corner.
-2. A sticky status flag in STATUS bit 24, set by detection ingress's existing excess-drop event and cleared
-   by the held status clear, in core_clk, captured with the rest of the status word.
+Change 1 ends a solver search early.
+At the decision of every step the solver holds its running minimum m, the least distance among the
+unvisited real columns (``column_minimum``).
+Where no unvisited real column has been reached, m is the registered infinite value 2^24 - 1.
+Distances are never negative and stay below 2^24, so bit 24 of the 25-bit register is always 0.
+For the test, m counts as 0xFFFF when any of its bits 23 to 16 is set, and the test fires when bits 15 to 8
+of that value exceed the non-assignment cost (GATE bits 23 to 16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - running minimum m
+     - non-assignment cost n
+     - test
+   * - below 0x10000
+     - any
+     - fires when bits 15 to 8 of m exceed n
+   * - 0x10000 or more, infinite included
+     - below 0xFF
+     - fires
+   * - any
+     - 0xFF
+     - never fires
+
+When the test fires the search ends at once.
+The row stays unassigned, and there is no dual update and no augmentation, so every owner and potential
+stays as it was before the search and the solve goes on as if the row had not been live.
+The solver then searches the next live row, or starts the results pass after row 63.
+The test takes precedence over the endings at a dummy column and at a free column.
+The step that ends this way counts as a step, so the bound of 2,080 steps a solve still holds.
+A pair that a completed search gives is still checked against the non-assignment cost after the solve.
+
+The test is not an optimum.
+The running minimum is the growth of the whole alternating path in reduced costs, not the cost of the row's
+own pair, so a row can be left unassigned although a move of earlier rows would have given it an
+acceptable pair.
+Where a search would have ended at another row's dummy column, that row keeps its column.
+A non-assignment cost of 0xFF gives exactly the result of the base.
+
+The base carries the steering for Change 1.
+The solver's ``abandon`` signal ends the search in the way above at the decision, and the base holds it
+low through a tie cell (``tie_low``), so synthesis keeps the steering and revision A1 connects the
+comparison to that one net.
+The comparison itself is not in the base.
+
+Change 2 is a sticky flag, EXCESS_DROP in STATUS bit 24, in core_clk.
+It is set in the cycle after detection ingress drops a beat past the 64th detection of a frame (ingress's
+``drop`` pulse), and it is cleared in the cycle after the frame-end capture that follows a status clear,
+in the same way as BIRTH_DROP, so an event in the clearing cycle sets it again.
+A core reset clears it.
+At each frame end it is captured into the reserved bit 24 of the status word, which crosses to STATUS by the
+existing handshake.
+Bits 31 to 25 stay reserved.
 
 RTL freeze
 ----------

@@ -12,6 +12,7 @@ FORBIDDEN = 0xFFFF
 COST_MAX = 0xFFFE
 BIG = 1 << 22
 INFINITE = 1 << 60
+REGISTERED_INFINITE = (1 << 24) - 1
 STEP_BOUND = SLOTS * (SLOTS + 1) // 2
 
 STATE_ORDER = ("x", "y", "vx", "vy")
@@ -357,20 +358,32 @@ class Solution:
     steps_per_row: list
     u: dict
     v: list
+    early_ends: list = field(default_factory=list)
+
+
+def early_end_fires(minimum, nonassign):
+    """Revision A1's test on the running minimum, as the solver registers it (below 2^24)."""
+    if minimum >= 1 << 16:
+        minimum = 0xFFFF
+    return (minimum >> 8) > nonassign
 
 
 def solve(cost, rows, columns=COLUMNS, dummy_columns=True, forbidden_infinite=True,
-          honour_visited=True, step_limit=None, check_ranges=True):
+          honour_visited=True, step_limit=None, check_ranges=True, early_end=None,
+          early_end_at_dummy=False):
     """Shortest augmenting paths with one private dummy column per row.
 
     cost maps a row to its list of column costs. Turning off dummy_columns, forbidden_infinite
     or honour_visited gives a broken solver that the unit tests must be able to tell apart.
+    early_end is revision A1's non-assignment cost; None gives the base. early_end_at_dummy
+    ends a fired search at the best dummy column instead, which the unit tests must tell apart.
     """
     u = {row: 0 for row in rows}
     v = [0] * columns
     owner = [None] * columns
     column_of = {row: None for row in rows}
     steps_per_row = []
+    early_ends = []
 
     for r in rows:
         d = [INFINITE] * columns
@@ -414,6 +427,17 @@ def solve(cost, rows, columns=COLUMNS, dummy_columns=True, forbidden_infinite=Tr
                     continue
                 if d[j] < INFINITE and (j_star is None or d[j] < d[j_star]):
                     j_star = j
+
+            # revision A1 ends the search with no dual update and no augmentation
+            if early_end is not None:
+                minimum = REGISTERED_INFINITE if j_star is None else d[j_star]
+                if early_end_fires(minimum, early_end):
+                    early_ends.append(r)
+                    if early_end_at_dummy:
+                        dmin = best_dummy
+                        break
+                    abandoned = True
+                    break
 
             if j_star is None or best_dummy < d[j_star]:
                 if not dummy_columns:
@@ -476,7 +500,7 @@ def solve(cost, rows, columns=COLUMNS, dummy_columns=True, forbidden_infinite=Tr
                 if not -(1 << 24) <= value < (1 << 24):
                     raise AssertionError(f"potential {value} needs more than 25 bits")
 
-    return Solution(column_of, sum(steps_per_row), steps_per_row, u, v)
+    return Solution(column_of, sum(steps_per_row), steps_per_row, u, v, early_ends)
 
 
 def accepted_pairs(cost, column_of, detection_count, nonassign):
@@ -520,7 +544,8 @@ class FrameResult:
 
 
 class Tracker:
-    def __init__(self):
+    def __init__(self, revision="base"):
+        self.revision = revision
         self.registers = dict(REGISTER_DEFAULTS)
         self.config = Config.from_registers(self.registers)
         self.pending = None
@@ -582,7 +607,8 @@ class Tracker:
         costs = {slot: cost_row(self.slots[slot], detections, config.gate_threshold) for slot in live}
 
         # assign
-        solution = solve(costs, live)
+        early_end = config.nonassign if self.revision == "A1" else None
+        solution = solve(costs, live, early_end=early_end)
         pairs = accepted_pairs(costs, solution.column_of, count, config.nonassign)
 
         # update and manage

@@ -113,6 +113,7 @@ module solver #(
   logic walk_root;
   logic [5:0] place_owner;
   logic pair_accepted;
+  logic abandon;
 
   // lane and tree wiring
   logic [15:0] lane_cost [LANES];
@@ -141,7 +142,7 @@ module solver #(
   // a search is set up in every scan cycle, and used only if the row is live
   assign search_start = state == S_SCAN;
   assign last_row = root_row == 6'd63;
-  assign row_finished = (state == S_SCAN && !row_live[root_row]) || (state == S_DUAL && cycle_count == 4'(GROUPS - 1));
+  assign row_finished = (state == S_SCAN && !row_live[root_row]) || (state == S_DUAL && cycle_count == 4'(GROUPS - 1)) || (decision && abandon);
   assign results_start = row_finished && last_row;
   assign decision = state == S_STEP && cycle_count == CYCLE_DECISION;
   assign lanes_search = state == S_STEP && cycle_count >= CYCLE_LANES && cycle_count < CYCLE_LANES + 4'(GROUPS);
@@ -164,6 +165,14 @@ module solver #(
 
   // the ending decisions steer only the next state
   assign end_at_dummy = dummy_below;
+
+  // early end of a search, for revision A1
+  // The base holds it low through a tie cell, so that synthesis keeps the steering below as one net
+  // that a metal change can drive. A search that ends this way leaves its row unassigned, with no dual
+  // update and no augmentation.
+  tie_low u_abandon_tie (
+    .low (abandon)
+  );
   assign chosen_owned = owned[chosen_column];
 
   always_ff @(posedge clk) begin
@@ -194,7 +203,9 @@ module solver #(
         S_STEP: begin
           if (cycle_count == CYCLE_DECISION) begin
             cycle_count <= '0;
-            if (end_at_dummy) begin
+            if (abandon) begin
+              state <= last_row ? S_RESULTS : S_SCAN;
+            end else if (end_at_dummy) begin
               state <= S_END_DUMMY;
             end else if (!chosen_owned) begin
               state <= S_END_COLUMN;

@@ -171,6 +171,75 @@ class StepBound(unittest.TestCase):
         self.assertFalse(self.within_bound(solution))
 
 
+class EarlyEnd(unittest.TestCase):
+    """Revision A1: a search ends, leaving its row unassigned, when its running minimum is too high."""
+
+    def test_saturation(self):
+        self.assertFalse(model.early_end_fires(0x80FF, 0x80))
+        self.assertTrue(model.early_end_fires(0x8100, 0x80))
+        self.assertTrue(model.early_end_fires(0x10000, 0xFE))
+        self.assertFalse(model.early_end_fires(0x10000, 0xFF))
+        self.assertFalse(model.early_end_fires(model.REGISTERED_INFINITE, 0xFF))
+
+    def test_ff_gives_base(self):
+        for _, rows, columns, cost in BruteForce().cases(500, 11):
+            base = solve(cost, rows, columns)
+            revised = solve(cost, rows, columns, early_end=0xFF)
+            with self.subTest(rows=rows, cost=cost):
+                self.assertEqual(revised.column_of, base.column_of)
+                self.assertEqual(revised.steps, base.steps)
+                self.assertEqual(revised.early_ends, [])
+        revised = solve(chain_matrix(), list(range(64)), early_end=0xFF)
+        self.assertEqual(revised.steps, STEP_BOUND)
+
+    def test_kept_rows_optimal(self):
+        rng = random.Random(23)
+        fired = 0
+        for _, rows, columns, cost in BruteForce().cases(1000, 13):
+            nonassign = rng.choice([0x00, 0x20, 0x80, 0xC0, 0xFE])
+            solution = solve(cost, rows, columns, early_end=nonassign)
+            kept = [row for row in rows if row not in solution.early_ends]
+            fired += len(solution.early_ends)
+            with self.subTest(rows=rows, cost=cost, nonassign=nonassign):
+                self.assertTrue(all(solution.column_of[row] is None for row in solution.early_ends))
+                self.assertEqual(outcome(cost, solution), brute_force(cost, kept, columns))
+        self.assertGreater(fired, 100)
+
+    # row 0 owns column 0, and row 1 reaches only column 0, more cheaply; with no other column
+    # the second step's minimum is infinite, so the search ends and row 0 keeps its column
+    released = matrix([[0x7000], [0x6000]])
+
+    def test_release_prevented(self):
+        base = solve(self.released, [0, 1])
+        self.assertEqual(pairs_of(base), {1: 0})
+        revised = solve(self.released, [0, 1], early_end=0x80)
+        self.assertEqual(pairs_of(revised), {0: 0})
+        self.assertEqual(revised.early_ends, [1])
+        self.assertEqual(revised.steps_per_row, [1, 2])
+        self.assertEqual(model.accepted_pairs(self.released, revised.column_of, 1, 0x80), {0: 0})
+
+    def test_release_fails_when_ended_at_dummy(self):
+        revised = solve(self.released, [0, 1], early_end=0x80, early_end_at_dummy=True)
+        self.assertNotEqual(pairs_of(revised), {0: 0})
+
+    # row 1's only acceptable column is row 0's, and moving row 0 to column 1 raises the path
+    # to 0x4000 + 0x3000 - 0x1000 = 0x6000, above 0x40FF, so revision A1 keeps one pair where
+    # the optimum of acceptable pairs has two
+    not_optimal = matrix([[0x1000, 0x3000], [0x4000]])
+
+    def test_not_optimal(self):
+        base = solve(self.not_optimal, [0, 1])
+        self.assertEqual(model.accepted_pairs(self.not_optimal, base.column_of, 2, 0x40), {0: 1, 1: 0})
+        revised = solve(self.not_optimal, [0, 1], early_end=0x40)
+        self.assertEqual(revised.early_ends, [1])
+        self.assertEqual(model.accepted_pairs(self.not_optimal, revised.column_of, 2, 0x40), {0: 0})
+
+    def test_fewer_steps(self):
+        revised = solve(chain_matrix(), list(range(64)), early_end=0x00)
+        self.assertLess(revised.steps, STEP_BOUND)
+        self.assertGreater(len(revised.early_ends), 0)
+
+
 def truncating_mac(products=(), c=0, k=0):
     accumulator = sum(sign * a * b for sign, a, b in products)
     if k > 0:

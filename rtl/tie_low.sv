@@ -1,0 +1,9 @@
+module tie_low (
+  output logic low
+);
+
+  TIELOx1_ASAP7_75t_L u_tie (
+    .L (low)
+  );
+
+endmodule
