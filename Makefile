@@ -247,7 +247,7 @@ FORCE:
 include tools/scan_sim.mk
 
 .PHONY: checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
-	check-layout-figures-bad check-focus check-focus-bad check-equivalence-final check-equivalence-final-bad \
+	check-layout-figures-bad check-layout-figures-large check-focus check-focus-bad check-equivalence-final check-equivalence-final-bad \
 	equivalence-run
 
 CHECKS_DIR = build/checks
@@ -255,7 +255,7 @@ CHECK_THREADS = 2
 SCAN_NETLIST ?= $(LAYOUT_RESULTS)/3_placed.v
 SCAN_CHAINS ?= $(LAYOUT_REPORTS)/scan_chains.txt
 RESET_NETLIST ?= $(SYNTH_NETLIST)
-FIGURES_DEF ?= $(LAYOUT_RESULTS)/3_placed.def
+FIGURES_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 
 # the kit models only its RVT cells, so a generated shim gives them the netlist's LVT and SLVT names
 KIT_VERILOG_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -347,7 +347,7 @@ check-focus-bad:
 		> $(CHECKS_DIR)/focus_bad/func.sdc
 	$(call focus_run,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad)
 
-check-layout-figures check-layout-figures-bad: THREADS = $(CHECK_THREADS)
+check-layout-figures check-layout-figures-bad check-layout-figures-large: THREADS = $(CHECK_THREADS)
 
 check-layout-figures:
 	$(call layout_figures,$(FIGURES_DEF),$(CHECKS_DIR)/figures)
@@ -357,3 +357,9 @@ check-layout-figures-bad:
 	@mkdir -p $(CHECKS_DIR)/figures_bad
 	@tests/faults/slvt_swap.sh $(FIGURES_DEF) $(CHECKS_DIR)/figures_bad/layout.def
 	$(call layout_figures,$(CHECKS_DIR)/figures_bad/layout.def,$(CHECKS_DIR)/figures_bad)
+
+# one row added at twice the core's height
+check-layout-figures-large:
+	@mkdir -p $(CHECKS_DIR)/figures_large
+	@tests/faults/wide_core.sh $(FIGURES_DEF) $(CHECKS_DIR)/figures_large/layout.def
+	$(call layout_figures,$(CHECKS_DIR)/figures_large/layout.def,$(CHECKS_DIR)/figures_large)

@@ -535,6 +535,11 @@ macros, over the core area.
 The outline is drawn from the predicted final cell area, not the synthesized one, and is fixed at RTL
 freeze.
 Its derivation is given under Sizes and margins.
+The routed layout's utilization must lie between 54.5% and 56%.
+The floor of the band leaves 1.5 points, about 5% of the routed standard-cell area, for the error of the
+predicted growth (the first freeze predicted 2.8% more cell area than was routed) and for the spread of
+timing repair and hold buffering between runs, while a core drawn about 3% larger in area than the rule
+gives falls below it.
 
 From west to east the core holds these bands:
 

@@ -13,6 +13,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 # margins)
 set core_size {235.926 147.420}
 set utilization 0.56
+# the routed layout must not fall more than 1.5 points below the target, or the outline is too large
+set utilization_floor 0.545
 set layout_growth 0.15
 set aspect 1.6
 set core_margin 2.16

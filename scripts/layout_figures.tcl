@@ -54,14 +54,16 @@ set used [expr {($cell_area + $macro_area) / $core_area}]
 set slvt [expr {double($slvt_cells) / $logic_cells}]
 set slvt_limit 0.32
 
-puts [format "utilization %.1f%% (cells %.0f um2 and macros %.0f um2 in a core of %.0f um2), at most %.0f%%" \
-    [expr {100 * $used}] $cell_area $macro_area $core_area [expr {100 * $utilization}]]
+puts [format "utilization %.1f%% (cells %.0f um2 and macros %.0f um2 in a core of %.0f um2), %.1f%% to %.1f%%" \
+    [expr {100 * $used}] $cell_area $macro_area $core_area [expr {100 * $utilization_floor}] \
+    [expr {100 * $utilization}]]
 puts [format "SLVT %.1f%% of cells (%d of %d, without taps, fill and decap), at most %.0f%%" \
     [expr {100 * $slvt}] $slvt_cells $logic_cells [expr {100 * $slvt_limit}]]
 
-set summary [format "utilization %.1f%% (at most %.0f%%), SLVT %.1f%% of cells (at most %.0f%%)" \
-    [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $slvt}] [expr {100 * $slvt_limit}]]
-if {$used > $utilization || $slvt > $slvt_limit} {
+set summary [format "utilization %.1f%% (%.1f%% to %.1f%%), SLVT %.1f%% of cells (at most %.0f%%)" \
+    [expr {100 * $used}] [expr {100 * $utilization_floor}] [expr {100 * $utilization}] \
+    [expr {100 * $slvt}] [expr {100 * $slvt_limit}]]
+if {$used > $utilization || $used < $utilization_floor || $slvt > $slvt_limit} {
     puts "FAIL $summary"
     exit 1
 }

@@ -96,6 +96,13 @@ says = "check-layout-figures: FAIL"
 needs = ["build/layout/results/6_final.def"]
 
 [[fault]]
+name = "wide_core"
+build = "tests/faults/wide_core.sh build/layout/results/6_final.def build/layout/results/6_final.def"
+command = "make check-layout-figures FIGURES_DEF=build/layout/results/6_final.def"
+says = "check-layout-figures: FAIL"
+needs = ["build/layout/results/6_final.def"]
+
+[[fault]]
 patch = "tests/faults/core_clk_faster.patch"
 command = "make check-focus"
 says = "check-focus: FAIL"
