@@ -175,7 +175,26 @@ signoff: final gds views signoff-power
 	$(MAKE) checks SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v FIGURES_DEF=$(LAYOUT_RESULTS)/6_final.def || status=1; \
 	$(MAKE) check-focus || status=1; \
 	$(MAKE) check-equivalence-final || status=1; \
+	$(MAKE) path-record || status=1; \
 	exit $$status
+
+# worst paths and hold buffers of the routed layout for the run record, one corner and mode a session:
+# $(call path_record,CORNER,SDC,max|min,NAME)
+PATHS_DIR = $(CHECKS_DIR)/paths
+
+define path_record
+	@RESULTS=$(LAYOUT_RESULTS) REPORTS=$(PATHS_DIR) INPUT_DB=$(LAYOUT_RESULTS)/6_final.odb VIEW_CORNER=$(1) \
+		VIEW_SDC=$(2) PATH_DELAY=$(3) PATH_REPORT=$(PATHS_DIR)/$(4).txt $(LAYOUT_RUN) flow/path_record.tcl \
+		> $(PATHS_DIR)/$(4).log 2>&1 || { tail -n 20 $(PATHS_DIR)/$(4).log; exit 1; }
+endef
+
+path-record: THREADS = $(CHECK_THREADS)
+path-record:
+	@mkdir -p $(PATHS_DIR)
+	$(call path_record,slow,constraints/func.sdc,max,setup_func_slow)
+	$(call path_record,fast,constraints/func.sdc,min,hold_func_fast)
+	$(call path_record,fast,constraints/shift.sdc,min,hold_shift_fast)
+	@cat $(PATHS_DIR)/setup_func_slow.txt $(PATHS_DIR)/hold_func_fast.txt $(PATHS_DIR)/hold_shift_fast.txt
 
 routed-picture: runs/routed.png
 
@@ -246,7 +265,7 @@ FORCE:
 # planted fault, where it must fail
 include tools/scan_sim.mk
 
-.PHONY: checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
+.PHONY: path-record checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
 	check-layout-figures-bad check-layout-figures-large check-focus check-focus-bad check-equivalence-final check-equivalence-final-bad \
 	equivalence-run
 
