@@ -196,6 +196,16 @@ path-record:
 	$(call path_record,fast,constraints/shift.sdc,min,hold_shift_fast)
 	@cat $(PATHS_DIR)/setup_func_slow.txt $(PATHS_DIR)/hold_func_fast.txt $(PATHS_DIR)/hold_shift_fast.txt
 
+# revision A1's changes mapped to spare cells on the routed base and timed on placement parasitics
+ECO_DIR = build/eco
+eco-estimate: THREADS = $(CHECK_THREADS)
+eco-estimate:
+	@mkdir -p $(ECO_DIR)
+	@RESULTS=$(LAYOUT_RESULTS) REPORTS=$(ECO_DIR) INPUT_DB=$(LAYOUT_RESULTS)/6_final.odb VIEW_CORNER=slow \
+		VIEW_SDC=constraints/func.sdc ECO_STAGE=estimate $(LAYOUT_RUN) flow/eco.tcl > $(ECO_DIR)/estimate.log 2>&1 \
+		|| { tail -n 20 $(ECO_DIR)/estimate.log; exit 1; }
+	@grep -h '^change' $(ECO_DIR)/eco.log
+
 routed-picture: runs/routed.png
 
 runs/routed.png: $(LAYOUT_RESULTS)/6_final.odb flow/picture.tcl
@@ -265,7 +275,7 @@ FORCE:
 # planted fault, where it must fail
 include tools/scan_sim.mk
 
-.PHONY: path-record checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
+.PHONY: eco-estimate path-record checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
 	check-layout-figures-bad check-layout-figures-large check-focus check-focus-bad check-equivalence-final check-equivalence-final-bad \
 	equivalence-run
 

@@ -668,10 +668,12 @@ Spare cells
 Spare cells make up 2% of cell area.
 They stand in clusters on a 30 um grid and along both long sides of every macro column, at most 30 um
 apart, so that no point of the core, macros included, is more than 25 um from a spare flop.
-Each cluster has two scan flops on the nearest clock leaf and chain, and NAND2, NOR2, INV, AOI21, OAI21,
-XNOR2 and MUX2 cells with tied inputs.
-The clusters beside the solver's decision logic and beside detection ingress hold enough gates for each of
-the planned metal-only changes within two clusters.
+Each cluster has two scan flops on the nearest ungated core_clk leaf and chain, a tie cell, and sets of
+NAND2, NOR2, INV, AOI21, OAI21, XNOR2 and AO22 cells with their inputs tied low.
+The kit has no 2:1 multiplexer, so an AO22 with an inverter stands in for one.
+The sets are shared out evenly, and the two clusters nearest the solver's state register and the two
+nearest the status word's reserved bits get four sets more, so that each planned metal-only change fits
+in two clusters.
 
 Planned metal-only changes
 --------------------------

@@ -12,16 +12,30 @@ detailed_placement
 # macro clock gates off the tree
 # the tree builder would put the SRAMs' clock gates on a macro tree of their own and balance it
 # against the flops, so the gates are taken off the clock and hung back once the register tree stands
+# register clock gates stay on the clock and get a subtree of their own from the tree builder
+proc clocks_macro {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
 set macro_gates {}
+set register_gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {![clocks_macro $inst]} {
+        incr register_gates
         continue
     }
     lappend macro_gates $inst
     set root_of_gate($inst) [clock_root [[$inst findITerm CLK] getNet]]
     [$inst findITerm CLK] disconnect
 }
-puts "clock tree: [llength $macro_gates] macro clock gates taken off the clock"
+puts "clock tree: [llength $macro_gates] macro clock gates taken off the clock, $register_gates register clock gates kept"
 
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
@@ -75,7 +89,8 @@ foreach inst [$block getInsts] {
     }
     set net [[$inst findITerm Y] getNet]
     set time [late_arrival [get_pins [$inst getName]/Y]]
-    if {$net in $root_nets || $time eq ""} {
+    # a tap behind a register clock gate would stop the macro's clock whenever that bank holds
+    if {$net in $root_nets || $time eq "" || ![ungated $net]} {
         continue
     }
     set places {}

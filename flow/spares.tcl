@@ -4,7 +4,7 @@
 # sets of tied gates, and the kit has no 2:1 mux, so AO22 with the cluster's inverter stands in
 set spare_flop SDFHx1_ASAP7_75t_L
 set spare_gates {NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 XNOR2x1 AO22x1}
-set spare_focus {u_solver/state* u_det_ingress/*}
+set spare_focus {u_solver/state* u_status_sync/word_reserved*}
 
 proc master {name} {
     return [[ord::get_db] findMaster $name]
@@ -148,9 +148,9 @@ foreach gate $spare_gates {
 set fixed_area [expr {[llength $sites] * (2 * [master_area $spare_flop] + [master_area $tie_low])}]
 set sets_total [expr {max([llength $sites], int(round(($budget - $fixed_area) / $set_area)))}]
 
-# the sets are shared out evenly, and the two clusters nearest each focus get two more, so that a
-# change there fits in two clusters
-set focus_sets [expr {2 * 2 * [llength $spare_focus]}]
+# the sets are shared out evenly, and the two clusters nearest each focus get four more, so that a
+# change there fits in two clusters (Change 1 takes ten AO22 cells)
+set focus_sets [expr {2 * 4 * [llength $spare_focus]}]
 set base [expr {max(1, ($sets_total - $focus_sets) / [llength $sites])}]
 set extra [expr {max(0, $sets_total - $focus_sets - $base * [llength $sites])}]
 set sets {}
@@ -179,16 +179,17 @@ foreach pattern $spare_focus {
         incr index
     }
     foreach entry [lrange [lsort -real -index 1 $ranked] 0 1] {
-        lset sets [lindex $entry 0] [expr {[lindex $sets [lindex $entry 0]] + 2}]
+        lset sets [lindex $entry 0] [expr {[lindex $sets [lindex $entry 0]] + 4}]
     }
 }
 
-# clock leaves: the nearest flop on a clock that no gate stops
+# clock leaves: the nearest flop on a core_clk net that no gate stops, since the planned changes
+# are all in core_clk
 set leaves {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         set clock [[$inst findITerm CLK] getNet]
-        if {[ungated $clock]} {
+        if {[ungated $clock] && [clock_root $clock] eq "core_clk"} {
             lassign [centre $inst] cx cy
             lappend leaves [list [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $clock]
         }

@@ -1,0 +1,238 @@
+# revision A1 on the routed base: Change 1 and Change 2 from spare cells, metal only
+# ECO_STAGE=estimate connects the changes and times them on placement parasitics without routing;
+# ECO_STAGE=route also reroutes the touched nets and writes the A1 database
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup_corners.tcl]
+source [file join [file dirname [info script]] trace.tcl]
+
+set stage $::env(ECO_STAGE)
+set log [open $reports/eco.log w]
+proc note {text} {
+    puts $::log $text
+    puts "eco: $text"
+}
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# base nets
+# a register's inverted output is its flop's QN net; its true value is the output of an inverter that
+# the base already drives from that net
+# the database keeps a name's brackets escaped
+proc flop_of {name} {
+    set name [string map {[ \\[ ] \\]} $name]
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string first "$name\$" [$inst getName]] == 0 || [$inst getName] eq $name} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco: [llength $found] flops match $name"
+    }
+    return [lindex $found 0]
+}
+
+proc inverted {name} {
+    return [[[flop_of $name] findITerm QN] getNet]
+}
+
+proc true_value {name} {
+    set net [inverted $name]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    error "eco: no inverter on the output of $name"
+}
+
+# running minimum and non-assignment cost of Change 1
+# the non-assignment cost is bits 154 to 147 of the configuration shadow register, whose true value
+# the base does not drive, so the compare is built on its inverted outputs
+set nonassign_base 147
+for {set k 8} {$k <= 23} {incr k} {
+    set net_of(m_n$k) [inverted "u_solver/column_minimum\[$k\]"]
+}
+for {set k 8} {$k <= 15} {incr k} {
+    set net_of(m_t$k) [true_value "u_solver/column_minimum\[$k\]"]
+}
+for {set k 0} {$k <= 7} {incr k} {
+    set net_of(n_n$k) [inverted "u_cfg_sync/shadow\[[expr {$nonassign_base + $k}]\]"]
+}
+
+# the hook net: the solver's abandon signal, which the base holds low by a tie cell
+set hook_tie [$block findInst u_solver/u_abandon_tie/u_tie]
+if {$hook_tie eq "NULL"} {
+    error "eco: no abandon hook in the base"
+}
+set net_of(abandon) [[$hook_tie findITerm L] getNet]
+
+# Change 1: fire when bits 15 to 8 of the saturated running minimum exceed the non-assignment cost
+# greater is the compare of bits 15 to 8, built from bit 8 upwards; high is bits 23 to 16 not all 0,
+# and below_ff is a cost other than 0xFF. An AO22 with its inputs paired is an OR, and one with a
+# pair left on the tie is an AND.
+set change1 {}
+lappend change1 [list greater0 AO22x1 {A1 m_t8 A2 n_n0}]
+for {set i 1} {$i <= 7} {incr i} {
+    set k [expr {8 + $i}]
+    lappend change1 [list equal$i XNOR2x1 [list A m_n$k B n_n$i]]
+    lappend change1 [list greater$i AO22x1 [list A1 equal$i A2 greater[expr {$i - 1}] B1 m_t$k B2 n_n$i]]
+}
+for {set j 0} {$j < 4} {incr j} {
+    lappend change1 [list high_or2_$j NAND2x1 [list A m_n[expr {16 + 2 * $j}] B m_n[expr {17 + 2 * $j}]]]
+}
+lappend change1 [list high_nor4a NOR2x1 {A high_or2_0 B high_or2_1}]
+lappend change1 [list high_nor4b NOR2x1 {A high_or2_2 B high_or2_3}]
+lappend change1 [list high NAND2x1 {A high_nor4a B high_nor4b}]
+for {set j 0} {$j < 4} {incr j} {
+    lappend change1 [list below_nor2_$j NOR2x1 [list A n_n[expr {2 * $j}] B n_n[expr {2 * $j + 1}]]]
+}
+lappend change1 [list below_or4a NAND2x1 {A below_nor2_0 B below_nor2_1}]
+lappend change1 [list below_or4b NAND2x1 {A below_nor2_2 B below_nor2_3}]
+lappend change1 [list below_ff AO22x1 {A1 below_or4a A2 below_or4a B1 below_or4b B2 below_or4b}]
+lappend change1 [list abandon AO22x1 {A1 greater7 A2 greater7 B1 high B2 below_ff}]
+
+# spare cells
+# a spare gate is free while every input sits on its cluster's tie net and its output drives nothing
+proc spare_free {inst} {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+        if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne "spare_${cluster}_low"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc centre_of_nets {names} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach name $names {
+        foreach iterm [$::net_of($name) getITerms] {
+            lassign [centre [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# the gates of a change come from the clusters nearest the centre of the nets it touches, the nearest
+# cluster first, so that as few clusters as possible are used
+proc take_spares {change target} {
+    lassign $target target_x target_y
+    set free {}
+    set sum_x [dict create]
+    set sum_y [dict create]
+    set count [dict create]
+    foreach inst [$::block getInsts] {
+        if {[spare_free $inst]} {
+            lassign [centre $inst] x y
+            regexp {^spare_(\d+)_} [$inst getName] -> cluster
+            lappend free [list $inst $cluster]
+            if {![dict exists $count $cluster]} {
+                dict set sum_x $cluster 0.0
+                dict set sum_y $cluster 0.0
+            }
+            dict incr count $cluster
+            dict set sum_x $cluster [expr {[dict get $sum_x $cluster] + $x}]
+            dict set sum_y $cluster [expr {[dict get $sum_y $cluster] + $y}]
+        }
+    }
+    set ranked {}
+    foreach entry $free {
+        lassign $entry inst cluster
+        set x [expr {[dict get $sum_x $cluster] / [dict get $count $cluster]}]
+        set y [expr {[dict get $sum_y $cluster] / [dict get $count $cluster]}]
+        lappend ranked [list $inst [expr {hypot($x - $target_x, $y - $target_y)}] $cluster]
+    }
+    set ranked [lsort -real -index 1 $ranked]
+    set chosen {}
+    set used {}
+    foreach gate $change {
+        lassign $gate name type
+        set found ""
+        foreach entry $ranked {
+            lassign $entry inst distance cluster
+            if {[[$inst getMaster] getName] eq "${type}_ASAP7_75t_L" && [lsearch $used $inst] < 0} {
+                set found $inst
+                break
+            }
+        }
+        if {$found eq ""} {
+            error "eco: no free $type for $name"
+        }
+        lappend used $found
+        lappend chosen $name $found
+    }
+    return $chosen
+}
+
+proc connect_change {label change chosen} {
+    global net_of block
+    set touched {}
+    foreach gate $change {
+        lassign $gate name type pins
+        set inst [dict get $chosen $name]
+        if {![info exists net_of($name)]} {
+            set net_of($name) [odb::dbNet_create $block eco_${label}_$name]
+        }
+    }
+    foreach gate $change {
+        lassign $gate name type pins
+        set inst [dict get $chosen $name]
+        # spares are kept from repair by dont-touch, which also bars this edit
+        $inst setDoNotTouch 0
+        foreach {pin source} $pins {
+            set iterm [$inst findITerm $pin]
+            [$iterm getNet] setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net_of($source)
+            lappend touched $net_of($source)
+        }
+        [$inst findITerm Y] connect $net_of($name)
+        lappend touched $net_of($name)
+        regexp {^spare_(\d+)_} [$inst getName] -> cluster
+        lassign [centre $inst] x y
+        note [format "%s %-14s %-12s %-24s cluster %3s at (%.1f, %.1f)" $label $name $type [$inst getName] \
+            $cluster [microns $x] [microns $y]]
+    }
+    return [lsort -unique $touched]
+}
+
+# Change 1 takes over the hook net from its tie cell
+set target [centre_of_nets {abandon m_t8 m_t15 m_n16 m_n23}]
+set chosen1 [take_spares $change1 $target]
+[$hook_tie findITerm L] disconnect
+set touched1 [connect_change change1 $change1 $chosen1]
+
+set clusters1 {}
+foreach {name inst} $chosen1 {
+    regexp {^spare_(\d+)_} [$inst getName] -> cluster
+    lappend clusters1 $cluster
+}
+set clusters1 [lsort -unique -integer $clusters1]
+note "change1: [llength $change1] gates in clusters [join $clusters1 {, }], [llength $touched1] nets touched"
+
+# timing on placement parasitics
+estimate_parasitics -placement
+set scene func_[lindex $corner_process 0]
+tee -variable detail [list report_checks -path_delay max -through [get_nets [$net_of(abandon) getName]] -digits 1]
+puts $log $detail
+set paths [find_timing_paths -path_delay max -through [get_nets [$net_of(abandon) getName]]]
+if {[llength $paths] == 0} {
+    error "eco: no path through the abandon net"
+}
+note [format "change1: worst path through abandon %+.1f ps at %s, placement parasitics" \
+    [get_property [lindex $paths 0] slack] $scene]
+close $log
