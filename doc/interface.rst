@@ -182,10 +182,10 @@ Bits not listed read 0 and ignore writes.
      - 16
      - 22:0 velocity process noise
    * - 0x014
-     - R_MEAS
+     - R_XX
      - read, write
      - 64
-     - 22:0 measurement noise variance
+     - 22:0 x measurement variance
    * - 0x018
      - P0_POS
      - read, write
@@ -220,16 +220,32 @@ Bits not listed read 0 and ignore writes.
      - STATUS
      - read
      - 0
-     - 6:0 live tracks; 13:7 detections in the frame; 20:14 accepted pairs; 21 BIRTH_DROP (sticky); 22 0; 23 CORE_IN_RESET; 31:24 reserved, 0
+     - 6:0 live tracks; 13:7 detections in the frame; 20:14 accepted pairs; 21 BIRTH_DROP (sticky); 22 S_SINGULAR (sticky); 23 CORE_IN_RESET; 31:24 reserved, 0
+   * - 0x034
+     - R_YY
+     - read, write
+     - 64
+     - 22:0 y measurement variance
+   * - 0x038
+     - R_XY
+     - read, write
+     - 0
+     - 23:0 x-y measurement covariance, two's complement
 
-The configuration registers (0x008 to 0x024) are staging registers: writing them changes nothing in
-the core until APPLY.
+The configuration registers (0x008 to 0x024, 0x034 and 0x038) are staging registers: writing them
+changes nothing in the core until APPLY.
+The three measurement registers hold the covariance matrix R of a detection's position, with 4 fraction
+bits in position units squared.
 A read returns the staging value.
 STATUS, apart from CORE_IN_RESET, is the word that the core captured at the last frame end.
+BIRTH_DROP is set by a frame that drops a birth.
+S_SINGULAR is set by a frame in which a track's innovation covariance (its predicted position covariance
+plus R) is not positive definite. That track is given no detection in the frame.
+Both flags stay set until a status clear, and either one raises the frame's error interrupt.
 irq is high while any bit of INT_STATUS AND INT_ENABLE is set.
 
 Every transfer completes with zero wait states and an OKAY response.
-Transfers of other sizes than a word act as word transfers, and addresses past 0x030 read 0 and
+Transfers of other sizes than a word act as word transfers, and addresses past 0x038 read 0 and
 ignore writes.
 
 Requests that meet
@@ -270,6 +286,8 @@ Where two requests meet on one register or resource, the outcome is as follows.
      - beats past the 64th are accepted and dropped; STATUS bits 13:7 read 64
    * - a birth with 64 live tracks
      - the birth is dropped, BIRTH_DROP is set, and the frame raises the error interrupt
+   * - a track whose innovation covariance is not positive definite, in a frame that also drops a birth
+     - BIRTH_DROP and S_SINGULAR are both set, and the frame raises one error interrupt
    * - trk_ready low at a frame boundary
      - the frame ends only when its last word is accepted; the next frame's detections can fill the free bank
        meanwhile, and its processing starts after the end

@@ -67,7 +67,7 @@ All state values are 24-bit two's complement.
    * - frame interval dt
      - 16-bit unsigned, 8 fraction bits
      - time units
-   * - covariance entries, Q_POS, Q_VEL, R_MEAS, P0_POS, P0_VEL
+   * - covariance entries, Q_POS, Q_VEL, R_XX, R_YY, R_XY, P0_POS, P0_VEL
      - 4 fraction bits
      - products of the units above
    * - gain K
@@ -81,7 +81,9 @@ All state values are 24-bit two's complement.
      - squared Mahalanobis distance
 
 A detection carries x and y as 23-bit two's complement integers, which are sign-extended to 24 bits.
-The noise and initial-variance registers are 23-bit unsigned values, so they are never negative.
+The variance registers (Q_POS, Q_VEL, R_XX, R_YY, P0_POS and P0_VEL) are 23-bit unsigned values, so they
+are never negative.
+The measurement covariance R_XY is a 24-bit two's complement value.
 
 The multiply-accumulate operation
 ---------------------------------
@@ -102,7 +104,7 @@ Predict
 ~~~~~~~
 
 Inputs are the stored mean (x, y, vx, vy), the covariance p (10 entries, symmetric, named by their
-two state indices) and the configuration dt, Q_POS, Q_VEL and R_MEAS.
+two state indices) and the configuration dt, Q_POS, Q_VEL, R_XX, R_YY and R_XY.
 Primed values are predicted.
 
 .. list-table::
@@ -165,19 +167,19 @@ The innovation covariance and its inverse follow.
      - operation
    * - S1
      - s_xx
-     - add(p'_x,x, R_MEAS)
+     - add(p'_x,x, R_XX)
    * - S2
      - s_yy
-     - add(p'_y,y, R_MEAS)
+     - add(p'_y,y, R_YY)
    * - S3
      - s_xy
-     - p'_x,y
+     - add(p'_x,y, R_XY)
    * - S4
      - det
-     - s_xx * s_yy - s_xy * s_xy, exact (49-bit signed); a value below 1 is replaced by 1
+     - s_xx * s_yy - s_xy * s_xy, exact (49-bit signed)
    * - S5
      - n
-     - number of significant bits of det (1 to 48)
+     - number of significant bits of det (1 to 46)
    * - S6
      - r
      - min(floor(2^(n+22) / det), 2^23 - 1), by the sequential divider
@@ -194,9 +196,25 @@ The innovation covariance and its inverse follow.
      - e
      - n - 1
 
-The stored S inverse is (m_xx, m_xy, m_yy, e).
+The stored S inverse is (m_xx, m_xy, m_yy, e), and the mean word's NOT_GATED bit is written as 0.
 Its entries stand for 16 * m * 2^-e in reciprocal position units squared, so the inverse has the
 range that 1/det(S) needs while every mantissa stays a 24-bit value.
+
+Steps S5 to S10 apply only when det is 1 or more.
+Since s_xx and s_yy are at least 16 (the variance floor), det >= 1 is exactly the case in which S is
+positive definite.
+When det is 0 or negative, S has no inverse that the gate can use.
+The predict phase then stores m_xx, m_xy and m_yy as 0 and e as 0, and sets NOT_GATED.
+The gate forbids every pair of such a track, so it is not updated in this frame, counts a miss and keeps
+its prediction (Track management), and the frame reports S_SINGULAR.
+The next predict starts from that prediction, whose variances have grown by the process noise and the
+velocity terms, so the track can be gated again in a later frame.
+A track whose S stays singular is deleted after D misses like any other unassigned track, so no track
+remains in this state.
+A measurement covariance that is not itself positive definite (R_XY squared at or above R_XX times R_YY)
+is a configuration error and is not corrected.
+It can make S singular in any frame, and every such frame reports S_SINGULAR and raises the error
+interrupt.
 
 Update
 ~~~~~~
@@ -250,7 +268,8 @@ For each live track row, the gate lane walks detection columns 0 to 63 in order.
 For row t with predicted position (x', y') and S inverse (m_xx, m_xy, m_yy, e), and detection j at
 (zx, zy):
 
-1. If j is not below the frame's detection count, the cost is 0xFFFF (forbidden).
+1. If j is not below the frame's detection count, or the row's NOT_GATED bit is set, the cost is 0xFFFF
+   (forbidden).
 2. dx = zx - x' and dy = zy - y', exactly. If either lies outside -32768 to 32767, the cost is 0xFFFF.
 3. num = m_xx * dx^2 + 2 * m_xy * dx * dy + m_yy * dy^2, exactly; a negative num is taken as 0.
 4. scaled = num * 2^(12 - e) for e up to 12, else floor(num / 2^(e - 12)).
@@ -344,6 +363,9 @@ Kalman datapath update an accepted pair, and writes each word once.
      - 1
      - 0
 
+A track whose NOT_GATED bit is set has only forbidden costs, so it never has an accepted pair.
+The update pass writes NOT_GATED as 0 in every mean word, accepted or not.
+
 A track is confirmed once the number of ones among the low N bits of its hit history is at least M,
 and stays confirmed.
 It is deleted, and its slot freed, when its miss count is D or more.
@@ -356,7 +378,7 @@ The new track has the detection's position, zero velocity, the covariance diag(P
 P0_VEL, P0_VEL) with zero off-diagonal entries, a hit history of 1, a miss count of 0, the
 associated bit set, and the next identifier from a 16-bit counter that is 0 after a core reset and
 wraps.
-Its S inverse fields are 0 until it is next predicted.
+Its S inverse fields and NOT_GATED are 0 until it is next predicted.
 Confirmation is evaluated at birth too, so with M = 1 a track is confirmed at once.
 A birth with no free slot is dropped, uses no identifier, and sets the sticky flag BIRTH_DROP.
 
@@ -375,8 +397,9 @@ Frame sequence
 7. Egress. The track list (one word per live slot, ascending) is streamed out. The frame ends when
    its last word is accepted. An empty list is one word with the no-track flag.
 
-At each frame end the status register is captured and a frame-done event is raised, with an error
-event too when a birth was dropped in the frame.
+At each frame end the status register is captured and a frame-done event is raised.
+An error event is raised with it when a birth was dropped in the frame, or when any track's S was not
+positive definite in the frame's predict phase.
 
 Memories
 --------
@@ -425,7 +448,9 @@ Memories
      - confirmed
    * - 204
      - associated in the last frame
-   * - 255:205
+   * - 205
+     - NOT_GATED: S was not positive definite in this frame's predict phase
+   * - 255:206
      - 0
 
 .. list-table:: Covariance word
@@ -467,10 +492,11 @@ A frame therefore runs its predict, gate, solve and update with one configuratio
 Status travels the other way.
 The core captures a 32-bit status word and an error bit at each frame end and toggles a request.
 When the toggle arrives, the fab side copies the word into STATUS and, in the same cycle, sets the
-frame-done bit of INT_STATUS, and the error bit of INT_STATUS when the frame dropped a birth.
+frame-done bit of INT_STATUS, and the error bit of INT_STATUS when the frame dropped a birth or had a
+track whose S was not positive definite.
 So STATUS is always current once frame-done is seen.
 Bits 31 to 24 are reserved, built as flops with their inputs tied low.
-Sticky flags live in core_clk.
+Sticky flags (BIRTH_DROP and S_SINGULAR) live in core_clk.
 A status clear written on fab_clk crosses as a toggle and is held until the next frame-end capture;
 the flags are cleared in the cycle after that capture, so every flag is captured at least once
 before it is cleared, and an event in the clearing cycle sets its flag again.
@@ -692,4 +718,15 @@ After freeze, an RTL change needs a reason from a sign-off or layout report, a r
 test, and is listed below with that reason; the planned metal-only changes of revision A1 are not RTL
 changes of the base.
 
-RTL changes after freeze: none.
+RTL changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The measurement covariance is a full symmetric matrix (R_XX, R_YY and R_XY), and an innovation
+       covariance that is not positive definite sets NOT_GATED, forbids the track's row and sets S_SINGULAR.
+     - A review finding. With diagonal births, process noise and measurement noise, the x-y covariance
+       terms and the gate's m_xy products were zero in every reachable state, so no input tested that logic
+       and its mutants survived.

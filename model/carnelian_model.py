@@ -22,7 +22,7 @@ ADDRESS_CONTROL = 0x004
 ADDRESS_FRAME_INTERVAL = 0x008
 ADDRESS_Q_POS = 0x00C
 ADDRESS_Q_VEL = 0x010
-ADDRESS_R_MEAS = 0x014
+ADDRESS_R_XX = 0x014
 ADDRESS_P0_POS = 0x018
 ADDRESS_P0_VEL = 0x01C
 ADDRESS_GATE = 0x020
@@ -30,17 +30,21 @@ ADDRESS_MANAGE = 0x024
 ADDRESS_INT_ENABLE = 0x028
 ADDRESS_INT_STATUS = 0x02C
 ADDRESS_STATUS = 0x030
+ADDRESS_R_YY = 0x034
+ADDRESS_R_XY = 0x038
 
 # staging registers, with the bits that hold state
 CONFIG_REGISTERS = {
     ADDRESS_FRAME_INTERVAL: (0x0100, 0x0000FFFF),
     ADDRESS_Q_POS: (16, 0x007FFFFF),
     ADDRESS_Q_VEL: (16, 0x007FFFFF),
-    ADDRESS_R_MEAS: (64, 0x007FFFFF),
+    ADDRESS_R_XX: (64, 0x007FFFFF),
     ADDRESS_P0_POS: (256, 0x007FFFFF),
     ADDRESS_P0_VEL: (1600, 0x007FFFFF),
     ADDRESS_GATE: (0x00FF0900, 0x00FFFFFF),
     ADDRESS_MANAGE: (0x00000353, 0x00000FFF),
+    ADDRESS_R_YY: (64, 0x007FFFFF),
+    ADDRESS_R_XY: (0, 0x00FFFFFF),
 }
 
 REGISTER_DEFAULTS = {
@@ -53,6 +57,7 @@ REGISTER_DEFAULTS = {
 }
 
 STATUS_BIRTH_DROP = 1 << 21
+STATUS_S_SINGULAR = 1 << 22
 STATUS_CORE_IN_RESET = 1 << 23
 
 
@@ -105,7 +110,9 @@ class Config:
     dt: int = 0x0100
     q_pos: int = 16
     q_vel: int = 16
-    r_meas: int = 64
+    r_xx: int = 64
+    r_yy: int = 64
+    r_xy: int = 0
     p0_pos: int = 256
     p0_vel: int = 1600
     gate_threshold: int = 0x0900
@@ -122,7 +129,9 @@ class Config:
             dt=registers[ADDRESS_FRAME_INTERVAL] & 0xFFFF,
             q_pos=registers[ADDRESS_Q_POS] & 0x7FFFFF,
             q_vel=registers[ADDRESS_Q_VEL] & 0x7FFFFF,
-            r_meas=registers[ADDRESS_R_MEAS] & 0x7FFFFF,
+            r_xx=registers[ADDRESS_R_XX] & 0x7FFFFF,
+            r_yy=registers[ADDRESS_R_YY] & 0x7FFFFF,
+            r_xy=signed(registers[ADDRESS_R_XY], 24),
             p0_pos=registers[ADDRESS_P0_POS] & 0x7FFFFF,
             p0_vel=registers[ADDRESS_P0_VEL] & 0x7FFFFF,
             gate_threshold=gate & 0xFFFF,
@@ -137,11 +146,13 @@ class Config:
             ADDRESS_FRAME_INTERVAL: self.dt,
             ADDRESS_Q_POS: self.q_pos,
             ADDRESS_Q_VEL: self.q_vel,
-            ADDRESS_R_MEAS: self.r_meas,
+            ADDRESS_R_XX: self.r_xx,
             ADDRESS_P0_POS: self.p0_pos,
             ADDRESS_P0_VEL: self.p0_vel,
             ADDRESS_GATE: (self.nonassign << 16) | self.gate_threshold,
             ADDRESS_MANAGE: (self.d << 8) | (self.n << 4) | self.m,
+            ADDRESS_R_YY: self.r_yy,
+            ADDRESS_R_XY: self.r_xy & 0xFFFFFF,
         }
 
     @property
@@ -159,6 +170,7 @@ class SInverse:
     m_xy: int = 0
     m_yy: int = 0
     e: int = 0
+    not_gated: bool = False
 
 
 @dataclass
@@ -191,6 +203,7 @@ class Track:
         word |= 1 << 202
         word |= int(self.confirmed) << 203
         word |= int(self.associated) << 204
+        word |= int(self.s_inverse.not_gated) << 205
         return word
 
     def covariance_word(self):
@@ -254,17 +267,18 @@ def predict(track, config):
         "yy": p_yy, "yvx": p_yvx, "yvy": p_yvy,
         "vxvx": p_vxvx, "vxvy": p_vxvy, "vyvy": p_vyvy,
     }
-    return x, y, predicted, innovation_inverse(predicted, config.r_meas)
+    return x, y, predicted, innovation_inverse(predicted, config)
 
 
-def innovation_inverse(p, r_meas):
-    s_xx = add(p["xx"], r_meas)
-    s_yy = add(p["yy"], r_meas)
-    s_xy = p["xy"]
+def innovation_inverse(p, config):
+    s_xx = add(p["xx"], config.r_xx)
+    s_yy = add(p["yy"], config.r_yy)
+    s_xy = add(p["xy"], config.r_xy)
 
+    # s_xx and s_yy are at least 16, so a positive determinant means a positive-definite S
     det = s_xx * s_yy - s_xy * s_xy
-    if det < 1:
-        det = 1
+    if det <= 0:
+        return SInverse(not_gated=True)
     n = det.bit_length()
     r = min((1 << (n + 22)) // det, (1 << 23) - 1)
 
@@ -335,6 +349,8 @@ def scaled_distance(x, y, s_inverse, zx, zy):
 
 
 def gate_cost(x, y, s_inverse, zx, zy, threshold):
+    if s_inverse.not_gated:
+        return FORBIDDEN
     scaled = scaled_distance(x, y, s_inverse, zx, zy)
     if scaled is None or scaled > threshold:
         return FORBIDDEN
@@ -516,6 +532,7 @@ class FrameResult:
     births: list
     deletions: list
     dropped: int
+    not_gated: list
     config: Config
 
 
@@ -527,6 +544,7 @@ class Tracker:
         self.slots = [None] * SLOTS
         self.next_identifier = 0
         self.birth_drop = False
+        self.s_singular = False
         self.status_clear = False
         self.status = 0
         self.frame_number = 0
@@ -579,6 +597,9 @@ class Tracker:
         live = self.live_slots()
         for slot in live:
             predict_track(self.slots[slot], config)
+        not_gated = [slot for slot in live if self.slots[slot].s_inverse.not_gated]
+        if not_gated:
+            self.s_singular = True
         costs = {slot: cost_row(self.slots[slot], detections, config.gate_threshold) for slot in live}
 
         # assign
@@ -590,6 +611,7 @@ class Tracker:
         window_mask = (1 << config.window) - 1
         for slot in live:
             track = self.slots[slot]
+            track.s_inverse.not_gated = False
             if slot in pairs:
                 zx, zy = detections[pairs[slot]]
                 update_track(track, zx, zy)
@@ -640,13 +662,16 @@ class Tracker:
         status = len(live_after) | (count << 7) | (len(pairs) << 14)
         if self.birth_drop:
             status |= STATUS_BIRTH_DROP
+        if self.s_singular:
+            status |= STATUS_S_SINGULAR
         self.status = status
 
         # a clear waits for the next capture, so every flag is captured once before it is cleared
         if self.status_clear:
             self.birth_drop = False
+            self.s_singular = False
             self.status_clear = False
         self.frame_number += 1
 
-        return FrameResult(words, status, dropped > 0, solution.steps, detections, costs,
-                           pairs, births, deletions, dropped, config)
+        return FrameResult(words, status, dropped > 0 or bool(not_gated), solution.steps, detections, costs,
+                           pairs, births, deletions, dropped, not_gated, config)

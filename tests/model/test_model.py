@@ -251,12 +251,11 @@ def float_predict(track, config):
     return state, p
 
 
-def float_update(track, r_meas, z):
-    """Floating-point update from the fixed-point prediction in track."""
+def float_update(track, r, z):
+    """Floating-point update from the fixed-point prediction in track, with the 2x2 measurement noise r."""
     state = [track.x, track.y, track.vx / 256.0, track.vy / 256.0]
     p = [[model.entry(track.p, a, b) / 16.0 for b in model.STATE_ORDER] for a in model.STATE_ORDER]
-    r = r_meas / 16.0
-    s = [[p[0][0] + r, p[0][1]], [p[1][0], p[1][1] + r]]
+    s = [[p[0][0] + r[0][0], p[0][1] + r[0][1]], [p[1][0] + r[1][0], p[1][1] + r[1][1]]]
     det = s[0][0] * s[1][1] - s[0][1] * s[1][0]
     s_inverse = [[s[1][1] / det, -s[0][1] / det], [-s[1][0] / det, s[0][0] / det]]
     gain = [[sum(p[i][k] * s_inverse[k][j] for k in range(2)) for j in range(2)] for i in range(4)]
@@ -270,7 +269,8 @@ def benign_tracks(seed, count):
     rng = random.Random(seed)
     for _ in range(count):
         config = model.Config(dt=rng.choice([0x80, 0x100, 0x180]), q_pos=rng.randint(4, 100),
-                              q_vel=rng.randint(4, 100), r_meas=rng.randint(16, 400))
+                              q_vel=rng.randint(4, 100), r_xx=rng.randint(16, 400))
+        config.r_yy = config.r_xx
         track = model.Track(slot=0, identifier=0, x=rng.randint(-5000, 5000), y=rng.randint(-5000, 5000),
                             vx=rng.randint(-5000, 5000), vy=rng.randint(-5000, 5000))
         variance = rng.randint(64, 4000)
@@ -285,6 +285,21 @@ def benign_tracks(seed, count):
                    "vyvy": velocity_variance + rng.randint(0, 200)}
         z = (track.x + rng.randint(-20, 20), track.y + rng.randint(-20, 20))
         yield config, track, z
+
+
+def correlated_tracks(seed, count):
+    """The benign tracks with a full measurement noise: unequal variances and a correlation up to 0.8."""
+    rng = random.Random(seed + 1000)
+    for config, track, z in benign_tracks(seed, count):
+        config.r_yy = rng.randint(16, 400)
+        limit = int(0.8 * (config.r_xx * config.r_yy) ** 0.5)
+        config.r_xy = rng.choice([-1, 1]) * rng.randint(limit // 4, limit)
+        yield config, track, z
+
+
+def noise_matrix(config, scale=1.0, cross=True):
+    r_xy = config.r_xy if cross else 0
+    return [[scale * config.r_xx / 16.0, scale * r_xy / 16.0], [scale * r_xy / 16.0, scale * config.r_yy / 16.0]]
 
 
 # tolerances of one predict or update on benign values, in position units and time units
@@ -308,7 +323,7 @@ def as_matrix(track):
     return [[model.entry(track.p, a, b) / 16.0 for b in model.STATE_ORDER] for a in model.STATE_ORDER]
 
 
-def kalman_errors(config, track, z, r_scale=1.0):
+def kalman_errors(config, track, z, r_scale=1.0, cross=True):
     """Largest differences of one predict and one update between the model and floating point."""
     fixed = model.Track(slot=0, identifier=0, x=track.x, y=track.y, vx=track.vx, vy=track.vy, p=dict(track.p))
     state, p = float_predict(fixed, config)
@@ -318,7 +333,7 @@ def kalman_errors(config, track, z, r_scale=1.0):
     covariance = covariance_error(fixed, p, as_matrix(track))
 
     prior = as_matrix(fixed)
-    s_inverse, state, p = float_update(fixed, config.r_meas * r_scale, z)
+    s_inverse, state, p = float_update(fixed, noise_matrix(config, r_scale, cross), z)
     scale = 16.0 * 2.0 ** -fixed.s_inverse.e
     inverse = [[fixed.s_inverse.m_xx * scale, fixed.s_inverse.m_xy * scale],
                [fixed.s_inverse.m_xy * scale, fixed.s_inverse.m_yy * scale]]
@@ -349,11 +364,22 @@ class KalmanAgainstFloat(unittest.TestCase):
                        for config, track, z in benign_tracks(3, 50))
         self.assertGreater(failures, 0)
 
+    def test_correlated_noise(self):
+        for config, track, z in correlated_tracks(5, 400):
+            errors = kalman_errors(config, track, z)
+            with self.subTest(config=config, track=track, z=z, errors=errors):
+                self.assertTrue(within_tolerance(errors))
+
+    def test_fails_without_cross_term(self):
+        failures = sum(not within_tolerance(kalman_errors(config, track, z, cross=False))
+                       for config, track, z in correlated_tracks(5, 50))
+        self.assertGreater(failures, 0)
+
 
 class GateAndCost(unittest.TestCase):
     def test_cost_against_float(self):
         rng = random.Random(9)
-        for config, track, z in benign_tracks(4, 200):
+        for config, track, z in itertools.chain(benign_tracks(4, 200), correlated_tracks(6, 200)):
             model.predict_track(track, config)
             s = track.s_inverse
             scale = 16.0 * 2.0 ** -s.e
@@ -365,6 +391,127 @@ class GateAndCost(unittest.TestCase):
             threshold = rng.randint(0, 0xFFFF)
             expected = F if cost == F or cost > threshold else cost
             self.assertEqual(model.gate_cost(track.x, track.y, s, z[0], z[1], threshold), expected)
+
+
+class MeasurementNoiseRegisters(unittest.TestCase):
+    def test_defaults_and_fields(self):
+        tracker = model.Tracker()
+        self.assertEqual(tracker.config, model.Config())
+        self.assertEqual((tracker.config.r_xx, tracker.config.r_yy, tracker.config.r_xy), (64, 64, 0))
+        tracker.write(model.ADDRESS_R_YY, 0xFFFFFFFF)
+        tracker.write(model.ADDRESS_R_XY, 0xFFFFFFFF)
+        self.assertEqual(tracker.registers[model.ADDRESS_R_YY], 0x7FFFFF)
+        self.assertEqual(tracker.registers[model.ADDRESS_R_XY], 0xFFFFFF)
+        tracker.write(0x03C, 5)
+        self.assertNotIn(0x03C, tracker.registers)
+        for raw, value in ((0xFFFFF0, -16), (0x800000, -(1 << 23)), (0x7FFFFF, (1 << 23) - 1), (0x000140, 320)):
+            tracker.write(model.ADDRESS_R_XY, raw)
+            tracker.apply()
+            self.assertEqual(tracker.pending.r_xy, value)
+            self.assertEqual(tracker.pending.registers()[model.ADDRESS_R_XY], raw)
+
+
+def diagonal(xx, yy, xy=0):
+    p = {name: 0 for name in model.COVARIANCE_ENTRIES}
+    p.update(xx=xx, yy=yy, xy=xy)
+    return p
+
+
+class NotPositiveDefinite(unittest.TestCase):
+    def test_determinant_at_the_boundary(self):
+        # s = (17, 26, 21) gives det = 1, the least positive-definite case, where r is clamped
+        config = model.Config(r_xx=1, r_yy=10, r_xy=21)
+        self.assertEqual(model.innovation_inverse(diagonal(16, 16), config), model.SInverse(26, -21, 17, 0))
+        for r_xy, det in ((22, -42), (-22, -42), (-21, 1)):
+            config.r_xy = r_xy
+            inverse = model.innovation_inverse(diagonal(16, 16), config)
+            self.assertEqual(inverse.not_gated, det <= 0)
+        config = model.Config(r_xx=1, r_yy=1, r_xy=17)
+        self.assertEqual(model.innovation_inverse(diagonal(16, 16), config), model.SInverse(0, 0, 0, 0, True))
+
+    def test_cross_term_saturates(self):
+        config = model.Config(r_xx=0x7FFFFF, r_yy=0x7FFFFF, r_xy=-(1 << 23))
+        inverse = model.innovation_inverse(diagonal(0x7FFFFF, 0x7FFFFF, -5), config)
+        self.assertEqual(inverse, model.SInverse(0, 0, 0, 0, True))
+        config.r_xy = (1 << 23) - 1
+        inverse = model.innovation_inverse(diagonal(0x7FFFFF, 0x7FFFFF, 10), config)
+        self.assertEqual(inverse, model.SInverse(0, 0, 0, 0, True))
+        inverse = model.innovation_inverse(diagonal(0x7FFFFF, 0x7FFFFF, -10), config)
+        self.assertFalse(inverse.not_gated)
+
+    def test_gate_forbids_the_row(self):
+        s_inverse = model.SInverse(not_gated=True)
+        self.assertEqual(model.gate_cost(0, 0, s_inverse, 0, 0, 0xFFFF), F)
+        track = model.Track(slot=0, identifier=0, x=0, y=0, s_inverse=s_inverse)
+        self.assertEqual(model.cost_row(track, [(0, 0), (1, -1)], 0xFFFF), [F] * 64)
+        self.assertEqual(track.mean_word() >> 205 & 1, 1)
+
+    def singular_tracker(self, d=3, r_xy=2000):
+        """One track born at (100, 200) whose next innovation covariance is not positive definite."""
+        tracker = model.Tracker()
+        tracker.write(model.ADDRESS_MANAGE, (d << 8) | (5 << 4) | 3)
+        tracker.apply()
+        tracker.run_frame([model.encode_detection(100, 200)])
+        tracker.write(model.ADDRESS_R_XY, r_xy)
+        tracker.apply()
+        return tracker
+
+    def test_frame(self):
+        tracker = self.singular_tracker()
+        predicted, _ = tracker.preview()
+        self.assertEqual(predicted[0].s_inverse, model.SInverse(0, 0, 0, 0, True))
+        self.assertEqual(predicted[0].mean_word() >> 205 & 1, 1)
+
+        result = tracker.run_frame([model.encode_detection(100, 200), model.encode_detection(103, 198)])
+        self.assertEqual(result.not_gated, [0])
+        self.assertEqual(result.costs[0], [F] * 64)
+        self.assertEqual(result.pairs, {})
+        self.assertEqual(result.births, [1, 2])
+        self.assertTrue(result.error)
+        self.assertTrue(result.status & model.STATUS_S_SINGULAR)
+        self.assertFalse(result.status & model.STATUS_BIRTH_DROP)
+
+        track = tracker.slots[0]
+        self.assertEqual((track.x, track.y, track.vx, track.vy, track.p),
+                         (predicted[0].x, predicted[0].y, predicted[0].vx, predicted[0].vy, predicted[0].p))
+        self.assertEqual((track.misses, track.hits, track.associated), (1, 0b10, False))
+        self.assertEqual(track.mean_word() >> 205 & 1, 0)
+        self.assertEqual(tracker.slots[1].mean_word() >> 205 & 1, 0)
+
+    def test_flag_is_captured_then_cleared(self):
+        tracker = self.singular_tracker()
+        result = tracker.run_frame([])
+        self.assertTrue(result.error and result.status & model.STATUS_S_SINGULAR)
+        tracker.write(model.ADDRESS_CONTROL, 2)
+        tracker.write(model.ADDRESS_R_XY, 0)
+        tracker.apply()
+        result = tracker.run_frame([])
+        self.assertFalse(result.error)
+        self.assertTrue(result.status & model.STATUS_S_SINGULAR)
+        result = tracker.run_frame([])
+        self.assertFalse(result.status & model.STATUS_S_SINGULAR)
+
+    def test_covariance_growth_restores_the_gate(self):
+        tracker = self.singular_tracker()
+        gated_again = None
+        for frame in range(3):
+            result = tracker.run_frame([])
+            if not result.not_gated:
+                gated_again = frame
+                break
+        self.assertEqual(gated_again, 1)
+        self.assertTrue(result.status & model.STATUS_S_SINGULAR)
+        self.assertFalse(result.error)
+
+    def test_track_is_deleted_after_d_misses(self):
+        for d in (1, 3, 15):
+            tracker = self.singular_tracker(d, r_xy=STATE_MAX)
+            for frame in range(d):
+                result = tracker.run_frame([])
+                self.assertEqual(result.not_gated, [0])
+                self.assertTrue(result.status & model.STATUS_S_SINGULAR)
+            self.assertEqual(result.deletions, [0])
+            self.assertEqual(result.words, [model.NO_TRACK_WORD])
 
 
 class TrackManagement(unittest.TestCase):
@@ -449,11 +596,11 @@ class LimitScenarios(unittest.TestCase):
         self.assertEqual(gen_cases.cost_from(track, config, track.x + reach + 1, track.y), F)
 
     def test_steep_births_saturate_by_less_than_half(self):
-        config = model.Config(dt=1, q_pos=0, q_vel=0, r_meas=0)
+        config = model.Config(dt=1, q_pos=0, q_vel=0, r_xx=0, r_yy=0)
         pairs = gen_cases.steep_births(config)
         shifts = []
         for p0_pos, p0_vel in pairs:
-            trial = model.Config(dt=1, q_pos=0, q_vel=0, r_meas=0, p0_pos=p0_pos, p0_vel=p0_vel)
+            trial = model.Config(dt=1, q_pos=0, q_vel=0, r_xx=0, r_yy=0, p0_pos=p0_pos, p0_vel=p0_vel)
             shift, gain = gen_cases.velocity_gain(trial)
             shifts.append(shift)
             self.assertGreater(gain, STATE_MAX)
