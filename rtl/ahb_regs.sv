@@ -1,5 +1,5 @@
 module ahb_regs #(
-  parameter int               WIDTH    = 167,
+  parameter int               WIDTH    = 214,
   parameter logic [WIDTH-1:0] DEFAULTS = '0
 ) (
   input  logic             clk,
@@ -35,7 +35,7 @@ module ahb_regs #(
   localparam logic [3:0] ADDR_INTERVAL   = 4'd2;
   localparam logic [3:0] ADDR_Q_POS      = 4'd3;
   localparam logic [3:0] ADDR_Q_VEL      = 4'd4;
-  localparam logic [3:0] ADDR_R_MEAS     = 4'd5;
+  localparam logic [3:0] ADDR_R_XX       = 4'd5;
   localparam logic [3:0] ADDR_P0_POS     = 4'd6;
   localparam logic [3:0] ADDR_P0_VEL     = 4'd7;
   localparam logic [3:0] ADDR_GATE       = 4'd8;
@@ -43,6 +43,8 @@ module ahb_regs #(
   localparam logic [3:0] ADDR_INT_ENABLE = 4'd10;
   localparam logic [3:0] ADDR_INT_STATUS = 4'd11;
   localparam logic [3:0] ADDR_STATUS     = 4'd12;
+  localparam logic [3:0] ADDR_R_YY       = 4'd13;
+  localparam logic [3:0] ADDR_R_XY       = 4'd14;
 
   logic             data_write;
   logic [3:0]       data_index;
@@ -58,7 +60,7 @@ module ahb_regs #(
 
   // address phase
   assign address_valid = ahb_hsel & ahb_htrans[1] & ahb_hready;
-  assign address_in_map = (ahb_haddr[11:6] == 6'd0) && (ahb_haddr[5:2] <= ADDR_STATUS);
+  assign address_in_map = (ahb_haddr[11:6] == 6'd0) && (ahb_haddr[5:2] <= ADDR_R_XY);
   assign address_index = ahb_haddr[5:2];
 
   always_ff @(posedge clk) begin
@@ -81,11 +83,13 @@ module ahb_regs #(
         ADDR_INTERVAL: staging_next[15:0] = ahb_hwdata[15:0];
         ADDR_Q_POS: staging_next[38:16] = ahb_hwdata[22:0];
         ADDR_Q_VEL: staging_next[61:39] = ahb_hwdata[22:0];
-        ADDR_R_MEAS: staging_next[84:62] = ahb_hwdata[22:0];
+        ADDR_R_XX: staging_next[84:62] = ahb_hwdata[22:0];
         ADDR_P0_POS: staging_next[107:85] = ahb_hwdata[22:0];
         ADDR_P0_VEL: staging_next[130:108] = ahb_hwdata[22:0];
         ADDR_GATE: staging_next[154:131] = ahb_hwdata[23:0];
         ADDR_MANAGE: staging_next[166:155] = ahb_hwdata[11:0];
+        ADDR_R_YY: staging_next[189:167] = ahb_hwdata[22:0];
+        ADDR_R_XY: staging_next[213:190] = ahb_hwdata[23:0];
         ADDR_INT_ENABLE: int_enable_next = ahb_hwdata[1:0];
         ADDR_INT_STATUS: int_status_next = int_status & ~ahb_hwdata[1:0];
         default: ;
@@ -121,7 +125,7 @@ module ahb_regs #(
       ADDR_INTERVAL: read_value = {16'd0, staging_next[15:0]};
       ADDR_Q_POS: read_value = {9'd0, staging_next[38:16]};
       ADDR_Q_VEL: read_value = {9'd0, staging_next[61:39]};
-      ADDR_R_MEAS: read_value = {9'd0, staging_next[84:62]};
+      ADDR_R_XX: read_value = {9'd0, staging_next[84:62]};
       ADDR_P0_POS: read_value = {9'd0, staging_next[107:85]};
       ADDR_P0_VEL: read_value = {9'd0, staging_next[130:108]};
       ADDR_GATE: read_value = {8'd0, staging_next[154:131]};
@@ -129,6 +133,8 @@ module ahb_regs #(
       ADDR_INT_ENABLE: read_value = {30'd0, int_enable_next};
       ADDR_INT_STATUS: read_value = {30'd0, int_status_next};
       ADDR_STATUS: read_value = {status_next[31:24], core_in_reset, status_next[22:0]};
+      ADDR_R_YY: read_value = {9'd0, staging_next[189:167]};
+      ADDR_R_XY: read_value = {8'd0, staging_next[213:190]};
       default: read_value = '0;
     endcase
   end

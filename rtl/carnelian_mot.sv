@@ -34,10 +34,10 @@ module carnelian_mot #(
 );
 
   // configuration word, low field first:
-  // dt, Q_POS, Q_VEL, R_MEAS, P0_POS, P0_VEL, gate threshold, non-assignment cost, M, N, D
-  localparam int CONFIG_WIDTH = 167;
+  // dt, Q_POS, Q_VEL, R_XX, P0_POS, P0_VEL, gate threshold, non-assignment cost, M, N, D, R_YY, R_XY
+  localparam int CONFIG_WIDTH = 214;
   localparam logic [CONFIG_WIDTH-1:0] CONFIG_DEFAULTS = {
-    4'd3, 4'd5, 4'd3, 8'hFF, 16'h0900, 23'd1600, 23'd256, 23'd64, 23'd16, 23'd16, 16'h0100
+    24'd0, 23'd64, 4'd3, 4'd5, 4'd3, 8'hFF, 16'h0900, 23'd1600, 23'd256, 23'd64, 23'd16, 23'd16, 16'h0100
   };
 
   // resets
@@ -76,7 +76,9 @@ module carnelian_mot #(
   logic [15:0]             frame_interval;
   logic [22:0]             q_pos;
   logic [22:0]             q_vel;
-  logic [22:0]             r_meas;
+  logic [22:0]             r_xx;
+  logic [22:0]             r_yy;
+  logic [23:0]             r_xy;
   logic [22:0]             p0_pos;
   logic [22:0]             p0_vel;
   logic [15:0]             gate_threshold;
@@ -88,7 +90,7 @@ module carnelian_mot #(
   assign frame_interval = config_shadow[15:0];
   assign q_pos = config_shadow[38:16];
   assign q_vel = config_shadow[61:39];
-  assign r_meas = config_shadow[84:62];
+  assign r_xx = config_shadow[84:62];
   assign p0_pos = config_shadow[107:85];
   assign p0_vel = config_shadow[130:108];
   assign gate_threshold = config_shadow[146:131];
@@ -96,6 +98,8 @@ module carnelian_mot #(
   assign confirm_m = config_shadow[158:155];
   assign confirm_n = config_shadow[162:159];
   assign delete_d = config_shadow[166:163];
+  assign r_yy = config_shadow[189:167];
+  assign r_xy = config_shadow[213:190];
 
   // status
   logic        status_clear;
@@ -186,6 +190,7 @@ module carnelian_mot #(
   logic [22:0]  kalman_det_x;
   logic [22:0]  kalman_det_y;
   logic         kalman_done;
+  logic         kalman_singular;
   logic [255:0] kalman_mean_out;
   logic [255:0] kalman_cov_out;
 
@@ -369,9 +374,12 @@ module carnelian_mot #(
     .frame_interval (frame_interval),
     .q_pos          (q_pos),
     .q_vel          (q_vel),
-    .r_meas         (r_meas),
+    .r_xx           (r_xx),
+    .r_yy           (r_yy),
+    .r_xy           (r_xy),
     .busy           (),
     .done           (kalman_done),
+    .singular       (kalman_singular),
     .mean_out       (kalman_mean_out),
     .cov_out        (kalman_cov_out)
   );
@@ -564,6 +572,7 @@ module carnelian_mot #(
     .det_count       (det_count),
     .accepted_count  (accepted_count),
     .birth_drop      (birth_drop),
+    .singular        (kalman_singular),
     .ready           (status_ready),
     .fab_clk         (fab_clk),
     .fab_rst_n       (ahb_hresetn),

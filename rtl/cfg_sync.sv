@@ -1,5 +1,5 @@
 module cfg_sync #(
-  parameter int                 WIDTH    = 167,
+  parameter int                 WIDTH    = 214,
   parameter logic [WIDTH-1:0]   DEFAULTS = '0
 ) (
   input  logic             fab_clk,

@@ -65,6 +65,7 @@ module gate_lane (
   logic signed [23:0] row_xy;
   logic signed [23:0] row_yy;
   logic [5:0]         row_exponent;
+  logic               row_not_gated;
 
   logic [45:0]        detection;
   logic signed [24:0] offset_x;
@@ -221,6 +222,7 @@ module gate_lane (
       row_xy <= mean_rdata[143:120];
       row_yy <= mean_rdata[167:144];
       row_exponent <= mean_rdata[173:168];
+      row_not_gated <= mean_rdata[205];
     end
   end
 
@@ -269,7 +271,7 @@ module gate_lane (
     offset_first <= held_first;
     offset_row <= held_row;
     offset_column <= held_column;
-    offset_forbidden <= !held_allowed || !in_range;
+    offset_forbidden <= !held_allowed || !in_range || row_not_gated;
     offset_dx <= offset_x[15:0];
     offset_dy <= offset_y[15:0];
   end

@@ -10,16 +10,19 @@ module kalman (
   input  logic [15:0]  frame_interval,
   input  logic [22:0]  q_pos,
   input  logic [22:0]  q_vel,
-  input  logic [22:0]  r_meas,
+  input  logic [22:0]  r_xx,
+  input  logic [22:0]  r_yy,
+  input  logic [23:0]  r_xy,
   output logic         busy,
   output logic         done,
+  output logic         singular,
   output logic [255:0] mean_out,
   output logic [255:0] cov_out
 );
 
   localparam logic PREDICT = 1'b0;
 
-  localparam logic [5:0] PREDICT_LAST = 6'd34;
+  localparam logic [5:0] PREDICT_LAST = 6'd35;
   localparam logic [5:0] UPDATE_LAST = 6'd25;
 
   // register file
@@ -60,11 +63,14 @@ module kalman (
 
   logic signed [23:0] state [REGISTERS];
   logic [5:0]         exponent;
+  logic               not_gated;
 
   logic signed [23:0] interval;
   logic signed [23:0] pos_noise;
   logic signed [23:0] vel_noise;
-  logic signed [23:0] meas_noise;
+  logic signed [23:0] noise_xx;
+  logic signed [23:0] noise_yy;
+  logic signed [23:0] noise_xy;
   logic signed [6:0]  gain_shift;
 
   logic               mac_issue;
@@ -99,6 +105,7 @@ module kalman (
   logic               divider_load;
   logic               exponent_write;
   logic [5:0]         divider_exponent;
+  logic               divider_singular;
   logic [23:0]        reciprocal;
 
   // sequencer
@@ -128,12 +135,15 @@ module kalman (
   end
 
   assign busy = running;
+  assign singular = done && (mode_q == PREDICT) && not_gated;
 
   // configuration operands
   assign interval = {8'd0, frame_interval};
   assign pos_noise = {1'b0, q_pos};
   assign vel_noise = {1'b0, q_vel};
-  assign meas_noise = {1'b0, r_meas};
+  assign noise_xx = {1'b0, r_xx};
+  assign noise_yy = {1'b0, r_yy};
+  assign noise_xy = r_xy;
   assign gain_shift = $signed({1'b0, exponent}) - 7'sd20;
 
   // microprogram
@@ -265,31 +275,38 @@ module kalman (
           // S1
           alu_write = 1'b1;
           alu_a = state[COV_XX];
-          alu_b = meas_noise;
+          alu_b = noise_xx;
           alu_dest = TEMP3;
         end
         6'd11: begin
           // S2
           alu_write = 1'b1;
           alu_a = state[COV_YY];
-          alu_b = meas_noise;
+          alu_b = noise_yy;
           alu_dest = TEMP4;
         end
         6'd12: begin
+          // S3
+          alu_write = 1'b1;
+          alu_a = state[COV_XY];
+          alu_b = noise_xy;
+          alu_dest = TEMP6;
+        end
+        6'd13: begin
           // S4, and neg(s_xy) for S8
           mac_issue = 1'b1;
           mac_a1 = state[TEMP3];
           mac_b1 = state[TEMP4];
-          mac_a2 = state[COV_XY];
-          mac_b2 = state[COV_XY];
+          mac_a2 = state[TEMP6];
+          mac_b2 = state[TEMP6];
           mac_negate2 = 1'b1;
           mac_shift = 7'sd0;
           alu_write = 1'b1;
-          alu_b = state[COV_XY];
+          alu_b = state[TEMP6];
           alu_subtract = 1'b1;
           alu_dest = TEMP5;
         end
-        6'd13: begin
+        6'd14: begin
           // P12
           alu_write = 1'b1;
           alu_a = state[COV_VXVX];
@@ -297,7 +314,7 @@ module kalman (
           alu_dest = COV_VXVX;
           alu_floor = 1'b1;
         end
-        6'd14: begin
+        6'd15: begin
           // P13
           alu_write = 1'b1;
           alu_a = state[COV_VYVY];
@@ -305,12 +322,12 @@ module kalman (
           alu_dest = COV_VYVY;
           alu_floor = 1'b1;
         end
-        6'd15: begin
+        6'd16: begin
           // S5 and S6 start from the determinant
           divider_load = 1'b1;
         end
-        6'd28: begin
-          // S7 and S10
+        6'd29: begin
+          // S7, S10 and NOT_GATED
           mac_issue = 1'b1;
           mac_a1 = state[TEMP4];
           mac_b1 = reciprocal;
@@ -318,7 +335,7 @@ module kalman (
           mac_dest = INV_XX;
           exponent_write = 1'b1;
         end
-        6'd29: begin
+        6'd30: begin
           // S8
           mac_issue = 1'b1;
           mac_a1 = state[TEMP5];
@@ -326,7 +343,7 @@ module kalman (
           mac_shift = 7'sd23;
           mac_dest = INV_XY;
         end
-        6'd30: begin
+        6'd31: begin
           // S9
           mac_issue = 1'b1;
           mac_a1 = state[TEMP3];
@@ -650,6 +667,7 @@ module kalman (
     .load        (divider_load),
     .determinant (mac_sum),
     .exponent    (divider_exponent),
+    .singular    (divider_singular),
     .reciprocal  (reciprocal)
   );
 
@@ -676,6 +694,7 @@ module kalman (
       state[TEMP0] <= {det_x[22], det_x};
       state[TEMP1] <= {det_y[22], det_y};
       exponent <= mean_in[173:168];
+      not_gated <= mean_in[205];
     end else begin
       for (int i = 0; i < REGISTERS; i++) begin
         if (mac_write && mac_write_dest == 5'(i)) begin
@@ -686,12 +705,13 @@ module kalman (
       end
       if (exponent_write) begin
         exponent <= divider_exponent;
+        not_gated <= divider_singular;
       end
     end
   end
 
   // identifier and status pass straight through
-  assign mean_out = {mean_in[255:174], exponent, state[INV_YY], state[INV_XY], state[INV_XX], state[VEL_Y], state[VEL_X], state[POS_Y], state[POS_X]};
+  assign mean_out = {mean_in[255:206], not_gated, mean_in[204:174], exponent, state[INV_YY], state[INV_XY], state[INV_XX], state[VEL_Y], state[VEL_X], state[POS_Y], state[POS_X]};
   assign cov_out = {16'd0, state[COV_VYVY], state[COV_VXVY], state[COV_VXVX], state[COV_YVY], state[COV_YVX], state[COV_YY], state[COV_XVY], state[COV_XVX], state[COV_XY], state[COV_XX]};
 
 endmodule

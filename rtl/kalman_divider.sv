@@ -4,6 +4,7 @@ module kalman_divider (
   input  logic               load,
   input  logic signed [48:0] determinant,
   output logic [5:0]         exponent,
+  output logic               singular,
   output logic [23:0]        reciprocal
 );
 
@@ -18,6 +19,7 @@ module kalman_divider (
   logic [48:0] divisor;
   logic [48:0] remainder;
   logic [23:0] quotient;
+  logic [23:0] clamped;
   logic [3:0]  count;
 
   logic [49:0]        double_one;
@@ -88,6 +90,7 @@ module kalman_divider (
   always_ff @(posedge clk) begin
     if (load) begin
       exponent <= position;
+      singular <= !positive;
       divisor <= {magnitude, 1'b0};
       remainder <= {1'b0, leading};
       quotient <= 24'd0;
@@ -97,6 +100,8 @@ module kalman_divider (
     end
   end
 
-  assign reciprocal = quotient[23] ? 24'h7fffff : quotient;
+  // A determinant at or below 0 gives a zero reciprocal, so every inverse mantissa comes out 0.
+  assign clamped = quotient[23] ? 24'h7fffff : quotient;
+  assign reciprocal = clamped & {24{!singular}};
 
 endmodule

@@ -7,6 +7,7 @@ module status_sync (
   input  logic [6:0]  det_count,
   input  logic [6:0]  accepted_count,
   input  logic        birth_drop,
+  input  logic        singular,
   output logic        ready,
 
   input  logic        fab_clk,
@@ -29,7 +30,8 @@ module status_sync (
   logic        clear_pending;
   logic        clear_now;
   logic        sticky_drop;
-  logic        frame_drop;
+  logic        sticky_singular;
+  logic        frame_error;
   logic [23:0] word;
   logic        word_error;
 
@@ -99,22 +101,24 @@ module status_sync (
       word_error <= 1'b0;
       word_reserved <= '0;
       sticky_drop <= 1'b0;
-      frame_drop <= 1'b0;
+      sticky_singular <= 1'b0;
+      frame_error <= 1'b0;
       clear_pending <= 1'b0;
       clear_now <= 1'b0;
     end else begin
       clear_now <= capture & clear_pending;
       if (capture) begin
-        word <= {2'b00, sticky_drop | birth_drop, accepted_count, det_count, live_count};
-        word_error <= frame_drop | birth_drop;
+        word <= {1'b0, sticky_singular | singular, sticky_drop | birth_drop, accepted_count, det_count, live_count};
+        word_error <= frame_error | birth_drop | singular;
         word_reserved <= 8'd0;
         clear_pending <= clear_event;
-        frame_drop <= 1'b0;
+        frame_error <= 1'b0;
       end else begin
         clear_pending <= clear_pending | clear_event;
-        frame_drop <= frame_drop | birth_drop;
+        frame_error <= frame_error | birth_drop | singular;
       end
       sticky_drop <= (sticky_drop & ~clear_now) | birth_drop;
+      sticky_singular <= (sticky_singular & ~clear_now) | singular;
     end
   end
 

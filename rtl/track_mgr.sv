@@ -234,7 +234,7 @@ module track_mgr (
         P_WAIT: begin
           if (kalman_done) begin
             state <= WRITE;
-            work_mean <= {work_mean[255:174], kalman_mean_out[173:0]};
+            work_mean <= {work_mean[255:206], kalman_mean_out[205:0]};
             work_cov <= {16'd0, kalman_cov_out[239:0]};
             ce <= 1'b1;
             we <= 1'b1;

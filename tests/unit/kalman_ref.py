@@ -44,6 +44,7 @@ def signed(value, bits):
 
 
 COV_NAMES = ["xx", "xy", "xvx", "xvy", "yy", "yvx", "yvy", "vxvx", "vxvy", "vyvy"]
+NOT_GATED = 1 << (205 - 174)
 
 
 def unpack_mean(word):
@@ -75,7 +76,7 @@ def pack_cov(cov):
     return word
 
 
-def predict(mean, p, dt, q_pos, q_vel, r_meas):
+def predict(mean, p, dt, q_pos, q_vel, r_xx, r_yy, r_xy):
     out = dict(mean)
     q = dict(p)
     out["x"] = mac([(mean["vx"], dt)], mean["x"], 16)
@@ -92,12 +93,14 @@ def predict(mean, p, dt, q_pos, q_vel, r_meas):
     q["vxvx"] = floor16(add(p["vxvx"], q_vel))
     q["vyvy"] = floor16(add(p["vyvy"], q_vel))
     q["vxvy"] = p["vxvy"]
-    s_xx = add(q["xx"], r_meas)
-    s_yy = add(q["yy"], r_meas)
-    s_xy = q["xy"]
+    s_xx = add(q["xx"], r_xx)
+    s_yy = add(q["yy"], r_yy)
+    s_xy = add(q["xy"], r_xy)
     det = s_xx * s_yy - s_xy * s_xy
-    if det < 1:
-        det = 1
+    if det <= 0:
+        out.update(mxx=0, mxy=0, myy=0, e=0, upper=mean["upper"] | NOT_GATED)
+        return out, q
+    out["upper"] = mean["upper"] & ~NOT_GATED
     n = det.bit_length()
     r = min((1 << (n + 22)) // det, MAX24)
     out["mxx"] = mac([(s_yy, r)], 0, 23)
@@ -140,7 +143,7 @@ def update(mean, p, zx, zy):
 
 
 def gate_cost(column, count, mean, zx, zy, threshold):
-    if column >= count:
+    if column >= count or mean["upper"] & NOT_GATED:
         return FORBIDDEN
     dx = zx - mean["x"]
     dy = zy - mean["y"]
@@ -193,6 +196,28 @@ def noise(rng):
     ])
 
 
+def covariance(rng):
+    return pick(rng, [
+        lambda r: 0,
+        lambda r: r.randint(-256, 256),
+        lambda r: r.randint(-(1 << 16), 1 << 16),
+        wide,
+        lambda r: r.choice([MIN24, MAX24, -1, 1]),
+    ])
+
+
+def noise_config(rng):
+    """Interval, Q_POS, Q_VEL, R_XX, R_YY and R_XY."""
+    r_xx = noise(rng)
+    r_yy = noise(rng)
+    if rng.random() < 0.3:
+        # near the edge of a positive-definite R
+        r_xy = rng.choice([-1, 1]) * (int((r_xx * r_yy) ** 0.5) + rng.randint(-3, 3))
+    else:
+        r_xy = covariance(rng)
+    return interval(rng), noise(rng), noise(rng), r_xx, r_yy, sat24(r_xy)
+
+
 def interval(rng):
     return pick(rng, [
         lambda r: r.randint(0, 0xFFFF),
@@ -230,7 +255,7 @@ def small_track(rng, scale):
 
 
 KALMAN_FIELDS = [("mode", 4), ("mean_in", 256), ("cov_in", 256), ("det_x", 24), ("det_y", 24),
-                 ("interval", 16), ("q_pos", 24), ("q_vel", 24), ("r_meas", 24),
+                 ("interval", 16), ("q_pos", 24), ("q_vel", 24), ("r_xx", 24), ("r_yy", 24), ("r_xy", 24),
                  ("mean_out", 256), ("cov_out", 256)]
 
 
@@ -243,15 +268,15 @@ def kalman_line(fields):
 
 
 def kalman_vector(mode, mean, cov, zx, zy, config):
-    dt, q_pos, q_vel, r_meas = config
+    dt, q_pos, q_vel, r_xx, r_yy, r_xy = config
     if mode == 0:
-        mean_out, cov_out = predict(mean, cov, dt, q_pos, q_vel, r_meas)
+        mean_out, cov_out = predict(mean, cov, dt, q_pos, q_vel, r_xx, r_yy, r_xy)
     else:
         mean_out, cov_out = update(mean, cov, zx, zy)
     fields = {
         "mode": mode, "mean_in": pack_mean(mean), "cov_in": pack_cov(cov),
         "det_x": zx, "det_y": zy, "interval": dt, "q_pos": q_pos, "q_vel": q_vel,
-        "r_meas": r_meas, "mean_out": pack_mean(mean_out), "cov_out": pack_cov(cov_out),
+        "r_xx": r_xx, "r_yy": r_yy, "r_xy": r_xy, "mean_out": pack_mean(mean_out), "cov_out": pack_cov(cov_out),
     }
     return fields, mean_out, cov_out
 
@@ -268,7 +293,7 @@ def kalman_vectors(rng, count):
 
     # random predicts and updates
     for _ in range(count):
-        config = (interval(rng), noise(rng), noise(rng), noise(rng))
+        config = noise_config(rng)
         mean = random_mean(rng)
         cov = random_cov(rng)
         mode = rng.randint(0, 1)
@@ -279,7 +304,7 @@ def kalman_vectors(rng, count):
     # tracks followed through alternating predicts and updates
     for _ in range(count // 8):
         scale = rng.choice([4, 64, 1024, 1 << 16, 1 << 22])
-        config = (interval(rng), noise(rng), noise(rng), noise(rng))
+        config = noise_config(rng)
         mean, cov = small_track(rng, scale)
         for _ in range(rng.randint(2, 6)):
             fields, mean, cov = kalman_vector(0, mean, cov, 0, 0, config)
@@ -295,7 +320,9 @@ def kalman_vectors(rng, count):
         mean["e"] = 63 if level else 0
         mean["upper"] = (1 << 82) - 1
         cov = {name: level for name in COV_NAMES}
-        for config in [(0xFFFF, (1 << 23) - 1, (1 << 23) - 1, (1 << 23) - 1), (0, 0, 0, 0)]:
+        for config in [(0xFFFF, (1 << 23) - 1, (1 << 23) - 1, (1 << 23) - 1, (1 << 23) - 1, MAX24),
+                       (0xFFFF, (1 << 23) - 1, (1 << 23) - 1, (1 << 23) - 1, (1 << 23) - 1, MIN24),
+                       (0, 0, 0, 0, 0, 0)]:
             for mode in [0, 1]:
                 zx = (1 << 22) - 1 if level < 0 else -(1 << 22)
                 extremes.append(kalman_vector(mode, mean, cov, zx, -zx - 1, config)[0])
@@ -303,16 +330,34 @@ def kalman_vectors(rng, count):
         mean = random_mean(rng)
         mean["e"] = e
         extremes.append(kalman_vector(1, mean, random_cov(rng), detection(rng), detection(rng),
-                                      (0, 0, 0, 0))[0])
+                                      (0, 0, 0, 0, 0, 0))[0])
+
+    # det(S) = 1, 0 and -1 with dt = 0 and no process noise, so that S is the stored covariance plus R
+    for p_xx, p_yy, p_xy, r_xx, r_yy, r_xy in [(16, 16, 0, 1, 10, 21), (16, 16, 0, 1, 10, -21),
+                                               (16, 16, 0, 1, 10, 22), (16, 16, 0, 1, 10, -22),
+                                               (16, 18, 17, 0, 0, 0), (16, 18, 16, 0, 0, 0),
+                                               (1000, 1000, 1000, 0, 0, 0), (1000, 1000, -999, 0, 0, 0),
+                                               (16, 16, MAX24, 0, 0, MAX24), (16, 16, MIN24, 0, 0, MIN24),
+                                               (MAX24, MAX24, -5, MAX24, MAX24, MIN24),
+                                               (MAX24, MAX24, -10, MAX24, MAX24, MAX24)]:
+        mean = random_mean(rng)
+        mean["upper"] ^= rng.choice([0, NOT_GATED])
+        cov = random_cov(rng)
+        cov.update(xx=p_xx, yy=p_yy, xy=p_xy)
+        extremes.append(kalman_vector(0, mean, cov, 0, 0, (0, 0, 0, r_xx, r_yy, r_xy))[0])
     return vectors + extremes
 
 
 def exponent_reach(vectors):
     shifts = set()
     for fields in vectors:
-        if fields["mode"] == 0:
+        if fields["mode"] == 0 and not fields["mean_out"] >> 205 & 1:
             shifts.add(((fields["mean_out"] >> 168) & 0x3F) - 20)
     return shifts
+
+
+def not_gated_count(vectors):
+    return sum(fields["mode"] == 0 and fields["mean_out"] >> 205 & 1 for fields in vectors)
 
 
 # gate scenarios
@@ -339,6 +384,9 @@ def gate_scenarios(rng, count):
         means = []
         for _ in range(64):
             mean = random_mean(rng)
+            mean["upper"] &= ~NOT_GATED
+            if rng.random() < 0.125:
+                mean["upper"] |= NOT_GATED
             mean["x"] = sat24(centre_x + rng.randint(-spread, spread))
             mean["y"] = sat24(centre_y + rng.randint(-spread, spread))
             style = rng.randint(0, 3)
@@ -373,6 +421,7 @@ def gate_scenarios(rng, count):
             for row, num in [(0, 0xFFFF), (1, 0x10000), (2, 0xFFFE)]:
                 zx, zy = detections[64 * bank + row]
                 means[row].update(x=zx - 1, y=zy, e=12, mxx=num, mxy=0, myy=rng.randint(0, MAX24))
+                means[row]["upper"] &= ~NOT_GATED
             # offsets on both sides of the 16-bit range
             edges = [32767, -32768, 32768, -32769]
             for row in range(3, 3 + 2 * len(edges)):
@@ -383,6 +432,7 @@ def gate_scenarios(rng, count):
                 else:
                     means[row].update(x=zx - rng.randint(-100, 100), y=zy - offset)
                 means[row].update(e=40, mxx=1, mxy=0, myy=1)
+                means[row]["upper"] &= ~NOT_GATED
         costs = []
         for row in range(64):
             row_costs = []
@@ -435,7 +485,8 @@ def main():
             handle.write(kalman_line(fields) + "\n")
         handle.write("f" * (sum(bits for _, bits in KALMAN_FIELDS) // 4) + "\n")
     shifts = exponent_reach(vectors)
-    print(f"kalman vectors {len(vectors)}, predicted gain shifts {min(shifts)} to {max(shifts)}")
+    print(f"kalman vectors {len(vectors)}, predicted gain shifts {min(shifts)} to {max(shifts)}, "
+          f"not gated {not_gated_count(vectors)}")
 
     scenarios = gate_scenarios(rng, args.scenarios)
     write_gate(args.out, scenarios, args.corrupt)

@@ -2,7 +2,7 @@
 
 module kalman_tb;
 
-  localparam int WIDTH = 1164;
+  localparam int WIDTH = 1212;
   localparam int DEPTH = 8192;
   localparam int TIMEOUT = 200;
 
@@ -17,9 +17,12 @@ module kalman_tb;
   logic [15:0]  frame_interval = '0;
   logic [22:0]  q_pos = '0;
   logic [22:0]  q_vel = '0;
-  logic [22:0]  r_meas = '0;
+  logic [22:0]  r_xx = '0;
+  logic [22:0]  r_yy = '0;
+  logic [23:0]  r_xy = '0;
   logic         busy;
   logic         done;
+  logic         singular;
   logic [255:0] mean_out;
   logic [255:0] cov_out;
 
@@ -33,6 +36,7 @@ module kalman_tb;
   int               update_cycles;
   int               predicts;
   int               updates;
+  int               singular_predicts;
 
   always #0.5555 clk = ~clk;
 
@@ -48,9 +52,12 @@ module kalman_tb;
     .frame_interval (frame_interval),
     .q_pos          (q_pos),
     .q_vel          (q_vel),
-    .r_meas         (r_meas),
+    .r_xx           (r_xx),
+    .r_yy           (r_yy),
+    .r_xy           (r_xy),
     .busy           (busy),
     .done           (done),
+    .singular       (singular),
     .mean_out       (mean_out),
     .cov_out        (cov_out)
   );
@@ -74,6 +81,7 @@ module kalman_tb;
     errors = 0;
     predicts = 0;
     updates = 0;
+    singular_predicts = 0;
     predict_cycles = 0;
     update_cycles = 0;
     repeat (4) @(negedge clk);
@@ -85,15 +93,17 @@ module kalman_tb;
       vector = vectors[count];
 
       // issue
-      mode = vector[1160];
-      mean_in = vector[1159:904];
-      cov_in = vector[903:648];
-      det_x = vector[646:624];
-      det_y = vector[622:600];
-      frame_interval = vector[599:584];
-      q_pos = vector[582:560];
-      q_vel = vector[558:536];
-      r_meas = vector[534:512];
+      mode = vector[1208];
+      mean_in = vector[1207:952];
+      cov_in = vector[951:696];
+      det_x = vector[694:672];
+      det_y = vector[670:648];
+      frame_interval = vector[647:632];
+      q_pos = vector[630:608];
+      q_vel = vector[606:584];
+      r_xx = vector[582:560];
+      r_yy = vector[558:536];
+      r_xy = vector[535:512];
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
@@ -104,6 +114,10 @@ module kalman_tb;
       while (!done) begin
         if (!busy) begin
           $display("BENCH FAIL vector %0d: busy low before done", count);
+          errors++;
+        end
+        if (singular) begin
+          $display("BENCH FAIL vector %0d: singular before done", count);
           errors++;
         end
         start = ($urandom_range(7) == 0);
@@ -117,28 +131,35 @@ module kalman_tb;
       start = 1'b0;
 
       // check
+      if (singular !== (!vector[1208] && vector[461])) begin
+        $display("BENCH FAIL vector %0d: singular %b with NOT_GATED %b", count, singular, vector[461]);
+        errors++;
+      end
       if (mean_out !== vector[511:256] || cov_out !== vector[255:0]) begin
         errors++;
         if (errors < 10) begin
-          $display("BENCH FAIL vector %0d mode %0d", count, vector[1160]);
+          $display("BENCH FAIL vector %0d mode %0d", count, vector[1208]);
           $display("  mean %h", mean_out);
           $display("  want %h", vector[511:256]);
           $display("  cov  %h", cov_out);
           $display("  want %h", vector[255:0]);
         end
       end
-      if (vector[1160]) begin
+      if (vector[1208]) begin
         updates++;
         update_cycles = cycles;
       end else begin
         predicts++;
         predict_cycles = cycles;
+        if (vector[461]) begin
+          singular_predicts++;
+        end
       end
 
       // outputs hold until the next start
       @(negedge clk);
       repeat ($urandom_range(3)) begin
-        if (busy || mean_out !== vector[511:256] || cov_out !== vector[255:0]) begin
+        if (busy || singular || mean_out !== vector[511:256] || cov_out !== vector[255:0]) begin
           $display("BENCH FAIL vector %0d: outputs not held after done", count);
           errors++;
         end
@@ -147,9 +168,13 @@ module kalman_tb;
       count++;
     end
 
-    $display("vectors %0d (predict %0d, update %0d)", count, predicts, updates);
+    $display("vectors %0d (predict %0d, of them not gated %0d, update %0d)", count, predicts, singular_predicts, updates);
     $display("FIGURE predict_cycles %0d", predict_cycles);
     $display("FIGURE update_cycles %0d", update_cycles);
+    if (singular_predicts == 0) begin
+      $display("BENCH FAIL no predict with a singular innovation covariance");
+      errors++;
+    end
     if (errors == 0 && count > 0) begin
       $display("BENCH PASS");
     end else begin
