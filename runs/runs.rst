@@ -161,6 +161,16 @@ corner, so they are estimates.
      - 0
      - 66,579
      - 9,577 logic, 9,609 macros
+   * - synth-cov
+     - commit ab227c9
+     - synthesis
+     - +24 est.
+     -
+     -
+     -
+     -
+     - 57,315
+     - 17,265
 
 The RTL of commit f60676e is the frozen RTL (Carnelian-MOT specification, RTL freeze); the runs after
 full-1 change the flow, the constraints and the sign-off configuration only, and name the commit of
@@ -423,3 +433,76 @@ Cells per unit at routing (full-4)
   Against the plan's 50,000 placed cells at 56%, the routed layout has 66,589 cells at 55.6%
   utilization; the plan's size is corrected to the measured count (SOLVER_LANES), and the outline was
   drawn for the measured area, so utilization holds.
+
+Full measurement covariance (synth-cov, bench-cov)
+  The RTL change after freeze that adds R_YY, R_XY and the singular innovation covariance (Carnelian-MOT
+  specification, RTL freeze) was synthesized and run on the testbench.
+  Synthesis grew by 728 cells, most of them the 47 new configuration bits in the staging, hold, snapshot
+  and shadow registers (188 flops in u_ahb_regs and u_cfg_sync) and the Kalman step's S3.
+  The worst paths with ideal clocks are in the solver, which the change does not touch, and they moved
+  with its synthesis result; the estimate of the layout improved.
+
+  .. code-block:: text
+
+     Note: [FLOW-040] 57315 cells, 10497 of them registers, area 17265.0; the clock of 1111 ps is met
+       with 24 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+     Endpoint u_solver/distance[47][0]$_DFFE_PP_/D, slack -285.0367
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - frozen RTL (a7063e9)
+       - commit ab227c9
+     * - cells
+       - 56,587
+       - 57,315
+     * - registers
+       - 10,305
+       - 10,497
+     * - cell area (um2)
+       - 17,160
+       - 17,265
+     * - setup slack, estimate of the layout
+       - +6 ps
+       - +24 ps
+     * - worst setup slack, ideal clocks
+       - -190.8 ps (u_solver)
+       - -285.0 ps (u_solver)
+     * - u_kalman, u_gate_lane, u_track_mgr cells
+       - 8,830, 8,159, 3,185
+       - 8,975, 8,095, 3,265
+     * - u_ahb_regs, u_cfg_sync, u_status_sync cells
+       - 851, 1,622, 288
+       - 1,046, 2,049, 297
+
+  ``signoff run signoff/carnelian_mot.toml --only lock,design,bench`` failed every one of the 12 runs at
+  the register check that opens each run.
+
+  .. code-block:: text
+
+     FAIL  bench        0 of 12 items passed, 76 s
+     BENCH FAIL address past STATUS: register 0x034 read 007fffff, expected 00000000 (mask ffffffff)
+     BENCH FAIL workload frame 1 word 0: expected 0080000000027b0001a70001f7fff44a last 0,
+       got 008000000000000001a70001f4fff44a last 0
+
+  The testbench writes all ones to 0x034 and expects it to read 0 as an address past STATUS.
+  0x034 is now R_YY, so it reads 0x7FFFFF, and the value stays staged and reaches the core with the
+  scenario's first APPLY.
+  Every later y update then differs from the scenario files, whose 0x014 value stood for both axes.
+  The RTL cannot meet both the register map and these files, so the testbench and the scenarios must
+  follow the specification.
+
+  The integrated RTL was checked against the new reference model with copies outside the repository:
+  the scenarios regenerated with the 0x014 value written to R_YY as well, a scenario with correlated
+  noise, a frame whose S is singular for all 10 tracks and a status clear, and the testbench's unmapped
+  address moved to 0x03C.
+  All 13 runs passed, with ``FIGURE frame_cycles 28940`` against 28,876 before (one more cycle in each of
+  64 predicts).
+  In the cfg_sweep run R_YY was kept at its default in the in-frame configurations, because the
+  testbench's register mirror covers 0x008 to 0x024 only.
+  With R_YY changed in frame, that run's y updates differed as expected.
+  With track management's write of NOT_GATED removed as a planted fault, the correlated scenario
+  failed in its singular frame.
+  Coverage, mutants and the layout were not run.
+
