@@ -656,35 +656,44 @@ fab_clk drives only the north strip.
 Clock gating
 ------------
 
-Every core_clk and fab_clk register bank that holds its value for more than one cycle at a time is
-clocked through a ``clock_gate`` instance of its own, with the bank's load condition as the enable and
-scan_en as the test enable.
-A bank is the set of flops of one module that load under one condition.
+Every register that holds its value for more than a cycle at a time is clocked through a ``clock_gate``
+instance of its own, with its load condition as the enable and scan_en as the test enable.
 The gate replaces the multiplexer that would otherwise feed each flop's output back to its input, and it
-stops the bank's clock leaves in every cycle in which the bank keeps its value.
+stops the register's clock leaves in every cycle in which the register keeps its value.
 
+A bank is one RTL register, or one element of an array of registers, with one load condition.
 These rules decide what is gated:
 
-* A bank of 8 flops or more is gated. A smaller bank keeps its multiplexer, since a gate costs about the
-  area of three multiplexers and adds a leaf to the tree.
+* A bank of 8 flops or more is gated. A smaller bank keeps its multiplexer, since a gate with its buffer
+  costs about the area of four multiplexers and adds a subtree to the clock. Arrays of 1-bit elements
+  (visited, reached, owned and accepted columns, live and used slots) keep their multiplexers.
 * The enable is the load condition ORed with the bank's synchronous reset, so a reset reaches a gated
   bank like any other. During reset every gated bank is clocked.
-* The enable must come from flops through a few levels of logic. Where the load condition of single flops
-  depends on data late in the cycle, as the solver's distance and predecessor registers do on the lane's
-  compare, the gate takes the coarser condition of the cycle (the column group that the lanes process), and
-  the per-flop choice stays a multiplexer on D under that gate.
-* Flops that load in every cycle in which the unit works (pipeline stages, the lane and tree registers,
-  the step counters) stay on free-running clocks, because a gate would save nothing.
-* The stages of every synchronizer and reset synchronizer, the toggle flops of the crossings and the
-  link counters stay ungated, so that no crossing depends on an enable.
+* Where the load condition of single flops depends on data that settles late in the cycle, as the solver's
+  distance and predecessor registers do on the lane's compare, the gate of each element takes the coarser
+  condition of the cycle (its column group being processed), and the per-flop choice stays a multiplexer
+  on D under that gate.
+* The enable must meet the gate's setup at the slow corner against the gate's own clock, which arrives
+  earlier than its bank's flops by the delay of the bank's subtree (about 60 ps for 25 flops and 160 ps for
+  1,024). Reset and input ports may enter an enable where that holds. The flow and the sign-off time this
+  setup like any other.
+* Registers that load in every cycle have no load condition and run free. The gate lane's pipeline and the
+  Kalman datapath's operand registers are of this kind. Gating them by their unit's busy state would stop
+  their clocks between frames as well, and is not done, to keep the number of large gated subtrees down.
+* Registers that a port's path starts or ends at run free, because the port budgets count from the
+  registers' mean clock arrival. The same holds for the stages of every synchronizer and reset
+  synchronizer, the toggle flops of the crossings and the link counters, so that no crossing depends on an
+  enable.
 * Spare flops stay on ungated core_clk leaves, because a flop added by a metal change must see every edge.
-* The macros' gates stay as they are: their enable is the access cycle and their clocks are hung on the
-  register tree after it is built.
+* The macros' gates stay as they are. Their enable is the access cycle, and their clocks are hung on
+  ungated nets of the register tree after it is built.
+* The status word's reserved bits belong to their capture banks.
 
 The register tree drives the gates and the ungated flops.
 Each gate is placed at its bank, and the tree builder gives the gate's output its own subtree.
-The gate's clock pin therefore sees the clock earlier than the bank's flops by the delay of that subtree,
-and the enable's setup is timed against that earlier edge.
+The mean clock arrival of every gated bank must lie within 25 ps of the ungated registers' mean at the slow
+corner, the tree's skew target, since the solver's worst paths run from gated distance registers into
+free tree registers. The clock step reports that figure for every gate.
 In the shift mode scan_en opens every gate, so the chains shift through gated and ungated banks alike.
 In the capture cycle of a scan test scan_en is low and each gate follows its functional enable.
 
