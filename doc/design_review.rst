@@ -7,6 +7,8 @@ and power.
 Every finding below gives the case that failed, its severity, the fix taken into the specification (or
 the reason for none), and the test or run that covers it.
 Rows DR-13 to DR-16 come from a second reading of the plan and its requirements.
+Rows R-01 to R-05 come from a reading of the signed-off base (run ``full-5``) against the requirements,
+and rows G-01 to G-10 from a review of the register clock-gating plan before its RTL was written.
 What each test or run has shown so far is recorded in the runs table (Carnelian-MOT runs).
 
 .. list-table::
@@ -184,3 +186,143 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        sent when the acknowledge returns. A later deferred apply replaces the whole snapshot.
      - bench run ``test=cfg_sweep`` (a staging write after a deferred apply)
      - ``cfg_sweep`` passed in full-4
+
+   * - R-01
+     - The requirements ask for full scan and clock gating, but only the 10 SRAM clocks pass a clock gate.
+       Every one of the 10,441 flops of ``full-4`` holds its value through a feedback multiplexer and is
+       clocked in every cycle, including the solver's column state and the configuration words.
+     - high
+     - Every register of 8 flops or more that holds its value is clocked through a ``clock_gate`` with its
+       load condition as the enable and scan_en as the test enable (specification, Clock gating). The plan
+       was reviewed before the RTL was written (rows G-01 to G-10).
+     - share of flops behind a gate and flops per gate (synthesis report of the gating); power of the
+       workload before and after (sign-off power); four-state reset check; scan shift through every chain;
+       mutants
+     - RTL in progress; whole run pending
+
+   * - R-02
+     - Births, Q and R are diagonal and isotropic, so the x-y covariance terms and the gate's m_xy products
+       are zero in every reachable state. No input tests that logic and its mutants survive.
+     - medium
+     - The measurement covariance is a full symmetric matrix (R_XX, R_YY and a signed R_XY). A track whose
+       innovation covariance is not positive definite is not gated in that frame, and STATUS bit 22
+       (S_SINGULAR) and the error interrupt report it (specification, Predict and Gate and cost).
+     - model tests (correlated noise against the float filter, the singular case); Kalman unit bench;
+       bench scenarios with nonzero R_XY and a singular frame; mutants in the cross terms
+     - model and Kalman unit bench pass; top-level scenarios in progress
+
+   * - R-03
+     - The plan ORs Change 1's test into end_at_dummy. The search then ends at the dummy column of
+       dummy_row, which can be another row of the alternating path, so that row is released, other rows are
+       re-assigned, and the dual update runs with best_dummy.
+     - high
+     - Change 1 is defined exactly (specification, Planned metal-only changes): the registered running
+       minimum saturated at 0xFFFF, compared in bits 15 to 8, never firing at 0xFF and firing on an infinite
+       minimum; the search ends with no dual update and no augmentation. The base carries the steering as a
+       hook (the solver's abandon net, held low by a tie cell), since the compare alone needs all 30 gates.
+     - model tests of the A1 mode (0xFF equals the base; kept rows optimal by brute force; a release
+       prevented; a case that is not optimal); the mapping of Change 1 to spare cells (make eco-estimate)
+     - model tests pass; Change 1 maps to 30 gates, +234 ps on placement parasitics of layout ``hook-1``
+
+   * - R-04
+     - The layout figures check passes any utilization up to 56%, so a core drawn twice too large passes.
+     - low
+     - The routed utilization must lie between 54.5% and 56% (specification, Floorplan).
+     - check-layout-figures, and its fault with a row at twice the core's height
+     - the fault reads 27.6% and fails; ``full-5``'s layout reads 55.6% and passes
+
+   * - R-05
+     - The run records give WNS, TNS and hold, but not which paths they are, so what limits the clock and
+       where hold buffers go can't be told.
+     - low
+     - Every whole run records the five worst setup paths (func, slow) and hold paths (fast) by start and end
+       unit, logic depth, cell and wire delay and clock skew, and the hold buffers by unit (make path-record).
+     - make path-record in make signoff
+     - ``full-5``'s record: setup limited by the solver's first tree levels, hold by scan inputs, 614 of
+       1,526 hold buffers in the solver
+
+   * - G-01
+     - The clock step took every clock gate off the clock as an SRAM gate, so register gates would get no
+       subtree. Macro gates could also hang on a tap behind a register gate and then see edges only when
+       that bank loads.
+     - high
+     - Only gates whose clock reaches a macro leave the tree, and their taps must be ungated nets.
+     - the clock step's log (gates kept and taken off) and its macro clock report in the whole run
+     - fixed in the flow; whole run pending
+
+   * - G-02
+     - Nothing bounds the skew between gated and free branches. The worst setup paths run from the solver's
+       distance registers (gated) into the tree registers (free); a trial with 134 gates moved the gated
+       banks' mean arrivals by up to 43 ps and lost 24 ps on that path.
+     - medium
+     - Every gated bank's mean clock arrival must lie within 25 ps of the free registers' mean at the slow
+       corner. The clock step reports it per gate, and the focus check fails beyond it on the routed layout.
+     - check-focus in the whole run
+     - whole run pending
+
+   * - G-03
+     - Registers on port paths (detection ingress, track egress, AHB staging) would be gated, and their
+       clocks moved away from the mean arrival that the port budgets count from.
+     - medium
+     - Registers that a port's path starts or ends at run free.
+     - sign-off's clocks check (port skew) in the whole run
+     - whole run pending
+
+   * - G-04
+     - "The enable must come from flops" rules out resets and input ports, which are not late, and gives no
+       figure for late.
+     - medium
+     - The budget is the gate's setup at the slow corner against its early clock (60 to 160 ps early by
+       bank size); resets and ports may enter an enable where it holds.
+     - sign-off's setup check, which times every gate's enable
+     - whole run pending
+
+   * - G-05
+     - "A bank" could be read per register or per array, which gives 128 solver gates or 2 to 6 gates of
+       800 to 1,600 flops across the whole solver band; the tree registers were listed both free and gated.
+     - medium
+     - A bank is one register or one array element with one load condition. cost_row, column_minimum and
+       the divider's registers are named as gated; arrays of 1-bit elements keep their multiplexers.
+     - the synthesized netlist's gate count by unit
+     - RTL in progress
+
+   * - G-06
+     - "A gate would save nothing" is wrong for the free pipelines: the gate lane's and the Kalman datapath's
+       registers clock every cycle, though those units work about 15% of a worst frame.
+     - low
+     - The claim is dropped. Those registers have no load condition and stay free, to keep the number of
+       large gated subtrees down; their clock power between frames is not saved.
+     - none
+     - open, by decision
+
+   * - G-07
+     - 8 of 142 spare flops of ``full-4`` were on fab_clk, where no planned change is.
+     - low
+     - Spare flops hang only on ungated core_clk leaves.
+     - the spare map of the whole run
+     - fixed in the flow; whole run pending
+
+   * - G-08
+     - Once the status capture bank is gated, its reserved bit 24 loads its D during reset, so Change 2
+       feeding it the flag alone would load the flag in reset.
+     - low
+     - Change 2 feeds bit 24 the flag ANDed with the released core reset.
+     - revision A1's proof against the patched RTL
+     - for the respin
+
+   * - G-09
+     - In the shift mode SDC handed over, scan_en is held at 1, and OpenSTA gives a clock gate whose test
+       enable is 1 no rising edge, so a chip-level timing run leaves every chain hop into a gated bank
+       untimed.
+     - low
+     - The integration notes say so; sign-off times these registers.
+     - none beyond sign-off's shift-mode timing
+     - noted in the integration notes
+
+   * - G-10
+     - The specification's list of RTL changes after freeze reads "none", although gating and the Change 1
+       hook change the RTL.
+     - low
+     - Each RTL change after the first freeze is listed with its reason, and the RTL is frozen again.
+     - the specification, RTL freeze
+     - listed; re-freeze pending

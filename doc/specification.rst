@@ -767,7 +767,30 @@ in the same way as BIRTH_DROP, so an event in the clearing cycle sets it again.
 A core reset clears it.
 At each frame end it is captured into the reserved bit 24 of the status word, which crosses to STATUS by the
 existing handshake.
+The reserved bits belong to the capture bank, whose gate opens in reset too, so bit 24 takes the flag ANDed
+with the released core reset.
 Bits 31 to 25 stay reserved.
+
+Both changes are mapped to the cluster cell types on the routed base, using flop QN pins wherever they save
+an inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+     - logic
+   * - 1
+     - 30 gates: 10 AO22, 7 XNOR2, 7 NAND2, 6 NOR2
+     - a ripple compare of bits 15 to 8 with the inverted non-assignment bits (XNOR2 and AO22 a bit), an OR
+       of bits 23 to 16 and an OR of the inverted cost bits (NAND2 and NOR2 trees), and one AO22 that gives
+       abandon = greater OR (high AND cost below 0xFF)
+   * - 2
+     - one spare flop and 5 gates: 3 NAND2, NOR2, INV
+     - the flag flop stores its complement, so its QN is the flag; set by ingress's drop pulse, kept while no
+       clear acts, cleared by reset, and ANDed with the released reset into bit 24
+
+An AO22 with its two input pairs tied together is an OR, and one with a pair left on the tie cell is an AND.
 
 RTL freeze
 ----------
@@ -788,6 +811,12 @@ RTL changes after freeze:
 
    * - change
      - reason
+   * - The solver's abandon hook, a net held low by a tie cell, ends a search at its decision with no dual
+       update and no augmentation.
+     - A review finding. Change 1 as planned released another row of the alternating path, and its compare
+       alone takes the 30 gates that a change may use, so the steering is in the base.
+   * - Register clock gating in every unit.
+     - A review finding. The requirements ask for clock gating, and only the macros had it.
    * - The measurement covariance is a full symmetric matrix (R_XX, R_YY and R_XY), and an innovation
        covariance that is not positive definite sets NOT_GATED, forbids the track's row and sets S_SINGULAR.
      - A review finding. With diagonal births, process noise and measurement noise, the x-y covariance
