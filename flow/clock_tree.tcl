@@ -194,6 +194,9 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage $reports/4_cts.txt
+set offset [report_gated_banks $reports/4_cts_gated_banks.txt core_clk]
+puts [format "clock tree: gated banks' mean arrival within %.1f ps of the free registers' (target %d)" \
+    $offset $clock_max_skew]
 check_supplies
 
 write_db $results/4_cts.odb

@@ -1,6 +1,7 @@
 # slow-corner setup slack of the focus paths on the routed, extracted layout, one corner loaded
-# (VIEW_CORNER), against each focus path's floor; any path under its floor, or a focus selection that
-# matches nothing, fails the run
+# (VIEW_CORNER), against each focus path's floor, and the gated banks' mean clock arrival against the free
+# registers'; any path under its floor, a bank too far off, or a focus selection that matches nothing,
+# fails the run
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup_corners.tcl]
 
@@ -40,6 +41,16 @@ foreach {label selection} $timing_focus {
     puts $out "$figure at $scene"
     tee -variable detail [list report_checks -path_delay max {*}$options -group_path_count 1 -digits 1]
     puts $out $detail
+}
+# gated banks against the free registers, at the same corner
+source [file join [file dirname [info script]] trace.tcl]
+set offset [report_gated_banks $reports/gated_banks.txt core_clk]
+set figure [format "gated banks within %.1f ps of the free registers' mean arrival (at most %d)" $offset \
+    $clock_max_skew]
+lappend figures $figure
+puts $out $figure
+if {$offset > $clock_max_skew} {
+    lappend under "gated banks"
 }
 if {[llength $under] > 0} {
     set verdict "FAIL under the floor: [join $under {, }]; [join $figures {, }]"

@@ -70,3 +70,87 @@ proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# the register clock gate that a clock net hangs behind, through clock buffers, or "" for a free net
+proc gate_of {net} {
+    global gate_of_net
+    if {[info exists gate_of_net($net)]} {
+        return $gate_of_net($net)
+    }
+    set gate ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate [$driver getName]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set gate [gate_of [[$driver findITerm A] getNet]]
+        }
+    }
+    set gate_of_net($net) $gate
+    return $gate
+}
+
+# each register clock gate's bank: the mean late clock arrival of its flops against the free flops'
+# mean, in ps at the loaded corner; returns {free_mean {gate mean offset flops} ...}
+proc gated_bank_offsets {clock} {
+    set free_sum 0.0
+    set free_count 0
+    array set sum {}
+    array set count {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq "" || $time eq "INF" || $time eq "-INF"} {
+            continue
+        }
+        set gate [gate_of [[$inst findITerm CLK] getNet]]
+        if {$gate eq ""} {
+            set free_sum [expr {$free_sum + $time}]
+            incr free_count
+        } else {
+            if {![info exists sum($gate)]} {
+                set sum($gate) 0.0
+                set count($gate) 0
+            }
+            set sum($gate) [expr {$sum($gate) + $time}]
+            incr count($gate)
+        }
+    }
+    if {$free_count == 0} {
+        error "gated banks: no free $clock register"
+    }
+    set free_mean [expr {$free_sum / $free_count}]
+    set result [list $free_mean]
+    foreach gate [lsort [array names sum]] {
+        set mean [expr {$sum($gate) / $count($gate)}]
+        lappend result [list $gate $mean [expr {$mean - $free_mean}] $count($gate)]
+    }
+    return $result
+}
+
+# writes every gated bank's offset and returns the largest magnitude
+proc report_gated_banks {file clock} {
+    set offsets [gated_bank_offsets $clock]
+    set free_mean [lindex $offsets 0]
+    set out [open $file w]
+    puts $out [format "%s: free registers' mean arrival %.1f ps" $clock $free_mean]
+    set worst 0.0
+    set gated 0
+    foreach entry [lsort -real -index 2 [lrange $offsets 1 end]] {
+        lassign $entry gate mean offset flops
+        incr gated $flops
+        puts $out [format "%-48s %5d flops  mean %6.1f ps  %+6.1f ps" $gate $flops $mean $offset]
+        set worst [expr {max($worst, abs($offset))}]
+    }
+    puts $out [format "%d gates, %d flops behind them, largest offset %.1f ps" \
+        [expr {[llength $offsets] - 1}] $gated $worst]
+    close $out
+    return $worst
+}
