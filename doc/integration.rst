@@ -99,3 +99,9 @@ Full scan has 16 chains (scan_in[15:0] to scan_out[15:0]) with scan_en shared by
 Each chain holds flops of one clock, so no lockup latch is needed between chains of the two clocks when
 they are shifted at the same 100 MHz.
 Chain order is set by placement and is listed in the hand-off.
+Register banks behind clock gates shift through their gates, which scan_en opens.
+Note that the shift-mode SDC holds scan_en at 1 by case analysis, and OpenSTA gives a clock gate whose
+test enable is held at 1 no rising edge, so a chip-level OpenSTA run on that SDC leaves every chain hop
+into a gated bank untimed.
+Leave scan_en free there, or put the case analysis on the scan flops' SE pins only.
+The block's own sign-off times these hops in the shift mode.
