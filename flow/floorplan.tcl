@@ -57,14 +57,16 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
+set derived_height [expr {ceil(sqrt($core_target / $aspect) / $row_height) * $row_height}]
+set derived_width [expr {ceil($aspect * $derived_height / $site_width) * $site_width}]
 if {[llength $core_size] == 2} {
     # a fixed size is taken in whole rows and sites, computed as a derived one is
     lassign $core_size width height
     set core_height [expr {round($height / $row_height) * $row_height}]
     set core_width [expr {round($width / $site_width) * $site_width}]
 } else {
-    set core_height [expr {ceil(sqrt($core_target / $aspect) / $row_height) * $row_height}]
-    set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+    set core_height $derived_height
+    set core_width $derived_width
 }
 
 set derivation [open $reports/outline.txt w]
@@ -74,6 +76,9 @@ foreach line [list \
     [format "placed cell area (+%2.0f%%)    %9.1f um2" [expr {100 * $layout_growth}] $placed_area] \
     [format "macro area                 %9.1f um2" $macro_area] \
     [format "core at %2.0f%% utilization   %9.1f um2" [expr {100 * $utilization}] $core_target] \
+    [format "derived core %.3f x %.3f um, die %.3f x %.3f um (%.1f um2)" $derived_width $derived_height \
+        [expr {$derived_width + 2 * $core_margin}] [expr {$derived_height + 2 * $core_margin}] \
+        [expr {($derived_width + 2 * $core_margin) * ($derived_height + 2 * $core_margin)}]] \
     [format "core %.3f x %.3f um (%.2f:1), %.1f um2, %.1f%% at the placed area" \
         $core_width $core_height [expr {$core_width / $core_height}] [expr {$core_width * $core_height}] \
         [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]] {
