@@ -171,6 +171,16 @@ corner, so they are estimates.
      -
      - 57,315
      - 17,265
+   * - hook-1
+     - commit 67a49fa
+     - routed, no sign-off
+     - +16.7
+     - 0
+     - +6.9
+     - 0
+     -
+     - 66,359
+     - 19,191
 
 The RTL of commit f60676e is the frozen RTL (Carnelian-MOT specification, RTL freeze); the runs after
 full-1 change the flow, the constraints and the sign-off configuration only, and name the commit of
@@ -505,4 +515,24 @@ Full measurement covariance (synth-cov, bench-cov)
   With track management's write of NOT_GATED removed as a planted fault, the correlated scenario
   failed in its singular frame.
   Coverage, mutants and the layout were not run.
+
+Change 1 hook and its mapping (hook-1)
+  The solver's abandon hook (a tie cell on the net that ends a search with no dual update and no
+  augmentation) was synthesized, and the block was laid out to the routed stage from commit 67a49fa, whose
+  RTL is the first freeze's plus the hook; the whole sign-off was not run on it.
+  Synthesis kept the tie cell and its four loads in the solver's next-state logic.
+  ``make eco-estimate`` then mapped Change 1 onto the spare clusters of that layout and timed it on
+  placement parasitics at the slow corner, with the routed remainder unchanged.
+
+  .. code-block:: text
+
+     change1: 30 gates in clusters 15, 49, 52, 61 nets touched
+     change1: worst path through abandon +234.2 ps at func_slow, placement parasitics
+
+  The path runs from the non-assignment bits in the configuration shadow register (north strip, 166 ps
+  clock to output) through eight AO22 stages of the compare to the solver's state register.
+  The tenth AO22 came from a third cluster, because the clusters by the solver's state held nine; the
+  flow now gives those clusters four sets more, for two clusters a change.
+  The true value of the non-assignment bits is not driven in the base, so the compare works on their
+  inverted outputs, and an AO22 with its pairs tied together stands in for OR gates.
 
