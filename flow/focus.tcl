@@ -42,15 +42,17 @@ foreach {label selection} $timing_focus {
     tee -variable detail [list report_checks -path_delay max {*}$options -group_path_count 1 -digits 1]
     puts $out $detail
 }
-# gated banks against the free registers, at the same corner
+# gated banks against the free registers of their clock, at the same corner
 source [file join [file dirname [info script]] trace.tcl]
-set offset [report_gated_banks $reports/gated_banks.txt core_clk]
-set figure [format "gated banks within %.1f ps of the free registers' mean arrival (at most %d)" $offset \
-    $clock_max_skew]
-lappend figures $figure
-puts $out $figure
-if {$offset > $clock_max_skew} {
-    lappend under "gated banks"
+foreach clock {core_clk fab_clk} {
+    set offset [report_gated_banks $reports/gated_banks_$clock.txt $clock]
+    set figure [format "%s gated banks within %.1f ps of the free registers' mean arrival (at most %d), %s" \
+        $clock $offset $clock_max_skew $gating_summary]
+    lappend figures $figure
+    puts $out $figure
+    if {$offset > $clock_max_skew} {
+        lappend under "$clock gated banks"
+    }
 }
 if {[llength $under] > 0} {
     set verdict "FAIL under the floor: [join $under {, }]; [join $figures {, }]"

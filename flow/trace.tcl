@@ -127,6 +127,7 @@ proc gated_bank_offsets {clock} {
         error "gated banks: no free $clock register"
     }
     set free_mean [expr {$free_sum / $free_count}]
+    set ::free_register_count $free_count
     set result [list $free_mean]
     foreach gate [lsort [array names sum]] {
         set mean [expr {$sum($gate) / $count($gate)}]
@@ -149,8 +150,18 @@ proc report_gated_banks {file clock} {
         puts $out [format "%-48s %5d flops  mean %6.1f ps  %+6.1f ps" $gate $flops $mean $offset]
         set worst [expr {max($worst, abs($offset))}]
     }
-    puts $out [format "%d gates, %d flops behind them, largest offset %.1f ps" \
-        [expr {[llength $offsets] - 1}] $gated $worst]
+    set gates [expr {[llength $offsets] - 1}]
+    set total [expr {$gated + $::free_register_count}]
+    set sizes [lsort -integer [lmap entry [lrange $offsets 1 end] {lindex $entry 3}]]
+    if {$gates > 0} {
+        set ::gating_summary [format "%d of %d %s flops (%.1f%%) behind %d gates, %d to %d flops a gate (mean %.1f)" \
+            $gated $total $clock [expr {100.0 * $gated / $total}] $gates [lindex $sizes 0] [lindex $sizes end] \
+            [expr {double($gated) / $gates}]]
+    } else {
+        set ::gating_summary "no $clock flop behind a register clock gate"
+    }
+    puts $out $::gating_summary
+    puts $out [format "largest offset %.1f ps" $worst]
     close $out
     return $worst
 }
