@@ -438,6 +438,7 @@ module carnelian_mot #(
   solver #(.SOLVER_LANES(SOLVER_LANES)) u_solver (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (solve_start),
     .row_live       (live_mask),
     .det_count      (det_count),

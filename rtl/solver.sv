@@ -3,6 +3,7 @@ module solver #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          start,
   input  logic [63:0]   row_live,
   input  logic [6:0]    det_count,
@@ -63,7 +64,7 @@ module solver #(
   logic signed [24:0] potential [64];
   logic [63:0] visited;
   logic [5:0] pred_column [64];
-  logic [63:0] pred_root;
+  logic pred_root [64];
   logic [63:0] owned;
   logic [5:0] owner [64];
 
@@ -108,7 +109,14 @@ module solver #(
   logic [GROUP_BITS-1:0] tree_a_group;
   logic [GROUP_BITS-1:0] tree_b_group;
   logic [15:0] entry_cost;
+  logic cost_load;
+  logic broadcast_load;
+  logic broadcast_clk;
   logic signed [24:0] dummy_candidate;
+  logic dummy_improve;
+  logic dummy_clk;
+  logic minimum_improve;
+  logic minimum_clk;
   logic [5:0] walk_pred;
   logic walk_root;
   logic [5:0] place_owner;
@@ -265,9 +273,20 @@ module solver #(
   // cost row, and the cost of the pair by which the row was entered
   assign entry_cost = cost_rdata[16*entry_column +: 16];
 
-  always_ff @(posedge clk) begin
-    if (state == S_STEP && cycle_count == CYCLE_DATA) begin
-      cost_row <= cost_rdata;
+  assign cost_load = state == S_STEP && cycle_count == CYCLE_DATA;
+
+  for (genvar word = 0; word < 4; word++) begin : g_cost_word
+    logic cost_clk;
+
+    clock_gate u_gate_cost_row (
+      .clk         (clk),
+      .enable      (cost_load),
+      .test_enable (scan_en),
+      .gated_clk   (cost_clk)
+    );
+
+    always_ff @(posedge cost_clk) begin
+      cost_row[256*word +: 256] <= cost_rdata[256*word +: 256];
     end
   end
 
@@ -302,16 +321,6 @@ module solver #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < 64; column++) begin
-      if (lanes_search && lane_group == GROUP_BITS'(column / LANES) && lane_improve[column % LANES]) begin
-        distance[column] <= lane_sum[column % LANES];
-        pred_column[column] <= entry_column;
-        pred_root[column] <= entry_root;
-      end
-    end
-  end
-
   // a column is marked at the read that follows its choice, so a search that
   // ends never marks its last choice
   always_ff @(posedge clk) begin
@@ -322,25 +331,68 @@ module solver #(
     end
   end
 
-  // column potentials are held negated (0 to BIG)
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < 64; column++) begin
+  // column registers
+  // A column's distance gate opens while its group is in the lanes, and the lane's compare stays a
+  // multiplexer on D, because it settles too late in the cycle for a gate's enable. Potentials are
+  // held negated (0 to BIG).
+  for (genvar column = 0; column < 64; column++) begin : g_column
+    localparam int LANE = column % LANES;
+    localparam logic [GROUP_BITS-1:0] GROUP = GROUP_BITS'(column / LANES);
+    logic distance_clk;
+    logic potential_clk;
+
+    clock_gate u_gate_distance (
+      .clk         (clk),
+      .enable      (lanes_search && lane_group == GROUP),
+      .test_enable (scan_en),
+      .gated_clk   (distance_clk)
+    );
+
+    always_ff @(posedge distance_clk) begin
+      if (lane_improve[LANE]) begin
+        distance[column] <= lane_sum[LANE];
+        pred_column[column] <= entry_column;
+        pred_root[column] <= entry_root;
+      end
+    end
+
+    clock_gate u_gate_potential (
+      .clk         (clk),
+      .enable      (solve_start || (lanes_dual && lane_group == GROUP && visited[column])),
+      .test_enable (scan_en),
+      .gated_clk   (potential_clk)
+    );
+
+    always_ff @(posedge potential_clk) begin
       if (solve_start) begin
         potential[column] <= '0;
-      end else if (lanes_dual && lane_group == GROUP_BITS'(column / LANES) && visited[column]) begin
-        potential[column] <= lane_sum[column % LANES];
+      end else begin
+        potential[column] <= lane_sum[LANE];
       end
     end
   end
 
   // dummy column of the row being read
   assign dummy_candidate = broadcast + BIG;
+  assign dummy_improve = state == S_STEP && cycle_count == CYCLE_LANES && dummy_candidate < best_dummy;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_best_dummy (
+    .clk         (clk),
+    .enable      (search_start || dummy_improve),
+    .test_enable (scan_en),
+    .gated_clk   (dummy_clk)
+  );
+
+  always_ff @(posedge dummy_clk) begin
     if (search_start) begin
       best_dummy <= INFINITE;
-    end else if (state == S_STEP && cycle_count == CYCLE_LANES && dummy_candidate < best_dummy) begin
+    end else begin
       best_dummy <= dummy_candidate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dummy_improve) begin
       dummy_column <= entry_column;
       dummy_root <= entry_root;
     end
@@ -405,13 +457,30 @@ module solver #(
     end
   end
 
+  // The group's minimum comes out of the tree too late for a gate's enable, so the running
+  // minimum's gate opens in every cycle in which the last levels deliver a group, and the compare
+  // stays on D.
+  assign minimum_improve = tree_b_group == '0 || group_minimum < column_minimum;
+
+  clock_gate u_gate_column_minimum (
+    .clk         (clk),
+    .enable      (tree_b_active),
+    .test_enable (scan_en),
+    .gated_clk   (minimum_clk)
+  );
+
+  always_ff @(posedge minimum_clk) begin
+    if (minimum_improve) begin
+      column_minimum <= group_minimum;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (results_start) begin
       chosen_column <= '0;
     end else if (results_load) begin
       chosen_column <= chosen_column + 6'd1;
-    end else if (tree_b_active && (tree_b_group == '0 || group_minimum < column_minimum)) begin
-      column_minimum <= group_minimum;
+    end else if (tree_b_active && minimum_improve) begin
       chosen_column <= group_column;
     end
   end
@@ -420,23 +489,40 @@ module solver #(
   // The row potential is not stored. Every assigned pair stays tight, so it is
   // the entry pair's cost plus the entry column's held potential, and the cost
   // part is taken off the broadcast when the row's costs arrive.
+  assign broadcast_load = search_start || decision || (cost_load && !entry_root) || state == S_END_COLUMN || state == S_END_DUMMY;
+
+  clock_gate u_gate_broadcast (
+    .clk         (clk),
+    .enable      (broadcast_load),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    if (search_start) begin
+      broadcast <= '0;
+    end else if (decision) begin
+      broadcast <= column_minimum - potential[chosen_column];
+    end else if (state == S_END_COLUMN) begin
+      broadcast <= column_minimum;
+    end else if (state == S_END_DUMMY) begin
+      broadcast <= best_dummy;
+    end else begin
+      broadcast <= broadcast - {9'd0, entry_cost};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (search_start) begin
       row_address <= root_row;
       entry_root <= 1'b1;
-      broadcast <= '0;
     end else if (decision) begin
       row_address <= owner[chosen_column];
       entry_column <= chosen_column;
       entry_root <= 1'b0;
-      broadcast <= column_minimum - potential[chosen_column];
-    end else if (state == S_STEP && cycle_count == CYCLE_DATA && !entry_root) begin
-      broadcast <= broadcast - {9'd0, entry_cost};
     end else if (state == S_END_COLUMN) begin
-      broadcast <= column_minimum;
       walk_column <= chosen_column;
     end else if (state == S_END_DUMMY) begin
-      broadcast <= best_dummy;
       walk_column <= dummy_column;
     end else if (state == S_WALK) begin
       walk_column <= walk_pred;
