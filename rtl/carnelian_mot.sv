@@ -387,6 +387,7 @@ module carnelian_mot #(
   gate_lane u_gate_lane (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (gate_start),
     .row_live       (live_mask),
     .det_count      (det_count),
@@ -410,6 +411,7 @@ module carnelian_mot #(
   cost_packer #(.HALF(1'b0)) u_packer_a (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .cost_valid  (cost_valid),
     .cost_row    (cost_row),
     .cost_column (cost_column),
@@ -424,6 +426,7 @@ module carnelian_mot #(
   cost_packer #(.HALF(1'b1)) u_packer_b (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .cost_valid  (cost_valid),
     .cost_row    (cost_row),
     .cost_column (cost_column),

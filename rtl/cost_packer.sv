@@ -3,6 +3,7 @@ module cost_packer #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cost_valid,
   input  logic [5:0]   cost_row,
   input  logic [5:0]   cost_column,
@@ -35,11 +36,18 @@ module cost_packer #(
   end
 
   // word assembly
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (in_valid && in_column[3:0] == 4'(i)) begin
-        mem_wdata[16 * i +: 16] <= in_value;
-      end
+  for (genvar i = 0; i < 16; i++) begin : g_column
+    logic column_clk;
+
+    clock_gate u_gate_mem_wdata (
+      .clk         (clk),
+      .enable      (in_valid && in_column[3:0] == 4'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      mem_wdata[16 * i +: 16] <= in_value;
     end
   end
 

@@ -1,6 +1,7 @@
 module gate_lane (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [63:0]  row_live,
   input  logic [6:0]   det_count,
@@ -66,6 +67,11 @@ module gate_lane (
   logic signed [23:0] row_yy;
   logic [5:0]         row_exponent;
   logic               row_not_gated;
+  logic               row_x_clk;
+  logic               row_y_clk;
+  logic               row_xx_clk;
+  logic               row_xy_clk;
+  logic               row_yy_clk;
 
   logic [45:0]        detection;
   logic signed [24:0] offset_x;
@@ -90,6 +96,10 @@ module gate_lane (
   logic signed [23:0] form_xy;
   logic signed [23:0] form_yy;
   logic [5:0]         scale_exponent;
+  logic               form_load;
+  logic               form_xx_clk;
+  logic               form_xy_clk;
+  logic               form_yy_clk;
   logic signed [56:0] num;
 
   logic [67:0]        scaled;
@@ -214,13 +224,63 @@ module gate_lane (
   end
 
   // row parameters
+  clock_gate u_gate_row_x (
+    .clk         (clk),
+    .enable      (mean_return),
+    .test_enable (scan_en),
+    .gated_clk   (row_x_clk)
+  );
+
+  always_ff @(posedge row_x_clk) begin
+    row_x <= mean_rdata[23:0];
+  end
+
+  clock_gate u_gate_row_y (
+    .clk         (clk),
+    .enable      (mean_return),
+    .test_enable (scan_en),
+    .gated_clk   (row_y_clk)
+  );
+
+  always_ff @(posedge row_y_clk) begin
+    row_y <= mean_rdata[47:24];
+  end
+
+  clock_gate u_gate_row_xx (
+    .clk         (clk),
+    .enable      (mean_return),
+    .test_enable (scan_en),
+    .gated_clk   (row_xx_clk)
+  );
+
+  always_ff @(posedge row_xx_clk) begin
+    row_xx <= mean_rdata[119:96];
+  end
+
+  clock_gate u_gate_row_xy (
+    .clk         (clk),
+    .enable      (mean_return),
+    .test_enable (scan_en),
+    .gated_clk   (row_xy_clk)
+  );
+
+  always_ff @(posedge row_xy_clk) begin
+    row_xy <= mean_rdata[143:120];
+  end
+
+  clock_gate u_gate_row_yy (
+    .clk         (clk),
+    .enable      (mean_return),
+    .test_enable (scan_en),
+    .gated_clk   (row_yy_clk)
+  );
+
+  always_ff @(posedge row_yy_clk) begin
+    row_yy <= mean_rdata[167:144];
+  end
+
   always_ff @(posedge clk) begin
     if (mean_return) begin
-      row_x <= mean_rdata[23:0];
-      row_y <= mean_rdata[47:24];
-      row_xx <= mean_rdata[119:96];
-      row_xy <= mean_rdata[143:120];
-      row_yy <= mean_rdata[167:144];
       row_exponent <= mean_rdata[173:168];
       row_not_gated <= mean_rdata[205];
     end
@@ -277,12 +337,42 @@ module gate_lane (
   end
 
   // quadratic form
+  assign form_load = offset_valid && offset_first;
+
+  clock_gate u_gate_form_xx (
+    .clk         (clk),
+    .enable      (form_load),
+    .test_enable (scan_en),
+    .gated_clk   (form_xx_clk)
+  );
+
+  always_ff @(posedge form_xx_clk) begin
+    form_xx <= row_xx;
+  end
+
+  clock_gate u_gate_form_xy (
+    .clk         (clk),
+    .enable      (form_load),
+    .test_enable (scan_en),
+    .gated_clk   (form_xy_clk)
+  );
+
+  always_ff @(posedge form_xy_clk) begin
+    form_xy <= row_xy;
+  end
+
+  clock_gate u_gate_form_yy (
+    .clk         (clk),
+    .enable      (form_load),
+    .test_enable (scan_en),
+    .gated_clk   (form_yy_clk)
+  );
+
+  always_ff @(posedge form_yy_clk) begin
+    form_yy <= row_yy;
+  end
+
   always_ff @(posedge clk) begin
-    if (offset_valid && offset_first) begin
-      form_xx <= row_xx;
-      form_xy <= row_xy;
-      form_yy <= row_yy;
-    end
     if (stage_valid[2] && stage_first[2]) begin
       scale_exponent <= row_exponent;
     end
