@@ -459,6 +459,7 @@ module carnelian_mot #(
   track_mgr u_track_mgr (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .predict_start   (predict_start),
     .predict_done    (predict_done),
     .update_start    (update_start),
@@ -505,6 +506,7 @@ module carnelian_mot #(
   trk_egress u_trk_egress (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (egress_start),
     .done       (egress_done),
     .live_mask  (live_mask),

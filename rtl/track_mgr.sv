@@ -1,6 +1,7 @@
 module track_mgr (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         predict_start,
   output logic         predict_done,
@@ -89,6 +90,19 @@ module track_mgr (
   logic [81:0]  merged_fields;
   logic [81:0]  birth_fields;
 
+  logic         read_capture;
+  logic         predict_return;
+  logic         update_return;
+  logic         birth_build;
+  logic         work_load;
+  logic         filter_clk;
+  logic         mean_identifier_clk;
+  logic         fields_clk;
+  logic         upper_clk;
+  logic         cov_clk;
+  logic         det_clk;
+  logic         identifier_clk;
+
   // lowest free slot
   always_comb begin
     free_slot = '0;
@@ -164,14 +178,10 @@ module track_mgr (
       column <= '0;
       det_select <= '0;
       det_used <= '0;
-      identifier <= '0;
       ce <= 1'b0;
       we <= 1'b0;
       det_ce <= '0;
       det_addr <= '0;
-      work_mean <= '0;
-      work_cov <= '0;
-      work_det <= '0;
       live_mask <= '0;
       live_count <= '0;
       accepted_count <= '0;
@@ -225,8 +235,6 @@ module track_mgr (
 
         P_CAPTURE: begin
           state <= P_WAIT;
-          work_mean <= mean_rdata;
-          work_cov <= cov_rdata;
           kalman_start <= 1'b1;
           kalman_mode <= 1'b0;
         end
@@ -234,8 +242,6 @@ module track_mgr (
         P_WAIT: begin
           if (kalman_done) begin
             state <= WRITE;
-            work_mean <= {work_mean[255:206], kalman_mean_out[205:0]};
-            work_cov <= {16'd0, kalman_cov_out[239:0]};
             ce <= 1'b1;
             we <= 1'b1;
           end
@@ -266,14 +272,11 @@ module track_mgr (
         end
 
         U_CAPTURE: begin
-          work_mean <= mean_rdata;
-          work_cov <= cov_rdata;
           state <= accepted ? U_DETECTION : U_MERGE;
         end
 
         U_DETECTION: begin
           state <= U_WAIT;
-          work_det <= det_word;
           kalman_start <= 1'b1;
           kalman_mode <= 1'b1;
         end
@@ -281,8 +284,6 @@ module track_mgr (
         U_WAIT: begin
           if (kalman_done) begin
             state <= WRITE;
-            work_mean <= {merged_fields, kalman_mean_out[173:0]};
-            work_cov <= {16'd0, kalman_cov_out[239:0]};
             ce <= 1'b1;
             we <= 1'b1;
           end
@@ -290,7 +291,6 @@ module track_mgr (
 
         U_MERGE: begin
           state <= WRITE;
-          work_mean[255:174] <= merged_fields;
           ce <= 1'b1;
           we <= 1'b1;
         end
@@ -320,8 +320,6 @@ module track_mgr (
 
         B_BUILD: begin
           state <= WRITE;
-          work_mean <= {birth_fields, 126'd0, det_word[45], det_word[45:23], det_word[22], det_word[22:0]};
-          work_cov <= {16'd0, 1'b0, p0_vel, 24'd0, 1'b0, p0_vel, 48'd0, 1'b0, p0_pos, 72'd0, 1'b0, p0_pos};
           ce <= 1'b1;
           we <= 1'b1;
         end
@@ -345,7 +343,6 @@ module track_mgr (
           end else begin
             state <= B_SCAN;
             detection <= detection + 7'd1;
-            identifier <= identifier + 16'd1;
             live_mask[row] <= 1'b1;
             live_count <= live_count + 7'd1;
           end
@@ -355,6 +352,144 @@ module track_mgr (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // work registers
+  // The mean word is gated in four parts whose bits load together. The predict pass keeps bits 255
+  // to 206, a merge rewrites bits 255 to 190, and the identifier in bits 189 to 174 is loaded only by
+  // a read, the predict pass or a birth.
+  assign read_capture = state == P_CAPTURE || state == U_CAPTURE;
+  assign predict_return = state == P_WAIT && kalman_done;
+  assign update_return = state == U_WAIT && kalman_done;
+  assign birth_build = state == B_BUILD;
+  assign work_load = read_capture || predict_return || update_return || birth_build;
+
+  clock_gate u_gate_work_mean_filter (
+    .clk         (clk),
+    .enable      (!rst_n || work_load),
+    .test_enable (scan_en),
+    .gated_clk   (filter_clk)
+  );
+
+  always_ff @(posedge filter_clk) begin
+    if (!rst_n) begin
+      work_mean[173:0] <= '0;
+    end else if (read_capture) begin
+      work_mean[173:0] <= mean_rdata[173:0];
+    end else if (birth_build) begin
+      work_mean[173:0] <= {126'd0, det_word[45], det_word[45:23], det_word[22], det_word[22:0]};
+    end else begin
+      work_mean[173:0] <= kalman_mean_out[173:0];
+    end
+  end
+
+  clock_gate u_gate_work_mean_identifier (
+    .clk         (clk),
+    .enable      (!rst_n || read_capture || predict_return || birth_build),
+    .test_enable (scan_en),
+    .gated_clk   (mean_identifier_clk)
+  );
+
+  always_ff @(posedge mean_identifier_clk) begin
+    if (!rst_n) begin
+      work_mean[189:174] <= '0;
+    end else if (read_capture) begin
+      work_mean[189:174] <= mean_rdata[189:174];
+    end else if (birth_build) begin
+      work_mean[189:174] <= birth_fields[15:0];
+    end else begin
+      work_mean[189:174] <= kalman_mean_out[189:174];
+    end
+  end
+
+  clock_gate u_gate_work_mean_fields (
+    .clk         (clk),
+    .enable      (!rst_n || work_load || state == U_MERGE),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    if (!rst_n) begin
+      work_mean[205:190] <= '0;
+    end else if (read_capture) begin
+      work_mean[205:190] <= mean_rdata[205:190];
+    end else if (predict_return) begin
+      work_mean[205:190] <= kalman_mean_out[205:190];
+    end else if (birth_build) begin
+      work_mean[205:190] <= birth_fields[31:16];
+    end else begin
+      work_mean[205:190] <= merged_fields[31:16];
+    end
+  end
+
+  clock_gate u_gate_work_mean_upper (
+    .clk         (clk),
+    .enable      (!rst_n || read_capture || update_return || state == U_MERGE || birth_build),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    if (!rst_n) begin
+      work_mean[255:206] <= '0;
+    end else if (read_capture) begin
+      work_mean[255:206] <= mean_rdata[255:206];
+    end else if (birth_build) begin
+      work_mean[255:206] <= birth_fields[81:32];
+    end else begin
+      work_mean[255:206] <= merged_fields[81:32];
+    end
+  end
+
+  clock_gate u_gate_work_cov (
+    .clk         (clk),
+    .enable      (!rst_n || work_load),
+    .test_enable (scan_en),
+    .gated_clk   (cov_clk)
+  );
+
+  always_ff @(posedge cov_clk) begin
+    if (!rst_n) begin
+      work_cov <= '0;
+    end else if (read_capture) begin
+      work_cov <= cov_rdata;
+    end else if (birth_build) begin
+      work_cov <= {16'd0, 1'b0, p0_vel, 24'd0, 1'b0, p0_vel, 48'd0, 1'b0, p0_pos, 72'd0, 1'b0, p0_pos};
+    end else begin
+      work_cov <= {16'd0, kalman_cov_out[239:0]};
+    end
+  end
+
+  clock_gate u_gate_work_det (
+    .clk         (clk),
+    .enable      (!rst_n || state == U_DETECTION),
+    .test_enable (scan_en),
+    .gated_clk   (det_clk)
+  );
+
+  always_ff @(posedge det_clk) begin
+    if (!rst_n) begin
+      work_det <= '0;
+    end else begin
+      work_det <= det_word;
+    end
+  end
+
+  // identifier of the next birth
+  clock_gate u_gate_identifier (
+    .clk         (clk),
+    .enable      (!rst_n || (state == WRITE && updating && slot[6])),
+    .test_enable (scan_en),
+    .gated_clk   (identifier_clk)
+  );
+
+  always_ff @(posedge identifier_clk) begin
+    if (!rst_n) begin
+      identifier <= '0;
+    end else begin
+      identifier <= identifier + 16'd1;
     end
   end
 

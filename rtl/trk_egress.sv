@@ -1,6 +1,7 @@
 module trk_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         start,
   output logic         done,
@@ -33,10 +34,16 @@ module trk_egress (
   logic         issue;
   logic [2:0]   occupancy;
   logic [127:0] track_word;
+  logic         empty_list;
+  logic         out_free;
+  logic         spare_load;
+  logic         spare_clk;
 
   // the synchronized reset withdraws a word at once, as it does det_ready
   assign trk_valid = out_valid & rst_n;
   assign pop = trk_valid & trk_ready;
+  assign out_free = !out_valid || pop;
+  assign empty_list = start && live_count == 7'd0;
   // a read lands two cycles after the decision, so words already read count against the two places
   assign occupancy = {2'd0, out_valid} + {2'd0, spare_valid} + {2'd0, landing} + {2'd0, mean_ce} - {2'd0, pop};
   assign issue = active && (remaining != 7'd0) && live_mask[slot[5:0]] && (occupancy <= 3'd1);
@@ -98,22 +105,20 @@ module trk_egress (
       trk_data <= '0;
       spare_valid <= 1'b0;
       spare_last <= 1'b0;
-      spare_data <= '0;
       done <= 1'b0;
     end else begin
       done <= pop & trk_last;
-      if (start && live_count == 7'd0) begin
+      if (empty_list) begin
         out_valid <= 1'b1;
         trk_last <= 1'b1;
         trk_data <= {1'b1, 127'd0};
-      end else if (!out_valid || pop) begin
+      end else if (out_free) begin
         if (spare_valid) begin
           out_valid <= 1'b1;
           trk_last <= spare_last;
           trk_data <= spare_data;
           spare_valid <= landing;
           spare_last <= landing_last;
-          spare_data <= track_word;
         end else begin
           out_valid <= landing;
           trk_last <= landing_last;
@@ -122,8 +127,25 @@ module trk_egress (
       end else if (landing) begin
         spare_valid <= 1'b1;
         spare_last <= landing_last;
-        spare_data <= track_word;
       end
+    end
+  end
+
+  // The spare word's enable takes trk_ready through pop, which the port's budget leaves time for.
+  assign spare_load = !empty_list && (out_free ? spare_valid : landing);
+
+  clock_gate u_gate_spare_data (
+    .clk         (clk),
+    .enable      (!rst_n || spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    if (!rst_n) begin
+      spare_data <= '0;
+    end else begin
+      spare_data <= track_word;
     end
   end
 
