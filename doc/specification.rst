@@ -660,15 +660,20 @@ Every register that holds its value for more than a cycle at a time is clocked t
 instance of its own, with its load condition as the enable and scan_en as the test enable.
 The gate replaces the multiplexer that would otherwise feed each flop's output back to its input, and it
 stops the register's clock leaves in every cycle in which the register keeps its value.
+The gate is written by hand in the RTL as ``u_gate_<bank>``, inside a generate block that carries the
+element index where the bank is an array element, and synthesis infers none.
 
 A bank is one RTL register, or one element of an array of registers, with one load condition.
+Bits of one register that load under different conditions form separate banks.
 These rules decide what is gated:
 
 * A bank of 8 flops or more is gated. A smaller bank keeps its multiplexer, since a gate with its buffer
   costs about the area of four multiplexers and adds a subtree to the clock. Arrays of 1-bit elements
   (visited, reached, owned and accepted columns, live and used slots) keep their multiplexers.
 * The enable is the load condition ORed with the bank's synchronous reset, so a reset reaches a gated
-  bank like any other. During reset every gated bank is clocked.
+  bank like any other. During reset every gated bank with a reset is clocked. A bank without a reset
+  takes the load condition alone, because an open gate in reset would load data that the register
+  never took before it was gated.
 * Where the load condition of single flops depends on data that settles late in the cycle, as the solver's
   distance and predecessor registers do on the lane's compare, the gate of each element takes the coarser
   condition of the cycle (its column group being processed), and the per-flop choice stays a multiplexer
@@ -696,6 +701,95 @@ corner, the tree's skew target, since the solver's worst paths run from gated di
 free tree registers. The clock step reports that figure for every gate.
 In the shift mode scan_en opens every gate, so the chains shift through gated and ungated banks alike.
 In the capture cycle of a scan test scan_en is low and each gate follows its functional enable.
+
+Gated banks
+~~~~~~~~~~~
+
+The table lists the gated banks of the solver, the gate lane, the cost packers, track management and
+track egress at SOLVER_LANES = 16.
+Every gated register holds the same value in every cycle as it did behind its multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - bank
+     - flops
+     - enable
+   * - solver
+     - ``cost_row``, one bank for each cost macro's word (``g_cost_word[0..3]``)
+     - 4 x 256
+     - cycle 1 of a step, when the cost row arrives
+   * - solver
+     - ``distance``, ``pred_column`` and ``pred_root`` of one column (``g_column[0..63]``)
+     - 64 x 32
+     - the column's group in the lanes during a search step, with the lane's compare on D
+   * - solver
+     - ``potential`` of one column (``g_column[0..63]``)
+     - 64 x 25
+     - the solve's start, or the column's group in the lanes during the dual update with the column
+       visited
+   * - solver
+     - ``column_minimum``
+     - 25
+     - the cycles in which the tree's last levels deliver a group (``tree_b_active``), with the compare
+       on D
+   * - solver
+     - ``broadcast``
+     - 25
+     - a search's start, the decision, cycle 1 of a step that entered through a column, and the end at a
+       column or at a dummy
+   * - solver
+     - ``best_dummy``
+     - 25
+     - a search's start, or cycle 2 of a step with a dummy candidate below ``best_dummy``
+   * - gate_lane
+     - ``row_x``, ``row_y``, ``row_xx``, ``row_xy``, ``row_yy``, one bank each
+     - 5 x 24
+     - the cycle in which the row's mean word returns (``mean_return``)
+   * - gate_lane
+     - ``form_xx``, ``form_xy``, ``form_yy``, one bank each
+     - 3 x 24
+     - a row's first column at the offset stage
+   * - cost_packer (two)
+     - ``mem_wdata``, one bank for each 16-bit column place (``g_column[0..15]``)
+     - 2 x 16 x 16
+     - a valid cost for that place
+   * - track_mgr
+     - ``work_mean`` bits 173 to 0, and ``work_cov``
+     - 174 and 256
+     - reset, the capture of a read, the Kalman datapath's return, a birth
+   * - track_mgr
+     - ``work_mean`` bits 189 to 174 (identifier)
+     - 16
+     - reset, the capture of a read, the return of a prediction, a birth
+   * - track_mgr
+     - ``work_mean`` bits 205 to 190
+     - 16
+     - as bits 173 to 0, and the merge of a track without an update
+   * - track_mgr
+     - ``work_mean`` bits 255 to 206
+     - 50
+     - reset, the capture of a read, the return of an update, the merge, a birth
+   * - track_mgr
+     - ``work_det``
+     - 46
+     - reset, the detection read of an update
+   * - track_mgr
+     - ``identifier``
+     - 16
+     - reset, the write of a birth
+   * - trk_egress
+     - ``spare_data``
+     - 128
+     - reset, or the skid buffer taking a word, which depends on trk_ready
+
+These are 183 gates over 6,153 flops.
+In these units every other register runs free. The gate lane's and the quadratic form's pipelines, the
+packers' input registers and the solver's tree stages load in every cycle. Detection ingress's ``wr_data``
+and ``wr_addr`` are fed from the det ports, and egress's ``trk_data``, ``trk_last`` and ``out_valid``
+drive the trk ports. The remaining banks, frame control and the solver's ``owner`` array among them, are
+under 8 flops or arrays of 1-bit elements.
 
 Spare cells
 -----------
