@@ -387,6 +387,7 @@ module carnelian_mot #(
   gate_lane u_gate_lane (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (gate_start),
     .row_live       (live_mask),
     .det_count      (det_count),
@@ -410,6 +411,7 @@ module carnelian_mot #(
   cost_packer #(.HALF(1'b0)) u_packer_a (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .cost_valid  (cost_valid),
     .cost_row    (cost_row),
     .cost_column (cost_column),
@@ -424,6 +426,7 @@ module carnelian_mot #(
   cost_packer #(.HALF(1'b1)) u_packer_b (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .cost_valid  (cost_valid),
     .cost_row    (cost_row),
     .cost_column (cost_column),
@@ -438,6 +441,7 @@ module carnelian_mot #(
   solver #(.SOLVER_LANES(SOLVER_LANES)) u_solver (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (solve_start),
     .row_live       (live_mask),
     .det_count      (det_count),
@@ -455,6 +459,7 @@ module carnelian_mot #(
   track_mgr u_track_mgr (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .predict_start   (predict_start),
     .predict_done    (predict_done),
     .update_start    (update_start),
@@ -501,6 +506,7 @@ module carnelian_mot #(
   trk_egress u_trk_egress (
     .clk        (core_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (egress_start),
     .done       (egress_done),
     .live_mask  (live_mask),
