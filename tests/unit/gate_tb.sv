@@ -63,6 +63,7 @@ module gate_tb;
   gate_lane dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .start          (start),
     .row_live       (row_live),
     .det_count      (det_count),

@@ -38,6 +38,7 @@ module solver_tb;
   solver #(.SOLVER_LANES(LANES)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .start          (start),
     .row_live       (row_live),
     .det_count      (det_count),
