@@ -172,7 +172,7 @@ def workload():
         scenario.run(scenario.at_tracks(range(SLOTS), offset))
 
     # every detection left of every track, so row k reaches every owned column
-    scenario.configure(Config(r_meas=2_000_000))
+    scenario.configure(Config(r_xx=2_000_000, r_yy=2_000_000))
     tracks, _ = scenario.preview()
     x0, y0 = tracks[0].x, tracks[0].y
     if any(tracks[slot].x != x0 + spacing * slot or tracks[slot].y != y0 for slot in range(SLOTS)):
@@ -191,6 +191,23 @@ def workload():
 
 # random
 
+def random_noise(rng):
+    """R_XX, R_YY and R_XY: mostly positive definite, at times strongly correlated, rarely not."""
+    r_xx = rng.choice([0, 16, 64, 100, 400, rng.randint(0, 2000)])
+    r_yy = rng.choice([r_xx, 16, 64, 400, rng.randint(0, 2000)])
+    bound = math.isqrt(r_xx * r_yy)
+    roll = rng.random()
+    if roll < 0.25:
+        r_xy = 0
+    elif roll < 0.75:
+        r_xy = rng.randint(0, bound * 7 // 10)
+    elif roll < 0.95:
+        r_xy = rng.randint(bound * 9 // 10, max(bound - 1, 0))
+    else:
+        r_xy = bound + rng.randint(1, 300)
+    return r_xx, r_yy, rng.choice([-1, 1]) * r_xy
+
+
 def random_config(scenario):
     rng = scenario.random
     current = Config.from_registers(scenario.tracker.registers)
@@ -200,8 +217,8 @@ def random_config(scenario):
     if rng.random() < 0.4:
         config.q_pos = rng.randint(0, 200)
         config.q_vel = rng.randint(0, 300)
-    if rng.random() < 0.4:
-        config.r_meas = rng.choice([0, 16, 64, 100, 400, rng.randint(0, 2000)])
+    if rng.random() < 0.6:
+        config.r_xx, config.r_yy, config.r_xy = random_noise(rng)
     if rng.random() < 0.3:
         config.p0_pos = rng.randint(16, 2000)
         config.p0_vel = rng.randint(0, 6000)
@@ -455,11 +472,11 @@ def compete():
 # cfg_in_frame
 
 def in_frame_configs():
-    old = Config(dt=0x100, q_pos=16, q_vel=16, r_meas=64, p0_pos=256, p0_vel=1600,
+    old = Config(dt=0x100, q_pos=16, q_vel=16, r_xx=64, r_yy=48, r_xy=-20, p0_pos=256, p0_vel=1600,
                  gate_threshold=0x0900, nonassign=0x20, m=3, n=5, d=3)
-    a = Config(dt=0x180, q_pos=90, q_vel=200, r_meas=300, p0_pos=900, p0_vel=4000,
+    a = Config(dt=0x180, q_pos=90, q_vel=200, r_xx=300, r_yy=200, r_xy=150, p0_pos=900, p0_vel=4000,
                gate_threshold=0x0400, nonassign=0x08, m=4, n=2, d=1)
-    b = Config(dt=0x0C0, q_pos=30, q_vel=5, r_meas=20, p0_pos=100, p0_vel=400,
+    b = Config(dt=0x0C0, q_pos=30, q_vel=5, r_xx=20, r_yy=40, r_xy=-12, p0_pos=100, p0_vel=400,
                gate_threshold=0x2000, nonassign=0x40, m=2, n=6, d=4)
     return old, a, b
 
@@ -630,7 +647,7 @@ def limits():
     scenario = Scenario("limits", seed=67)
     rng = scenario.random
     edge = POSITION_LIMIT
-    config = Config(dt=0x20, q_pos=16, q_vel=0x7FFFFF, r_meas=64, p0_pos=16, p0_vel=0x7FFFFF,
+    config = Config(dt=0x20, q_pos=16, q_vel=0x7FFFFF, r_xx=64, r_yy=64, p0_pos=16, p0_vel=0x7FFFFF,
                     gate_threshold=0xFFFF, d=15)
     scenario.start(config)
 
@@ -665,7 +682,8 @@ def limits():
     scenario.run(scenario.at_tracks([2], (2, 2)) + [detection(edge, -edge - 1)])
 
     # a variance of exactly 1.0 gives det(S) = 256, where the reciprocal is clamped
-    config = Config(dt=0x100, q_pos=0, q_vel=0, r_meas=0, p0_pos=16, p0_vel=0, gate_threshold=0xFFFF, d=15)
+    config = Config(dt=0x100, q_pos=0, q_vel=0, r_xx=0, r_yy=0, p0_pos=16, p0_vel=0, gate_threshold=0xFFFF,
+                    d=15)
     scenario.configure(config)
     result = scenario.run([detection(-1_000_000, 0)])
     floor_slot = result.births[0]
@@ -678,7 +696,7 @@ def limits():
 
     # gains beyond the 24-bit range after a left shift, by less than half for every shift from
     # -12 to 0 and by far at the extremes of the initial variances
-    config = Config(dt=1, q_pos=0, q_vel=0, r_meas=0, gate_threshold=0xFFFF, d=15)
+    config = Config(dt=1, q_pos=0, q_vel=0, r_xx=0, r_yy=0, gate_threshold=0xFFFF, d=15)
     sweep = steep_births(config) + [(16, 0x7FFFFF), (1000, 0x7FFFFF)]
     steep = []
     for index, (p0_pos, p0_vel) in enumerate(sweep):
@@ -692,7 +710,7 @@ def limits():
         scenario.run(scenario.at_tracks(steep, (rng.choice([-6, 6]), rng.choice([-3, 3]))))
 
     # every noise term and initial variance at its maximum, births at the corners of the range
-    config = Config(dt=0x100, q_pos=0x7FFFFF, q_vel=0x7FFFFF, r_meas=0x7FFFFF, p0_pos=0x7FFFFF,
+    config = Config(dt=0x100, q_pos=0x7FFFFF, q_vel=0x7FFFFF, r_xx=0x7FFFFF, r_yy=0x7FFFFF, p0_pos=0x7FFFFF,
                     p0_vel=0x7FFFFF, gate_threshold=0xFFFF, d=15)
     scenario.configure(config)
     wide = [detection(-1_700_000 + 100_000 * index, 2_000_000) for index in range(18)]
