@@ -33,10 +33,11 @@ module carnelian_mot_tb;
   localparam logic [11:0] REG_INT_ENABLE = 12'h028;
   localparam logic [11:0] REG_INT_STATUS = 12'h02C;
   localparam logic [11:0] REG_STATUS = 12'h030;
-  localparam int FIRST_CONFIG = 2;
-  localparam int LAST_CONFIG = 9;
+  localparam logic [11:0] REG_R_XY = 12'h038;
+  localparam logic [11:0] FIRST_UNMAPPED = 12'h03C;
   localparam int INDEX_INT_ENABLE = 10;
-  localparam int REGISTERS = 13;
+  localparam int REGISTERS = 15;
+  localparam int WRITABLE = 11;
   localparam logic [31:0] ID_VALUE = 32'h434D_4F54;
   localparam logic [31:0] APPLY_BUSY = 32'h0000_0300;
   localparam logic [31:0] CORE_IN_RESET = 32'h0080_0000;
@@ -291,8 +292,8 @@ module carnelian_mot_tb;
   endfunction
 
   function automatic string status_text(input logic [31:0] value);
-    return $sformatf("live %0d detections %0d accepted %0d birth_drop %0d core_in_reset %0d reserved %h",
-                     value[6:0], value[13:7], value[20:14], value[21], value[23], {value[31:24], value[22]});
+    return $sformatf("live %0d detections %0d accepted %0d birth_drop %0d s_singular %0d core_in_reset %0d reserved %h",
+                     value[6:0], value[13:7], value[20:14], value[21], value[22], value[23], value[31:24]);
   endfunction
 
   task automatic finish_run();
@@ -343,6 +344,7 @@ module carnelian_mot_tb;
       7: return 32'd1600;
       8: return 32'h00FF_0900;
       9: return 32'h0000_0353;
+      13: return 32'd64;
       default: return 32'h0;
     endcase
   endfunction
@@ -352,8 +354,8 @@ module carnelian_mot_tb;
       0: return 32'hFFFF_FFFF;
       1: return APPLY_BUSY;
       2: return 32'h0000_FFFF;
-      3, 4, 5, 6, 7: return 32'h007F_FFFF;
-      8: return 32'h00FF_FFFF;
+      3, 4, 5, 6, 7, 13: return 32'h007F_FFFF;
+      8, 14: return 32'h00FF_FFFF;
       9: return 32'h0000_0FFF;
       10, 11: return 32'h0000_0003;
       12: return 32'h00FF_FFFF;
@@ -363,6 +365,26 @@ module carnelian_mot_tb;
 
   function automatic logic [11:0] register_address(input int index);
     return 12'(index * 4);
+  endfunction
+
+  // staging registers that APPLY sends to the core
+  function automatic bit configured(input int index);
+    return (index >= 2 && index <= 9) || index == 13 || index == 14;
+  endfunction
+
+  function automatic bit writable(input int index);
+    return configured(index) || index == INDEX_INT_ENABLE;
+  endfunction
+
+  function automatic int writable_index(input int number);
+    return number < 9 ? number + 2 : number + 4;
+  endfunction
+
+  function automatic int next_configured(input int index);
+    for (int next = index + 1; next < REGISTERS; next++)
+      if (configured(next))
+        return next;
+    return 2;
   endfunction
 
   // edges for the bench's processes: inputs change a little after the rising edge, so the design
@@ -425,10 +447,10 @@ module carnelian_mot_tb;
 
   function automatic void note_write(input logic [11:0] address, input logic [31:0] data);
     int index;
-    if (address[1:0] != 2'b00 || address > REG_STATUS)
+    if (address[1:0] != 2'b00 || address > REG_R_XY)
       return;
     index = int'(address >> 2);
-    if (index >= FIRST_CONFIG && index <= INDEX_INT_ENABLE)
+    if (writable(index))
       staging[index] = data & register_mask(index);
     if (index == 1 && data[0])
       applies_since_reset++;
@@ -453,8 +475,9 @@ module carnelian_mot_tb;
   endtask
 
   task automatic write_config(input logic [31:0] values [REGISTERS]);
-    for (int index = FIRST_CONFIG; index <= LAST_CONFIG; index++)
-      reg_write(register_address(index), values[index]);
+    for (int index = 0; index < REGISTERS; index++)
+      if (configured(index))
+        reg_write(register_address(index), values[index]);
   endtask
 
   task automatic wait_apply_locked(input string what);
@@ -557,7 +580,9 @@ module carnelian_mot_tb;
   task automatic check_register_access();
     logic [31:0] value;
     check_defaults("register after reset");
-    for (int index = FIRST_CONFIG; index <= INDEX_INT_ENABLE; index++) begin
+    for (int index = 0; index < REGISTERS; index++) begin
+      if (!writable(index))
+        continue;
       reg_write(register_address(index), 32'hFFFF_FFFF);
       reg_expect(register_address(index), register_mask(index), 32'hFFFF_FFFF, "all-ones write");
       reg_write(register_address(index), 32'h0);
@@ -570,16 +595,17 @@ module carnelian_mot_tb;
     ahb_transfer(1'b1, REG_STATUS, 32'hFFFF_FFFF, value, 3'd2);
     ahb_transfer(1'b1, REG_INT_STATUS, 32'hFFFF_FFFF, value, 3'd2);
     ahb_transfer(1'b1, REG_CONTROL, 32'hFFFF_FCFC, value, 3'd2);
-    ahb_transfer(1'b1, 12'h034, 32'hFFFF_FFFF, value, 3'd2);
+    ahb_transfer(1'b1, FIRST_UNMAPPED, 32'hFFFF_FFFF, value, 3'd2);
     ahb_transfer(1'b1, 12'hFFC, 32'hFFFF_FFFF, value, 3'd2);
     reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
     reg_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after a write without APPLY");
     reg_expect(REG_INT_STATUS, 32'h0, 32'hFFFF_FFFF, "INT_STATUS with no event");
     reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
-    reg_expect(12'h034, 32'h0, 32'hFFFF_FFFF, "address past STATUS");
+    reg_expect(FIRST_UNMAPPED, 32'h0, 32'hFFFF_FFFF, "address past R_XY");
     reg_expect(12'hFFC, 32'h0, 32'hFFFF_FFFF, "last address");
-    for (int index = FIRST_CONFIG; index <= INDEX_INT_ENABLE; index++)
-      reg_write(register_address(index), register_default(index));
+    for (int index = 0; index < REGISTERS; index++)
+      if (writable(index))
+        reg_write(register_address(index), register_default(index));
     check_defaults("register restored");
   endtask
 
@@ -794,9 +820,9 @@ module carnelian_mot_tb;
             first_applied = shadow;
           end
         end else if (kind == KIND_CFG_WRITE) begin
-          if (rec[i][129:128] == 2'b00 && rec[i][139:128] <= REG_STATUS) begin
+          if (rec[i][129:128] == 2'b00 && rec[i][139:128] <= REG_R_XY) begin
             register_index = int'(rec[i][139:130]);
-            if (register_index >= FIRST_CONFIG && register_index <= LAST_CONFIG)
+            if (configured(register_index))
               model_staging[register_index] = rec[i][31:0] & register_mask(register_index);
           end
         end else if (i < pre_hi[frame_index]) begin
@@ -807,8 +833,8 @@ module carnelian_mot_tb;
         end
       end
       custom_config[frame_index] = 0;
-      for (int i = FIRST_CONFIG; i <= LAST_CONFIG; i++)
-        if (shadow[i] !== register_default(i))
+      for (int i = 0; i < REGISTERS; i++)
+        if (configured(i) && shadow[i] !== register_default(i))
           custom_config[frame_index] = 1;
     end
     if (custom_config[0])
@@ -1036,7 +1062,7 @@ module carnelian_mot_tb;
           for (int earlier = play_first; earlier <= match; earlier++)
             any_error |= error_expected[earlier];
           if (!any_error)
-            fail($sformatf("%s frame %0d: INT_STATUS error bit set, but no frame so far dropped a birth", scenario, frame));
+            fail($sformatf("%s frame %0d: INT_STATUS error bit set, but no frame so far raised an error", scenario, frame));
         end
       end
       for (int earlier = frame; earlier <= match; earlier++)
@@ -1069,13 +1095,15 @@ module carnelian_mot_tb;
       if (rec[i][159:152] == KIND_CFG_WRITE && rec[i][129:128] == 2'b00) begin
         int register_index;
         register_index = int'(rec[i][139:130]);
-        if (register_index >= FIRST_CONFIG && register_index <= INDEX_INT_ENABLE)
+        if (register_index < REGISTERS && writable(register_index))
           target[register_index] = rec[i][31:0] & register_mask(register_index);
       end
     first_value = target;
     middle_value = target;
     later_value = target;
-    for (int index = FIRST_CONFIG; index <= LAST_CONFIG; index++) begin
+    for (int index = 0; index < REGISTERS; index++) begin
+      if (!configured(index))
+        continue;
       first_value[index] = target[index] ^ register_mask(index);
       middle_value[index] = target[index] ^ (register_mask(index) & 32'h5A5A_5A5A);
       later_value[index] = target[index] ^ (register_mask(index) & 32'hA5A5_A5A5);
@@ -1234,7 +1262,7 @@ module carnelian_mot_tb;
       if (status_done || play_abort)
         break;
       ahb_acquire();
-      index = $urandom_range(FIRST_CONFIG, INDEX_INT_ENABLE);
+      index = writable_index($urandom_range(0, WRITABLE - 1));
       case ($urandom_range(0, 5))
         0: reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during traffic");
         1: reg_expect(register_address(index), staging[index], 32'hFFFF_FFFF, "staging register during traffic");
@@ -1242,8 +1270,8 @@ module carnelian_mot_tb;
           int neighbour;
           logic [31:0] neighbour_saved;
           if (index == INDEX_INT_ENABLE)
-            index = LAST_CONFIG;
-          neighbour = index == LAST_CONFIG ? FIRST_CONFIG : index + 1;
+            index = next_configured(index);
+          neighbour = next_configured(index);
           saved = staging[index];
           neighbour_saved = staging[neighbour];
           value = $urandom;
@@ -1254,9 +1282,9 @@ module carnelian_mot_tb;
           write_pair(register_address(index), saved, register_address(neighbour), neighbour_saved);
         end
         3: begin
-          ahb_transfer(1'b1, 12'(32'h034 + 4 * $urandom_range(0, 998)), $urandom, value, write_size());
+          ahb_transfer(1'b1, FIRST_UNMAPPED + 12'(4 * $urandom_range(0, 1008)), $urandom, value, write_size());
           ahb_transfer(1'b1, REG_ID, $urandom, value, write_size());
-          reg_expect(12'(32'h034 + 4 * $urandom_range(0, 998)), 32'h0, 32'hFFFF_FFFF, "unmapped address");
+          reg_expect(FIRST_UNMAPPED + 12'(4 * $urandom_range(0, 1008)), 32'h0, 32'hFFFF_FFFF, "unmapped address");
           reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after writes");
         end
         4: begin
@@ -1369,8 +1397,8 @@ module carnelian_mot_tb;
     end
     if (action != ACTION_FAB_RESET_LINK)
       check_defaults("register after ahb_hresetn");
-    for (int index = FIRST_CONFIG; index <= INDEX_INT_ENABLE; index++)
-      if (saved[index] !== register_default(index))
+    for (int index = 0; index < REGISTERS; index++)
+      if (writable(index) && saved[index] !== register_default(index))
         reg_write(register_address(index), saved[index]);
     ahb_release();
   endtask
@@ -1493,16 +1521,17 @@ module carnelian_mot_tb;
   // configuration ahead of frame 0, with a chosen number of applies since the last reset
   task automatic restore_first_config(input bit odd);
     ahb_acquire();
-    for (int index = FIRST_CONFIG; index <= LAST_CONFIG; index++)
-      reg_write(register_address(index), first_applied[index]);
+    for (int index = 0; index < REGISTERS; index++)
+      if (configured(index))
+        reg_write(register_address(index), first_applied[index]);
     reg_write(REG_CONTROL, 32'h1);
     wait_apply_locked("restoring the configuration of frame 0");
     if ((applies_since_reset % 2 == 1) != odd) begin
       reg_write(REG_CONTROL, 32'h1);
       wait_apply_locked("restoring the configuration of frame 0");
     end
-    for (int index = FIRST_CONFIG; index <= LAST_CONFIG; index++)
-      if (first_staging[index] !== first_applied[index])
+    for (int index = 0; index < REGISTERS; index++)
+      if (configured(index) && first_staging[index] !== first_applied[index])
         reg_write(register_address(index), first_staging[index]);
     ahb_release();
   endtask
