@@ -1196,12 +1196,21 @@ module carnelian_mot_tb;
     if (sweep_mode && apply_index >= 0) begin
       sweep_in_frame(frame, apply_index);
     end else begin
+      // The frame's last track word waits until the writes are done, because a status clear among them
+      // must reach the core before this frame's capture to match the scenario.
+      hold_frame = frame;
+      hold_word = trk_n[frame] - 1;
+      hold_release = 0;
       ahb_acquire();
       for (int i = in_lo[frame]; i < in_hi[frame]; i++)
         run_config_record(i);
       ahb_release();
+      repeat (4)
+        fab_step();
+      hold_release = 1;
       if (apply_index >= 0)
         wait_apply($sformatf("%s frame %0d: apply in frame", scenario, frame));
+      hold_frame = -1;
     end
   endtask
 
@@ -1797,7 +1806,7 @@ module carnelian_mot_tb;
     case (test_name)
       "workload", "backtoback": names = "workload";
       "random": names = "random";
-      "cases": names = "excess,full_births,empty,nonassign,compete,confirm,cfg_in_frame";
+      "cases": names = "excess,full_births,empty,nonassign,compete,confirm,cfg_in_frame,correlated,singular";
       "reset_core": names = "nonassign";
       "reset_fab": names = "random";
       "cfg_sweep": names = "cfg_in_frame";
