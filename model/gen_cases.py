@@ -939,8 +939,9 @@ def correlated():
         move()
         tracks, _ = scenario.preview()
         expected = sorted(slot for slot, track in tracks.items() if singular(track.p["xy"]))
+        beyond = [slot for slot, track in tracks.items() if not STATE_MIN <= track.p["xy"] + r_xy <= STATE_MAX]
         result = scenario.run(observe())
-        if result.not_gated != expected or not expected or len(expected) == len(tracks):
+        if result.not_gated != expected or not expected or not beyond or len(expected) == len(tracks):
             raise RuntimeError(f"correlated: singular rows {result.not_gated} with R_XY {r_xy}")
 
     scenario.configure(dataclasses.replace(base, r_yy=100, r_xy=-95))
@@ -957,17 +958,23 @@ def correlated():
     if not any(all(track.p[name] for name in ("xy", "xvy", "yvx", "vxvy")) for track in live):
         raise RuntimeError("correlated: no track has every cross-covariance entry")
 
-    # saturated frames can leave a covariance that is not positive semi-definite, which makes S singular
-    # in later frames too
-    saturate(STATE_MIN, lambda p_xy: p_xy <= 1)
+    # Births and older tracks hold p_x,y of opposite signs here, so R_XY at either bound saturates s_xy
+    # on some rows and leaves others gated. A saturated frame can leave a covariance that is not positive
+    # semi-definite, and S then stays singular in later frames.
     scenario.configure(dataclasses.replace(base, r_xy=-56))
-    for _ in range(3):
+    move()
+    scenario.run(observe())
+    saturate(STATE_MIN, lambda p_xy: p_xy <= 1)
+
+    scenario.configure(dataclasses.replace(base, r_xy=-56))
+    for _ in range(2):
         move()
         scenario.run(observe())
-
-    # a birth has p_x,y = 0 at its first predict, where R_XY at its largest gives det(S) = 0
     move()
-    scenario.run(observe() + [detection(30_000, -30_000)])
+    born = scenario.run(observe() + [detection(30_000, -30_000)]).births
+    scenario.configure(dataclasses.replace(base, r_xy=56))
+    move()
+    scenario.run(observe() + scenario.at_tracks(born) + [detection(-30_000, 30_000)])
     saturate(STATE_MAX, lambda p_xy: p_xy >= 0)
     return scenario.save()
 
@@ -1076,6 +1083,21 @@ def singular():
     result = scenario.run(scenario.at_tracks(scenario.tracker.live_slots()))
     if any(slot not in result.pairs for slot in newborn) or set(newborn) & set(result.not_gated):
         raise RuntimeError(f"singular: det 1 gave {result.pairs}")
+
+    # det(S) = 3 on the next births: the rounded mantissas are no longer positive definite, and an offset
+    # of (32, 33) along the long axis gives a negative num, which the gate takes as 0
+    reconfigure(r_xx=114, r_yy=242, r_xy=2049)
+    tracks, config = scenario.preview()
+    newborn = result.births
+    offset = (32, 33)
+    for slot in newborn:
+        inverse = tracks[slot].s_inverse
+        num = inverse.m_xx * 32 * 32 + 2 * inverse.m_xy * 32 * 33 + inverse.m_yy * 33 * 33
+        if determinant(tracks[slot], config) != 3 or num >= 0:
+            raise RuntimeError(f"singular: slot {slot} has num {num}")
+    result = scenario.run(scenario.at_tracks(newborn, offset))
+    if any(result.costs[slot][result.pairs.get(slot, 0)] != 0 or slot not in result.pairs for slot in newborn):
+        raise RuntimeError(f"singular: negative num gave {result.pairs}")
 
     reconfigure(d=1)
     scenario.run([])
