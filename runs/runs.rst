@@ -423,3 +423,84 @@ Cells per unit at routing (full-4)
   Against the plan's 50,000 placed cells at 56%, the routed layout has 66,589 cells at 55.6%
   utilization; the plan's size is corrected to the measured count (SOLVER_LANES), and the outline was
   drawn for the measured area, so utilization holds.
+
+Bench on the full measurement covariance (bench-1, bench-2, mutants-4, mutants-5)
+  The RTL of commit ab227c9 adds R_YY (0x034) and R_XY (0x038), NOT_GATED and S_SINGULAR.
+  On it, the bench of full-5 failed every run at its first register check, because 0x034 was still
+  taken as unmapped, and its scenario files expected both variances to follow R_XX.
+
+  .. code-block:: text
+
+     FAIL  bench        0 of 12 items passed, 76 s
+             fail run/test=workload: BENCH FAIL address past STATUS: register 0x034 read 007fffff,
+             expected 00000000 (mask ffffffff) at 489.227 ns
+
+  The scenario generator now writes R_XX, R_YY and R_XY in every configuration and draws all three in
+  random ones, and the bench knows both registers and bit 22 of STATUS.
+  The cases run gained two scenarios.
+  ``correlated`` runs moving tracks under R_XY of both signs, with frames where the least-cost detection
+  of a track, and of a crossed pair of tracks, is another one without R_XY, and with R_XY at both bounds.
+  ``singular`` covers forbidden rows, misses, births and deletion of singular tracks, det(S) of 0, 1 and
+  3, S_SINGULAR with BIRTH_DROP in one frame, and clears between frames and within one.
+  In bench-2 (commit 9d5cd03) all 12 runs passed in 10.5 s of simulation, and the workload gave
+  ``FIGURE frame_cycles 28940`` with its frame of 2,080 solver steps (28,876 in full-5, since each predict
+  takes one more cycle).
+
+  mutants-4, on the same commit, caught the cross-term mutant that had survived since mutants-3
+  (``kalman.sv:509``, step 13 of the predict microprogram, now caught by ``test=reset_core,file=cfg_in_frame``).
+  Its coverage left two branches of the new logic unreached: the Kalman ALU's clamp below -2^23, which
+  only S3 can reach, and the gate's rule that a negative quadratic form costs 0.
+  Commit e7e88ad reaches both, and mutants-5 ran on it.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - run
+       - bench
+       - lines
+       - branches
+       - mutants, all
+       - mutants, control
+     * - full-5 (frozen RTL)
+       - 12 of 12
+       - 99.32%
+       - 98.73%
+       - 28 of 30
+       - 18 of 20
+     * - bench-1 (ab227c9)
+       - 0 of 12
+       - not run
+       - not run
+       - not run
+       - not run
+     * - mutants-4 (9d5cd03)
+       - 12 of 12
+       - 99.33%
+       - 98.75%
+       - 29 of 30
+       - 18 of 20
+     * - mutants-5 (e7e88ad)
+       - 12 of 12
+       - 99.60%
+       - 99.16%
+       - 29 of 30
+       - 18 of 20
+
+  The three survivors change nothing that a port shows.
+  A clock gate enable of ``u_det3`` stuck at 1 only clocks an idle macro.
+  ``updating`` in track management, cleared in idle cycles by the mutant of ``track_mgr.sv:196``, is read
+  only in the write state, and every predict pass starts from idle with it at 0 either way.
+  The mutant of ``frame_ctrl.sv:75`` raises ``gate_start`` on ``predict_done`` in any state, but
+  ``predict_done`` is only raised while frame control waits in its predict state.
+
+  Beside the sign-off's draw, 24 changes were made by hand to the cross terms and the singular logic and
+  run with the simulator: S3 and its destination, the sign of R_XY, the subtraction in S4, the operand of
+  S8, the cross products of P5, P6, P9 and of the gains, both halves and the doubling of the gate's m_xy
+  product, the divider's test for det at or below 0, NOT_GATED in predict, track management and the gate,
+  the clear of S_SINGULAR and its error event, the negative-num rule and the ALU's lower clamp.
+  The cases run caught 23.
+  The divider's zero reciprocal for a singular track was not caught, because neither the gate nor the
+  update reads the S inverse of a NOT_GATED row and the next predict writes it again.
+
+  Not run: gate-level simulation and the rest of the sign-off; only lock, design, bench, coverage and
+  mutants were run.
