@@ -64,9 +64,9 @@ set spare_share 0.02
 set spare_grid 30.0
 set spare_side_step 30.0
 set spare_reach 25.0
-# the spares' budget counts the growth of cell area from global placement to the routed layout; the
-# routed layout grew 6.3% (8,995 to 9,562 um2) and its spares came to 1.99% at a budget of 6%
-set post_place_growth 0.10
+# the spares' budget counts the growth of cell area from global placement to the routed layout; with
+# clock gates the tree and hold buffers grow more, and a layout that grew 11.5% left 1.98% at 10%
+set post_place_growth 0.15
 
 # placement
 set place_density 0.62
