@@ -365,6 +365,7 @@ module carnelian_mot #(
   kalman u_kalman (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (kalman_start),
     .mode           (kalman_mode),
     .mean_in        (kalman_mean_in),

@@ -1,6 +1,7 @@
 module kalman (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic         mode,
   input  logic [255:0] mean_in,
@@ -64,6 +65,13 @@ module kalman (
   logic signed [23:0] state [REGISTERS];
   logic [5:0]         exponent;
   logic               not_gated;
+
+  logic                 load_start;
+  logic signed [23:0]   start_word [REGISTERS];
+  logic [REGISTERS-1:0] mac_hit;
+  logic [REGISTERS-1:0] alu_hit;
+  logic [REGISTERS-1:0] state_enable;
+  logic [REGISTERS-1:0] state_clk;
 
   logic signed [23:0] interval;
   logic signed [23:0] pos_noise;
@@ -664,6 +672,7 @@ module kalman (
   kalman_divider u_divider (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .load        (divider_load),
     .determinant (mac_sum),
     .exponent    (divider_exponent),
@@ -672,41 +681,71 @@ module kalman (
   );
 
   // state registers
+  // Words from TEMP2 up take no start value, and they hold in a start cycle even when a result
+  // is written to them then.
+  assign load_start = start && !running;
+
+  always_comb begin
+    start_word = '{default: '0};
+    start_word[POS_X] = mean_in[23:0];
+    start_word[POS_Y] = mean_in[47:24];
+    start_word[VEL_X] = mean_in[71:48];
+    start_word[VEL_Y] = mean_in[95:72];
+    start_word[INV_XX] = mean_in[119:96];
+    start_word[INV_XY] = mean_in[143:120];
+    start_word[INV_YY] = mean_in[167:144];
+    start_word[COV_XX] = cov_in[23:0];
+    start_word[COV_XY] = cov_in[47:24];
+    start_word[COV_XVX] = cov_in[71:48];
+    start_word[COV_XVY] = cov_in[95:72];
+    start_word[COV_YY] = cov_in[119:96];
+    start_word[COV_YVX] = cov_in[143:120];
+    start_word[COV_YVY] = cov_in[167:144];
+    start_word[COV_VXVX] = cov_in[191:168];
+    start_word[COV_VXVY] = cov_in[215:192];
+    start_word[COV_VYVY] = cov_in[239:216];
+    start_word[TEMP0] = {det_x[22], det_x};
+    start_word[TEMP1] = {det_y[22], det_y};
+  end
+
+  always_comb begin
+    for (int i = 0; i < REGISTERS; i++) begin
+      mac_hit[i] = mac_write && (mac_write_dest == 5'(i));
+      alu_hit[i] = alu_write && (alu_dest == 5'(i));
+      if (5'(i) < TEMP2) begin
+        state_enable[i] = load_start || mac_hit[i] || alu_hit[i];
+      end else begin
+        state_enable[i] = !load_start && (mac_hit[i] || alu_hit[i]);
+      end
+    end
+  end
+
+  clock_gate u_gate_state [REGISTERS-1:0] (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  for (genvar i = 0; i < REGISTERS; i++) begin : g_state
+    always_ff @(posedge state_clk[i]) begin
+      if (5'(i) < TEMP2 && load_start) begin
+        state[i] <= start_word[i];
+      end else if (mac_hit[i]) begin
+        state[i] <= mac_result;
+      end else begin
+        state[i] <= alu_result;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (start && !running) begin
-      state[POS_X] <= mean_in[23:0];
-      state[POS_Y] <= mean_in[47:24];
-      state[VEL_X] <= mean_in[71:48];
-      state[VEL_Y] <= mean_in[95:72];
-      state[INV_XX] <= mean_in[119:96];
-      state[INV_XY] <= mean_in[143:120];
-      state[INV_YY] <= mean_in[167:144];
-      state[COV_XX] <= cov_in[23:0];
-      state[COV_XY] <= cov_in[47:24];
-      state[COV_XVX] <= cov_in[71:48];
-      state[COV_XVY] <= cov_in[95:72];
-      state[COV_YY] <= cov_in[119:96];
-      state[COV_YVX] <= cov_in[143:120];
-      state[COV_YVY] <= cov_in[167:144];
-      state[COV_VXVX] <= cov_in[191:168];
-      state[COV_VXVY] <= cov_in[215:192];
-      state[COV_VYVY] <= cov_in[239:216];
-      state[TEMP0] <= {det_x[22], det_x};
-      state[TEMP1] <= {det_y[22], det_y};
+    if (load_start) begin
       exponent <= mean_in[173:168];
       not_gated <= mean_in[205];
-    end else begin
-      for (int i = 0; i < REGISTERS; i++) begin
-        if (mac_write && mac_write_dest == 5'(i)) begin
-          state[i] <= mac_result;
-        end else if (alu_write && alu_dest == 5'(i)) begin
-          state[i] <= alu_result;
-        end
-      end
-      if (exponent_write) begin
-        exponent <= divider_exponent;
-        not_gated <= divider_singular;
-      end
+    end else if (exponent_write) begin
+      exponent <= divider_exponent;
+      not_gated <= divider_singular;
     end
   end
 

@@ -1,6 +1,7 @@
 module kalman_divider (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               load,
   input  logic signed [48:0] determinant,
   output logic [5:0]         exponent,
@@ -21,6 +22,11 @@ module kalman_divider (
   logic [23:0] quotient;
   logic [23:0] clamped;
   logic [3:0]  count;
+  logic        stepping;
+  logic        divide_enable;
+  logic        divisor_clk;
+  logic        remainder_clk;
+  logic        quotient_clk;
 
   logic [49:0]        double_one;
   logic signed [50:0] less_one;
@@ -77,12 +83,15 @@ module kalman_divider (
   assign double_two = {partial, 1'b0};
   assign less_two = $signed({1'b0, double_two}) - $signed({2'b00, divisor});
 
+  // twelve steps of two quotient bits
+  assign stepping = (count != 4'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 4'd0;
     end else if (load) begin
       count <= 4'd12;
-    end else if (count != 4'd0) begin
+    end else if (stepping) begin
       count <= count - 4'd1;
     end
   end
@@ -91,11 +100,51 @@ module kalman_divider (
     if (load) begin
       exponent <= position;
       singular <= !positive;
-      divisor <= {magnitude, 1'b0};
+    end
+  end
+
+  // divisor, remainder and quotient
+  // These registers have no reset, so their enables leave it out and they keep their values
+  // through a reset as they did on a free clock.
+  assign divide_enable = load || stepping;
+
+  clock_gate u_gate_divisor (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (divisor_clk)
+  );
+
+  clock_gate u_gate_remainder (
+    .clk         (clk),
+    .enable      (divide_enable),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clk)
+  );
+
+  clock_gate u_gate_quotient (
+    .clk         (clk),
+    .enable      (divide_enable),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divisor <= {magnitude, 1'b0};
+  end
+
+  always_ff @(posedge remainder_clk) begin
+    if (load) begin
       remainder <= {1'b0, leading};
-      quotient <= 24'd0;
-    end else if (count != 4'd0) begin
+    end else begin
       remainder <= less_two[50] ? double_two[48:0] : less_two[48:0];
+    end
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    if (load) begin
+      quotient <= 24'd0;
+    end else begin
       quotient <= {quotient[21:0], !less_one[50], !less_two[50]};
     end
   end

@@ -43,6 +43,7 @@ module kalman_tb;
   kalman dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .start          (start),
     .mode           (mode),
     .mean_in        (mean_in),
