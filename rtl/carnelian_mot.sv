@@ -561,7 +561,8 @@ module carnelian_mot #(
     .fab_seen_rst_n  (fab_seen_rst_n),
     .frame_busy      (frame_busy),
     .request         (config_request),
-    .shadow          (config_shadow)
+    .shadow          (config_shadow),
+    .scan_en         (scan_en)
   );
 
   status_sync u_status_sync (

@@ -15,7 +15,9 @@ module cfg_sync #(
   input  logic             fab_seen_rst_n,
   input  logic             frame_busy,
   output logic             request,
-  output logic [WIDTH-1:0] shadow
+  output logic [WIDTH-1:0] shadow,
+
+  input  logic             scan_en
 );
 
   logic             fab_both_n;
@@ -34,12 +36,19 @@ module cfg_sync #(
   logic             load_staging;
   logic             load_snapshot;
   logic             take_snapshot;
+  logic             hold_enable;
+  logic             snapshot_enable;
+  logic             hold_clk;
+  logic             snapshot_clk;
 
   logic             core_both_n;
   logic [1:0]       core_link;
   logic             core_up;
   logic             request_sync;
   logic             ack_toggle;
+  logic             take_request;
+  logic             shadow_enable;
+  logic             shadow_clk;
 
   // fab side: link after both resets
   assign fab_both_n = fab_rst_n & core_seen_rst_n;
@@ -82,25 +91,13 @@ module cfg_sync #(
     end
   end
 
-  // The hold register loads only while no toggle is outstanding, so the core
-  // never samples a word that is changing.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      hold <= DEFAULTS;
-      snapshot <= DEFAULTS;
       queued <= 1'b0;
       send_wanted <= 1'b0;
       request_toggle <= 1'b0;
     end else begin
       queued <= queued_next;
-      if (load_staging) begin
-        hold <= staging;
-      end else if (load_snapshot) begin
-        hold <= snapshot;
-      end
-      if (take_snapshot) begin
-        snapshot <= staging;
-      end
       if (!core_seen_rst_n) begin
         send_wanted <= 1'b1;
         request_toggle <= 1'b0;
@@ -110,6 +107,44 @@ module cfg_sync #(
         request_toggle <= ~request_toggle;
         send_wanted <= 1'b0;
       end
+    end
+  end
+
+  // hold and snapshot registers
+  // The hold register loads only while no toggle is outstanding, so the core
+  // never samples a word that is changing.
+  assign hold_enable = load_staging || load_snapshot || !fab_rst_n;
+  assign snapshot_enable = take_snapshot || !fab_rst_n;
+
+  clock_gate u_gate_hold (
+    .clk         (fab_clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  clock_gate u_gate_snapshot (
+    .clk         (fab_clk),
+    .enable      (snapshot_enable),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (!fab_rst_n) begin
+      hold <= DEFAULTS;
+    end else if (load_staging) begin
+      hold <= staging;
+    end else begin
+      hold <= snapshot;
+    end
+  end
+
+  always_ff @(posedge snapshot_clk) begin
+    if (!fab_rst_n) begin
+      snapshot <= DEFAULTS;
+    end else begin
+      snapshot <= staging;
     end
   end
 
@@ -137,18 +172,30 @@ module cfg_sync #(
 
   assign request = core_up & (request_sync ^ ack_toggle);
 
+  assign take_request = request && !frame_busy;
+
   always_ff @(posedge core_clk) begin
     if (!core_both_n) begin
       ack_toggle <= 1'b0;
-    end else if (request && !frame_busy) begin
+    end else if (take_request) begin
       ack_toggle <= request_sync;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // shadow registers
+  assign shadow_enable = take_request || !core_rst_n;
+
+  clock_gate u_gate_shadow (
+    .clk         (core_clk),
+    .enable      (shadow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (!core_rst_n) begin
       shadow <= DEFAULTS;
-    end else if (request && !frame_busy) begin
+    end else begin
       shadow <= hold;
     end
   end
