@@ -582,7 +582,8 @@ module carnelian_mot #(
     .clear           (status_clear),
     .status_next     (status_next),
     .frame_event     (frame_event),
-    .error_event     (error_event)
+    .error_event     (error_event),
+    .scan_en         (scan_en)
   );
 
 endmodule

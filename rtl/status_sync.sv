@@ -16,7 +16,9 @@ module status_sync (
   input  logic        clear,
   output logic [31:0] status_next,
   output logic        frame_event,
-  output logic        error_event
+  output logic        error_event,
+
+  input  logic        scan_en
 );
 
   logic        core_both_n;
@@ -34,6 +36,8 @@ module status_sync (
   logic        frame_error;
   logic [23:0] word;
   logic        word_error;
+  logic        word_enable;
+  logic        word_clk;
 
   // The reserved bits are flops with their inputs tied low, so that a later
   // metal change can give one of them a function.
@@ -48,6 +52,8 @@ module status_sync (
   logic [31:0] status;
   logic [23:0] status_low;
   (* keep *) logic [7:0] status_reserved;
+  logic        status_enable;
+  logic        status_clk;
 
   // core side: link after both resets
   assign core_both_n = core_rst_n & fab_seen_rst_n;
@@ -97,9 +103,7 @@ module status_sync (
   // flag is reported once before it is cleared.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      word <= '0;
       word_error <= 1'b0;
-      word_reserved <= '0;
       sticky_drop <= 1'b0;
       sticky_singular <= 1'b0;
       frame_error <= 1'b0;
@@ -108,9 +112,7 @@ module status_sync (
     end else begin
       clear_now <= capture & clear_pending;
       if (capture) begin
-        word <= {1'b0, sticky_singular | singular, sticky_drop | birth_drop, accepted_count, det_count, live_count};
         word_error <= frame_error | birth_drop | singular;
-        word_reserved <= 8'd0;
         clear_pending <= clear_event;
         frame_error <= 1'b0;
       end else begin
@@ -119,6 +121,26 @@ module status_sync (
       end
       sticky_drop <= (sticky_drop & ~clear_now) | birth_drop;
       sticky_singular <= (sticky_singular & ~clear_now) | singular;
+    end
+  end
+
+  // captured word, reserved bits included
+  assign word_enable = capture || !core_rst_n;
+
+  clock_gate u_gate_word (
+    .clk         (core_clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!core_rst_n) begin
+      word <= '0;
+      word_reserved <= '0;
+    end else begin
+      word <= {1'b0, sticky_singular | singular, sticky_drop | birth_drop, accepted_count, det_count, live_count};
+      word_reserved <= 8'd0;
     end
   end
 
@@ -161,11 +183,20 @@ module status_sync (
   end
 
   // STATUS keeps the last word through a core reset
-  always_ff @(posedge fab_clk) begin
+  assign status_enable = frame_event || !fab_rst_n;
+
+  clock_gate u_gate_status_low (
+    .clk         (fab_clk),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (!fab_rst_n) begin
       status_low <= '0;
       status_reserved <= '0;
-    end else if (frame_event) begin
+    end else begin
       status_low <= word;
       status_reserved <= word_reserved;
     end
