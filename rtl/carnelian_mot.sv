@@ -365,6 +365,7 @@ module carnelian_mot #(
   kalman u_kalman (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (kalman_start),
     .mode           (kalman_mode),
     .mean_in        (kalman_mean_in),
@@ -566,7 +567,8 @@ module carnelian_mot #(
     .fab_seen_rst_n  (fab_seen_rst_n),
     .frame_busy      (frame_busy),
     .request         (config_request),
-    .shadow          (config_shadow)
+    .shadow          (config_shadow),
+    .scan_en         (scan_en)
   );
 
   status_sync u_status_sync (
@@ -586,7 +588,8 @@ module carnelian_mot #(
     .clear           (status_clear),
     .status_next     (status_next),
     .frame_event     (frame_event),
-    .error_event     (error_event)
+    .error_event     (error_event),
+    .scan_en         (scan_en)
   );
 
 endmodule
