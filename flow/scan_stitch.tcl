@@ -1,7 +1,8 @@
 # scan chains
 # chains are cut by clock and edge, shared out among the clocks by flop count, and stitched by
 # location: each chain takes a vertical strip of its clock's flops, climbs its west half and comes
-# back down its east half, so both ends sit near the scan ports on the south edge
+# back down its east half, so both ends sit near the scan ports on the south edge; a clock gate's
+# bank is stitched in one run
 
 # flops by clock
 array unset root_of
@@ -81,9 +82,27 @@ dict for {domain flops} $domains {
         set half [expr {[llength $strip] / 2}]
         set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
         set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-        set order {}
+        # the flops of one clock gate's bank follow each other where the first of them comes, so that
+        # a hop crosses between gated and free branches of the tree only at a bank's two ends
+        set bank_of [dict create]
         foreach entry [concat $up $down] {
-            lappend order [lindex $entry 0]
+            set flop [lindex $entry 0]
+            set gate [gate_of [[$flop findITerm CLK] getNet]]
+            if {$gate ne ""} {
+                dict lappend bank_of $gate $flop
+            }
+        }
+        set order {}
+        set emitted [dict create]
+        foreach entry [concat $up $down] {
+            set flop [lindex $entry 0]
+            set gate [gate_of [[$flop findITerm CLK] getNet]]
+            if {$gate eq ""} {
+                lappend order $flop
+            } elseif {![dict exists $emitted $gate]} {
+                dict set emitted $gate 1
+                lappend order {*}[dict get $bank_of $gate]
+            }
         }
         # a synchronizer's first stage trades places with the nearest flop before it
         set end [expr {[llength $order] - 1}]
