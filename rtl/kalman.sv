@@ -728,15 +728,19 @@ module kalman (
   );
 
   for (genvar i = 0; i < REGISTERS; i++) begin : g_state
+    logic signed [23:0] word;
+
     always_ff @(posedge state_clk[i]) begin
       if (5'(i) < TEMP2 && load_start) begin
-        state[i] <= start_word[i];
+        word <= start_word[i];
       end else if (mac_hit[i]) begin
-        state[i] <= mac_result;
+        word <= mac_result;
       end else begin
-        state[i] <= alu_result;
+        word <= alu_result;
       end
     end
+
+    assign state[i] = word;
   end
 
   always_ff @(posedge clk) begin
