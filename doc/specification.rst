@@ -705,8 +705,7 @@ In the capture cycle of a scan test scan_en is low and each gate follows its fun
 Gated banks
 ~~~~~~~~~~~
 
-The table lists the gated banks of the solver, the gate lane, the cost packers, track management and
-track egress at SOLVER_LANES = 16.
+The table lists the gated banks at SOLVER_LANES = 16.
 Every gated register holds the same value in every cycle as it did behind its multiplexer.
 
 .. list-table::
@@ -783,13 +782,40 @@ Every gated register holds the same value in every cycle as it did behind its mu
      - ``spare_data``
      - 128
      - reset, or the skid buffer taking a word, which depends on trk_ready
+   * - kalman
+     - each state word (``g_state[0..26].word``)
+     - 27 x 24
+     - a start (the words below TEMP2), or a result addressed to the word
+   * - kalman_divider
+     - ``divisor``
+     - 49
+     - a load
+   * - kalman_divider
+     - ``remainder`` and ``quotient``, one gate each
+     - 49 and 24
+     - a load or a division step
+   * - cfg_sync
+     - ``hold``, ``snapshot`` and ``shadow``, one gate each
+     - 3 x 214
+     - a load of each (from staging, the snapshot or the synchronized request), or the reset of its domain
+   * - status_sync
+     - ``word`` with ``word_reserved``
+     - 31
+     - the frame-end capture, or core reset
+   * - status_sync
+     - ``status_low`` with ``status_reserved``
+     - 31
+     - the frame event on fab_clk, or fab reset
 
-These are 183 gates over 6,153 flops.
+These are 218 gates over 7,627 flops, 3 of them on fab_clk.
+The Kalman state words and the divider's registers have no reset, so their gates take the load condition
+alone.
 In these units every other register runs free. The gate lane's and the quadratic form's pipelines, the
 packers' input registers and the solver's tree stages load in every cycle. Detection ingress's ``wr_data``
 and ``wr_addr`` are fed from the det ports, and egress's ``trk_data``, ``trk_last`` and ``out_valid``
-drive the trk ports. The remaining banks, frame control and the solver's ``owner`` array among them, are
-under 8 flops or arrays of 1-bit elements.
+drive the trk ports. The Kalman datapath's multiply-accumulate registers load in every cycle, and the
+AHB-Lite staging registers are fed from ahb_hwdata. The remaining banks, frame control, the solver's
+``owner`` array and the 1-bit status flags among them, are under 8 flops or arrays of 1-bit elements.
 
 Spare cells
 -----------
@@ -800,7 +826,7 @@ apart, so that no point of the core, macros included, is more than 25 um from a 
 Each cluster has two scan flops on the nearest ungated core_clk leaf and chain, a tie cell, and sets of
 NAND2, NOR2, INV, AOI21, OAI21, XNOR2 and AO22 cells with their inputs tied low.
 The kit has no 2:1 multiplexer, so an AO22 with an inverter stands in for one.
-The sets are shared out evenly, and the two clusters nearest the solver's state register and the two
+The sets are shared out evenly, and the two clusters nearest the solver's running minimum (column_minimum) and the two
 nearest the status word's reserved bits get four sets more, so that each planned metal-only change fits
 in two clusters.
 

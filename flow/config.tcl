@@ -10,8 +10,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 # floorplan
 # an empty core size derives the outline from the netlist; a width and height in um fix it, as they
 # are since RTL freeze, at the outline that the frozen RTL's netlist gave (specification, Sizes and
-# margins)
-set core_size {235.926 147.420}
+# margins); the second freeze, with clock gating, gave this one
+set core_size {233.334 145.800}
 set utilization 0.56
 # the routed layout must not fall more than 1.5 points below the target, or the outline is too large
 set utilization_floor 0.545

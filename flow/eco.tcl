@@ -112,21 +112,6 @@ proc spare_free {inst} {
     return 1
 }
 
-proc centre_of_nets {names} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach name $names {
-        foreach iterm [$::net_of($name) getITerms] {
-            lassign [centre [$iterm getInst]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr count
-        }
-    }
-    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
 # the gates of a change come from the clusters nearest the centre of the nets it touches, the nearest
 # cluster first, so that as few clusters as possible are used
 proc take_spares {change target} {
@@ -210,8 +195,26 @@ proc connect_change {label change chosen} {
     return [lsort -unique $touched]
 }
 
-# Change 1 takes over the hook net from its tie cell
-set target [centre_of_nets {abandon m_t8 m_t15 m_n16 m_n23}]
+# Change 1 takes over the hook net from its tie cell; its gates come from the clusters by the running
+# minimum, which the flow gives more sets
+proc centre_of_flops {pattern} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lassign [centre $inst] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "eco: nothing matches $pattern"
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set target [centre_of_flops u_solver/column_minimum*]
 set chosen1 [take_spares $change1 $target]
 [$hook_tie findITerm L] disconnect
 set touched1 [connect_change change1 $change1 $chosen1]

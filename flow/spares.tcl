@@ -4,7 +4,7 @@
 # sets of tied gates, and the kit has no 2:1 mux, so AO22 with the cluster's inverter stands in
 set spare_flop SDFHx1_ASAP7_75t_L
 set spare_gates {NAND2x1 NOR2x1 INVx1 AOI21x1 OAI21x1 XNOR2x1 AO22x1}
-set spare_focus {u_solver/state* u_status_sync/word_reserved*}
+set spare_focus {u_solver/column_minimum* u_status_sync/word_reserved*}
 
 proc master {name} {
     return [[ord::get_db] findMaster $name]

@@ -117,123 +117,115 @@ needs = ["build/layout/results/6_final.v", "build/synth/carnelian_mot.v"]
 
 [power.sources]
 VDD = [
-    ["M9", 19.323, 19.870],
-    ["M9", 19.323, 25.870],
-    ["M9", 19.323, 31.870],
-    ["M9", 19.323, 69.870],
-    ["M9", 19.323, 75.870],
-    ["M9", 19.323, 81.870],
-    ["M9", 19.323, 119.870],
-    ["M9", 19.323, 125.870],
-    ["M9", 19.323, 131.870],
-    ["M9", 69.323, 19.870],
-    ["M9", 69.323, 25.870],
-    ["M9", 69.323, 31.870],
-    ["M9", 69.323, 69.870],
-    ["M9", 69.323, 75.870],
-    ["M9", 69.323, 81.870],
-    ["M9", 69.323, 119.870],
-    ["M9", 69.323, 125.870],
-    ["M9", 69.323, 131.870],
-    ["M9", 119.323, 19.870],
-    ["M9", 119.323, 25.870],
-    ["M9", 119.323, 31.870],
-    ["M9", 119.323, 69.870],
-    ["M9", 119.323, 75.870],
-    ["M9", 119.323, 81.870],
-    ["M9", 119.323, 119.870],
-    ["M9", 119.323, 125.870],
-    ["M9", 119.323, 131.870],
-    ["M9", 169.323, 19.870],
-    ["M9", 169.323, 25.870],
-    ["M9", 169.323, 31.870],
-    ["M9", 169.323, 69.870],
-    ["M9", 169.323, 75.870],
-    ["M9", 169.323, 81.870],
-    ["M9", 169.323, 119.870],
-    ["M9", 169.323, 125.870],
-    ["M9", 169.323, 131.870],
-    ["M9", 219.323, 19.870],
-    ["M9", 219.323, 25.870],
-    ["M9", 219.323, 31.870],
-    ["M9", 219.323, 69.870],
-    ["M9", 219.323, 75.870],
-    ["M9", 219.323, 81.870],
-    ["M9", 219.323, 119.870],
-    ["M9", 219.323, 125.870],
-    ["M9", 219.323, 131.870],
+    ["M9", 18.027, 19.060],
+    ["M9", 18.027, 25.060],
+    ["M9", 18.027, 31.060],
+    ["M9", 18.027, 69.060],
+    ["M9", 18.027, 75.060],
+    ["M9", 18.027, 81.060],
+    ["M9", 18.027, 119.060],
+    ["M9", 18.027, 125.060],
+    ["M9", 18.027, 131.060],
+    ["M9", 68.027, 19.060],
+    ["M9", 68.027, 25.060],
+    ["M9", 68.027, 31.060],
+    ["M9", 68.027, 69.060],
+    ["M9", 68.027, 75.060],
+    ["M9", 68.027, 81.060],
+    ["M9", 68.027, 119.060],
+    ["M9", 68.027, 125.060],
+    ["M9", 68.027, 131.060],
+    ["M9", 118.027, 19.060],
+    ["M9", 118.027, 25.060],
+    ["M9", 118.027, 31.060],
+    ["M9", 118.027, 69.060],
+    ["M9", 118.027, 75.060],
+    ["M9", 118.027, 81.060],
+    ["M9", 118.027, 119.060],
+    ["M9", 118.027, 125.060],
+    ["M9", 118.027, 131.060],
+    ["M9", 168.027, 19.060],
+    ["M9", 168.027, 25.060],
+    ["M9", 168.027, 31.060],
+    ["M9", 168.027, 69.060],
+    ["M9", 168.027, 75.060],
+    ["M9", 168.027, 81.060],
+    ["M9", 168.027, 119.060],
+    ["M9", 168.027, 125.060],
+    ["M9", 168.027, 131.060],
+    ["M9", 218.027, 19.060],
+    ["M9", 218.027, 25.060],
+    ["M9", 218.027, 31.060],
+    ["M9", 218.027, 69.060],
+    ["M9", 218.027, 75.060],
+    ["M9", 218.027, 81.060],
+    ["M9", 218.027, 119.060],
+    ["M9", 218.027, 125.060],
+    ["M9", 218.027, 131.060],
 ]
 VSS = [
-    ["M9", 50.573, 6.870],
-    ["M9", 38.073, 6.870],
-    ["M9", 50.573, 44.870],
-    ["M9", 50.573, 50.870],
-    ["M9", 50.573, 56.870],
-    ["M9", 38.073, 44.870],
-    ["M9", 38.073, 50.870],
-    ["M9", 38.073, 56.870],
-    ["M9", 50.573, 94.870],
-    ["M9", 50.573, 100.870],
-    ["M9", 50.573, 106.870],
-    ["M9", 38.073, 94.870],
-    ["M9", 38.073, 100.870],
-    ["M9", 38.073, 106.870],
-    ["M9", 50.573, 144.870],
-    ["M9", 38.073, 144.870],
-    ["M9", 100.573, 6.870],
-    ["M9", 88.073, 6.870],
-    ["M9", 100.573, 44.870],
-    ["M9", 100.573, 50.870],
-    ["M9", 100.573, 56.870],
-    ["M9", 88.073, 44.870],
-    ["M9", 88.073, 50.870],
-    ["M9", 88.073, 56.870],
-    ["M9", 100.573, 94.870],
-    ["M9", 100.573, 100.870],
-    ["M9", 100.573, 106.870],
-    ["M9", 88.073, 94.870],
-    ["M9", 88.073, 100.870],
-    ["M9", 88.073, 106.870],
-    ["M9", 100.573, 144.870],
-    ["M9", 88.073, 144.870],
-    ["M9", 150.573, 6.870],
-    ["M9", 138.073, 6.870],
-    ["M9", 150.573, 44.870],
-    ["M9", 150.573, 50.870],
-    ["M9", 150.573, 56.870],
-    ["M9", 138.073, 44.870],
-    ["M9", 138.073, 50.870],
-    ["M9", 138.073, 56.870],
-    ["M9", 150.573, 94.870],
-    ["M9", 150.573, 100.870],
-    ["M9", 150.573, 106.870],
-    ["M9", 138.073, 94.870],
-    ["M9", 138.073, 100.870],
-    ["M9", 138.073, 106.870],
-    ["M9", 150.573, 144.870],
-    ["M9", 138.073, 144.870],
-    ["M9", 200.573, 6.870],
-    ["M9", 188.073, 6.870],
-    ["M9", 200.573, 44.870],
-    ["M9", 200.573, 50.870],
-    ["M9", 200.573, 56.870],
-    ["M9", 188.073, 44.870],
-    ["M9", 188.073, 50.870],
-    ["M9", 188.073, 56.870],
-    ["M9", 200.573, 94.870],
-    ["M9", 200.573, 100.870],
-    ["M9", 200.573, 106.870],
-    ["M9", 188.073, 94.870],
-    ["M9", 188.073, 100.870],
-    ["M9", 188.073, 106.870],
-    ["M9", 200.573, 144.870],
-    ["M9", 188.073, 144.870],
-    ["M9", 238.073, 6.870],
-    ["M9", 238.073, 44.870],
-    ["M9", 238.073, 50.870],
-    ["M9", 238.073, 56.870],
-    ["M9", 238.073, 94.870],
-    ["M9", 238.073, 100.870],
-    ["M9", 238.073, 106.870],
-    ["M9", 238.073, 144.870],
+    ["M9", 49.277, 6.060],
+    ["M9", 36.777, 6.060],
+    ["M9", 49.277, 44.060],
+    ["M9", 49.277, 50.060],
+    ["M9", 49.277, 56.060],
+    ["M9", 36.777, 44.060],
+    ["M9", 36.777, 50.060],
+    ["M9", 36.777, 56.060],
+    ["M9", 49.277, 94.060],
+    ["M9", 49.277, 100.060],
+    ["M9", 49.277, 106.060],
+    ["M9", 36.777, 94.060],
+    ["M9", 36.777, 100.060],
+    ["M9", 36.777, 106.060],
+    ["M9", 49.277, 144.060],
+    ["M9", 36.777, 144.060],
+    ["M9", 99.277, 6.060],
+    ["M9", 86.777, 6.060],
+    ["M9", 99.277, 44.060],
+    ["M9", 99.277, 50.060],
+    ["M9", 99.277, 56.060],
+    ["M9", 86.777, 44.060],
+    ["M9", 86.777, 50.060],
+    ["M9", 86.777, 56.060],
+    ["M9", 99.277, 94.060],
+    ["M9", 99.277, 100.060],
+    ["M9", 99.277, 106.060],
+    ["M9", 86.777, 94.060],
+    ["M9", 86.777, 100.060],
+    ["M9", 86.777, 106.060],
+    ["M9", 99.277, 144.060],
+    ["M9", 86.777, 144.060],
+    ["M9", 149.277, 6.060],
+    ["M9", 136.777, 6.060],
+    ["M9", 149.277, 44.060],
+    ["M9", 149.277, 50.060],
+    ["M9", 149.277, 56.060],
+    ["M9", 136.777, 44.060],
+    ["M9", 136.777, 50.060],
+    ["M9", 136.777, 56.060],
+    ["M9", 149.277, 94.060],
+    ["M9", 149.277, 100.060],
+    ["M9", 149.277, 106.060],
+    ["M9", 136.777, 94.060],
+    ["M9", 136.777, 100.060],
+    ["M9", 136.777, 106.060],
+    ["M9", 149.277, 144.060],
+    ["M9", 136.777, 144.060],
+    ["M9", 199.277, 6.060],
+    ["M9", 186.777, 6.060],
+    ["M9", 199.277, 44.060],
+    ["M9", 199.277, 50.060],
+    ["M9", 199.277, 56.060],
+    ["M9", 186.777, 44.060],
+    ["M9", 186.777, 50.060],
+    ["M9", 186.777, 56.060],
+    ["M9", 199.277, 94.060],
+    ["M9", 199.277, 100.060],
+    ["M9", 199.277, 106.060],
+    ["M9", 186.777, 94.060],
+    ["M9", 186.777, 100.060],
+    ["M9", 186.777, 106.060],
+    ["M9", 199.277, 144.060],
+    ["M9", 186.777, 144.060],
 ]
