@@ -623,24 +623,36 @@ The die adds a margin of 2.16 um on each side for the pins.
    :header-rows: 1
 
    * - figure
-     - value
+     - first freeze (RTL of f60676e)
+     - second freeze (RTL of 1de6803)
    * - synthesized standard-cell area
      - 7,808.7 um2
+     - 7,438.3 um2
    * - scan flops over plain ones
      - 750.8 um2
+     - 764.8 um2
    * - predicted placed cell area (+15%)
      - 9,843.5 um2
+     - 9,433.6 um2
    * - macro area (10 SRAMs)
      - 9,609.0 um2
-   * - core at 56%
-     - 34,736.5 um2 asked, 235.926 by 147.420 um (34,780.2 um2) drawn
+     - 9,609.0 um2
+   * - core at 56%, asked
+     - 34,736.5 um2
+     - 34,004.5 um2
+   * - core, drawn
+     - 235.926 by 147.420 um (34,780.2 um2)
+     - 233.334 by 145.800 um (34,020.1 um2)
    * - die
      - 240.246 by 151.740 um (36,454.9 um2)
+     - 237.654 by 150.120 um (35,676.6 um2)
 
-These figures are from the layout flow's outline report on the frozen RTL (Carnelian-MOT runs, run
-``full-4``).
-The routed layout of that run holds 9,576.5 um2 of standard cells besides the macros, and its
-utilization as defined above is 55.6%.
+These figures are from the layout flow's outline report (Carnelian-MOT runs, runs ``full-4`` and
+``full-6``).
+The synthesized area fell by 370 um2, since clock gating took out more multiplexers than the full
+measurement covariance added, and the second core is 2.2% smaller.
+The routed layout of ``full-4`` holds 9,576.5 um2 of standard cells besides the macros, at a utilization
+of 55.6%.
 
 Clock structure
 ---------------
@@ -915,16 +927,19 @@ An AO22 with its two input pairs tied together is an OR, and one with a pair lef
 RTL freeze
 ----------
 
-The RTL is frozen at the RTL of commit f60676e, which is the RTL that the whole sign-off runs ``full-1``,
-``full-2`` and ``full-4`` were built from (Carnelian-MOT runs); ``full-4`` gave SIGNOFF PASS.
-The outline of Sizes and margins is fixed with it: the layout flow now draws the core at 235.926 by
-147.420 um instead of deriving it from the netlist, and the die is 240.246 by 151.740 um.
+The RTL was first frozen at the RTL of commit f60676e, which the whole sign-off runs ``full-1``,
+``full-2``, ``full-4`` and ``full-5`` were built from (Carnelian-MOT runs); ``full-4`` and ``full-5`` gave
+SIGNOFF PASS.
+The RTL is frozen again at the RTL of commit 1de6803, which holds the changes listed below.
+The outline of Sizes and margins was derived again from that RTL's netlist by the same rule and is fixed
+with it: the layout flow draws the core at 233.334 by 145.800 um instead of deriving it, and the die is
+237.654 by 150.120 um (35,676.6 um2), within the 36,455 um2 of the first freeze's die.
 
 After freeze, an RTL change needs a reason from a sign-off or layout report, a review finding or a failing
 test, and is listed below with that reason; the planned metal-only changes of revision A1 are not RTL
 changes of the base.
 
-RTL changes after freeze:
+RTL changes after the first freeze:
 
 .. list-table::
    :header-rows: 1
