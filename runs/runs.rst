@@ -181,6 +181,66 @@ corner, so they are estimates.
      -
      - 66,359
      - 19,191
+   * - gate-1
+     - commit fa818fa
+     - routed, no sign-off
+     - +37.0
+     - 0
+     - +6.4
+     - 0
+     -
+     - 63,336
+     - 19,157
+   * - gate-2
+     - commit eb6c6e9
+     - routed, no sign-off
+     - +39.9
+     - 0
+     - +4.3
+     - 0
+     -
+     - 61,011
+     - 18,952
+   * - gate-3
+     - commit eb6c6e9
+     - routed, no sign-off
+     - +46.0
+     - 0
+     - +6.2
+     - 0
+     -
+     - 62,484
+     - 19,107
+   * - gate-4
+     - commit c135d75
+     - routed, no sign-off
+     - +35.3
+     - 0
+     - +6.2
+     - 0
+     -
+     - 60,099
+     - 18,810
+   * - gate-5
+     - commit c135d75
+     - routed, no sign-off
+     - +21.8
+     - 0
+     - +7.9
+     - 0
+     -
+     - 59,511
+     - 18,786
+   * - gate-6
+     - commit 952a882
+     - routed, no sign-off
+     - +41.3
+     - 0
+     - +5.1
+     - 0
+     -
+     - 60,526
+     - 18,888
 
 The RTL of commit f60676e is the frozen RTL (Carnelian-MOT specification, RTL freeze); the runs after
 full-1 change the flow, the constraints and the sign-off configuration only, and name the commit of
@@ -617,3 +677,79 @@ Bench on the full measurement covariance (bench-1, bench-2, mutants-4, mutants-5
 
   Not run: gate-level simulation and the rest of the sign-off; only lock, design, bench, coverage and
   mutants were run.
+
+Clock gating through layout (gate-1 to gate-6)
+  The gated RTL was laid out to the routed stage before the second freeze, without the whole sign-off.
+  gate-2 to gate-5 ran with the outline of their row set in the working copy's flow settings.
+  Each run's figures are the flow's final report at the slow corner, with the project's layout figures
+  and focus checks.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - run
+       - change
+       - utilization
+       - hold buffers (routed)
+       - gated banks, largest offset
+       - own checks
+     * - gate-1
+       - solver, gate lane, packers, track management and egress gated; first freeze's outline
+       - 55.5%
+       -
+       - 24.8 ps
+       - spares 1.98% (FAIL)
+     * - gate-2
+       - every unit gated; spares sized for 15% growth; outline derived by the freeze's rule
+       - 56.1% (FAIL)
+       -
+       -
+       - utilization over 56%
+     * - gate-3
+       - growth taken as 16% (core 234.144 by 146.340 um)
+       - 56.2% (FAIL)
+       - 3,662
+       -
+       - utilization over 56%
+     * - gate-4
+       - each gate's bank stitched in one run of its chain
+       - 55.3%
+       - 1,423 inserted
+       -
+       - pass
+     * - gate-5
+       - back to the freeze's rule (core 233.334 by 145.800 um)
+       - 55.6%
+       - 1,562 inserted
+       - 37.1 ps (FAIL, 97 gates over 25 ps)
+       - focus FAIL; Change 1 in four clusters
+     * - gate-6
+       - clock tree built without looking at the data paths; extra spare sets by the running minimum
+       - 55.9%
+       - 1,532
+       - 20.4 ps (fab_clk 18.5 ps)
+       - pass; Change 1 in two clusters, +292.5 ps
+
+  In gate-3 most hold buffers sat on scan hops between neighbouring flops of different branches, where the
+  gated branch's clock came 25 to 29 ps after the free one's.
+
+  .. code-block:: text
+
+     worst hold paths at fast, func.sdc
+     1       +6.2  u_packer_b       u_packer_b           0     29.7      0.1    +26.1  u_packer_b/mem_wdata[179]$_DFF_P_/SI
+     3       +7.9  u_solver         u_solver             0     30.3      0.1    +28.4  u_solver/pred_column[9][1]$_DFFE_PP_/SI
+     hold buffers by the unit they serve: 3662
+       u_solver           2023
+
+  Stitching each bank in one run of its chain (gate-4) halved the hold buffers, and the freeze's 15%
+  growth then fitted again, so gate-5 went back to the outline that the rule gives.
+  gate-5 failed the focus check: the tree builder had spent skew on data paths and put 97 gated banks more
+  than 25 ps after the free registers.
+  On gate-5's placement, the clock step was run twice more: with -useful_skew 0 nothing changed (34.6 ps,
+  1,562 hold buffers), and with -no_timing the largest offset was 16.8 ps and 647 hold buffers were
+  inserted, for 3.4 ps of setup slack at that step.
+  gate-6 builds the tree that way and gives the extra spare sets to the clusters by the running minimum,
+  where Change 1's inputs are, and it is the layout of the second freeze.
+  The hold buffer count moves between runs of one flow by more than the changes above explain (gate-6
+  inserted 2,321 in its repair and kept 1,532).
+
