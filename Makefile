@@ -196,6 +196,17 @@ path-record:
 	$(call path_record,fast,constraints/shift.sdc,min,hold_shift_fast)
 	@cat $(PATHS_DIR)/setup_func_slow.txt $(PATHS_DIR)/hold_func_fast.txt $(PATHS_DIR)/hold_shift_fast.txt
 
+# revision A1's RTL: a copy of the frozen RTL with the metal-only changes applied
+A1_DIR = build/a1
+A1_PATCHES = eco/change1.patch eco/change2.patch
+
+a1-rtl: $(A1_DIR)/rtl.stamp
+
+$(A1_DIR)/rtl.stamp: $(SYNTH_SOURCES) $(A1_PATCHES)
+	rm -rf $(A1_DIR)/rtl && mkdir -p $(A1_DIR) && cp -r rtl $(A1_DIR)/rtl
+	for patch in $(A1_PATCHES); do patch -s -d $(A1_DIR) -p1 < $$patch || exit 1; done
+	touch $@
+
 # revision A1's changes mapped to spare cells on the routed base and timed on placement parasitics
 ECO_DIR = build/eco
 eco-estimate: THREADS = $(CHECK_THREADS)
@@ -275,7 +286,7 @@ FORCE:
 # planted fault, where it must fail
 include tools/scan_sim.mk
 
-.PHONY: eco-estimate path-record checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
+.PHONY: a1-rtl eco-estimate path-record checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
 	check-layout-figures-bad check-layout-figures-large check-focus check-focus-bad check-equivalence-final check-equivalence-final-bad \
 	equivalence-run
 
