@@ -952,6 +952,9 @@ RTL changes after the first freeze:
        alone takes the 30 gates that a change may use, so the steering is in the base.
    * - Register clock gating in every unit.
      - A review finding. The requirements ask for clock gating, and only the macros had it.
+   * - Detection ingress's drop flop is kept through synthesis.
+     - A review finding. Change 2 is set by that flop's pulse, and synthesis had removed it, since
+       nothing in the base reads it.
    * - The measurement covariance is a full symmetric matrix (R_XX, R_YY and R_XY), and an innovation
        covariance that is not positive definite sets NOT_GATED, forbids the track's row and sets S_SINGULAR.
      - A review finding. With diagonal births, process noise and measurement noise, the x-y covariance

@@ -12,7 +12,7 @@ module det_ingress (
   output logic [1:0]  bank_closed,
   output logic [6:0]  bank_count0,
   output logic [6:0]  bank_count1,
-  output logic        drop,
+  (* keep *) output logic drop,
 
   output logic [3:0]  wr_ce,
   output logic        wr_we,
