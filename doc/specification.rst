@@ -624,22 +624,22 @@ The die adds a margin of 2.16 um on each side for the pins.
 
    * - figure
      - first freeze (RTL of f60676e)
-     - second freeze (RTL of 1de6803)
+     - second freeze (RTL of b3c00c8)
    * - synthesized standard-cell area
      - 7,808.7 um2
-     - 7,438.3 um2
+     - 7,388.7 um2
    * - scan flops over plain ones
      - 750.8 um2
-     - 764.8 um2
+     - 764.9 um2
    * - predicted placed cell area (+15%)
      - 9,843.5 um2
-     - 9,433.6 um2
+     - 9,376.6 um2
    * - macro area (10 SRAMs)
      - 9,609.0 um2
      - 9,609.0 um2
    * - core at 56%, asked
      - 34,736.5 um2
-     - 34,004.5 um2
+     - 33,902.8 um2
    * - core, drawn
      - 235.926 by 147.420 um (34,780.2 um2)
      - 233.334 by 145.800 um (34,020.1 um2)
@@ -649,7 +649,7 @@ The die adds a margin of 2.16 um on each side for the pins.
 
 These figures are from the layout flow's outline report (Carnelian-MOT runs, runs ``full-4`` and
 ``full-6``).
-The synthesized area fell by 370 um2, since clock gating took out more multiplexers than the full
+The synthesized area fell by 420 um2, since clock gating took out more multiplexers than the full
 measurement covariance added, and the second core is 2.2% smaller.
 The routed layout of ``full-4`` holds 9,576.5 um2 of standard cells besides the macros, at a utilization
 of 55.6%.
@@ -930,7 +930,7 @@ RTL freeze
 The RTL was first frozen at the RTL of commit f60676e, which the whole sign-off runs ``full-1``,
 ``full-2``, ``full-4`` and ``full-5`` were built from (Carnelian-MOT runs); ``full-4`` and ``full-5`` gave
 SIGNOFF PASS.
-The RTL is frozen again at the RTL of commit 1de6803, which holds the changes listed below.
+The RTL is frozen again at the RTL of commit b3c00c8, which holds the changes listed below.
 The outline of Sizes and margins was derived again from that RTL's netlist by the same rule and is fixed
 with it: the layout flow draws the core at 233.334 by 145.800 um instead of deriving it, and the die is
 237.654 by 150.120 um (35,676.6 um2), within the 36,455 um2 of the first freeze's die.
