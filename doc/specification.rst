@@ -918,9 +918,9 @@ an inverter.
        of bits 23 to 16 and an OR of the inverted cost bits (NAND2 and NOR2 trees), and one AO22 that gives
        abandon = greater OR (high AND cost below 0xFF)
    * - 2
-     - one spare flop and 5 gates: 3 NAND2, NOR2, INV
-     - the flag flop stores its complement, so its QN is the flag; set by ingress's drop pulse, kept while no
-       clear acts, cleared by reset, and ANDed with the released reset into bit 24
+     - one spare flop and 4 gates: INV, NAND2, AOI21, NOR2
+     - the flag flop's D is NOT(reset OR (NOT drop AND NOT(flag AND NOT clear))), from the QN pins of the
+       drop, clear and reset synchronizer flops; bit 24 takes NOT(NOT flag OR reset)
 
 An AO22 with its two input pairs tied together is an OR, and one with a pair left on the tie cell is an AND.
 
