@@ -24,6 +24,9 @@ proc flop_of {name} {
     set name [string map {[ \\[ ] \\]} $name]
     set found {}
     foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
         if {[string first "$name\$" [$inst getName]] == 0 || [$inst getName] eq $name} {
             lappend found $inst
         }
@@ -227,6 +230,64 @@ foreach {name inst} $chosen1 {
 set clusters1 [lsort -unique -integer $clusters1]
 note "change1: [llength $change1] gates in clusters [join $clusters1 {, }], [llength $touched1] nets touched"
 
+# Change 2: a sticky flag in a spare flop, set by ingress's drop pulse, cleared by the held status clear
+# and by core reset, and captured into the status word's reserved bit 24; the flop holds the flag, so its
+# QN is the inverted flag
+set net_of(drop_n) [inverted "u_det_ingress/drop"]
+set net_of(clear_n) [inverted "u_status_sync/clear_now"]
+set net_of(reset) [inverted "u_core_reset/stage2"]
+set capture [flop_of "u_status_sync/word_reserved\[0\]"]
+
+# the nearest spare flop that still takes its cluster's tie on D
+lassign [centre $capture] capture_x capture_y
+set flag_flop ""
+set best 1e18
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_flop} [$inst getName] -> cluster]} {
+        continue
+    }
+    if {[[[$inst findITerm D] getNet] getName] ne "spare_${cluster}_low"} {
+        continue
+    }
+    lassign [centre $inst] x y
+    set distance [expr {hypot($x - $capture_x, $y - $capture_y)}]
+    if {$distance < $best} {
+        set best $distance
+        set flag_flop $inst
+    }
+}
+if {$flag_flop eq ""} {
+    error "eco: no free spare flop"
+}
+set net_of(flag_n) [[$flag_flop findITerm QN] getNet]
+
+set change2 {}
+lappend change2 [list flag INVx1 {A flag_n}]
+lappend change2 [list kept NAND2x1 {A flag B clear_n}]
+lappend change2 [list flag_next AOI21x1 {A1 drop_n A2 kept B reset}]
+lappend change2 [list bit24 NOR2x1 {A flag_n B reset}]
+
+set chosen2 [take_spares $change2 [centre $capture]]
+set touched2 [connect_change change2 $change2 $chosen2]
+foreach {flop net} [list $flag_flop flag_next $capture bit24] {
+    set d [$flop findITerm D]
+    [$d getNet] setDoNotTouch 0
+    $d disconnect
+    $d connect $net_of($net)
+    lappend touched2 $net_of($net)
+}
+regexp {^spare_(\d+)_} [$flag_flop getName] -> flag_cluster
+note [format "change2 %-14s %-12s %-24s cluster %3s at (%.1f, %.1f), %.1f um from the capture flop" flag \
+    [[$flag_flop getMaster] getName] [$flag_flop getName] $flag_cluster [microns [lindex [centre $flag_flop] 0]] \
+    [microns [lindex [centre $flag_flop] 1]] [microns $best]]
+set clusters2 [list $flag_cluster]
+foreach {name inst} $chosen2 {
+    regexp {^spare_(\d+)_} [$inst getName] -> cluster
+    lappend clusters2 $cluster
+}
+set clusters2 [lsort -unique -integer $clusters2]
+note "change2: [llength $change2] gates and 1 flop in clusters [join $clusters2 {, }], [llength [lsort -unique $touched2]] nets touched"
+
 # timing on placement parasitics
 estimate_parasitics -placement
 set scene func_[lindex $corner_process 0]
@@ -238,4 +299,11 @@ if {[llength $paths] == 0} {
 }
 note [format "change1: worst path through abandon %+.1f ps at %s, placement parasitics" \
     [get_property [lindex $paths 0] slack] $scene]
+foreach {label net} [list "change2: worst path into the flag" flag_next "change2: worst path into bit 24" bit24] {
+    set paths [find_timing_paths -path_delay max -through [get_nets [$net_of($net) getName]]]
+    if {[llength $paths] == 0} {
+        error "eco: no path through $net"
+    }
+    note [format "%s %+.1f ps at %s, placement parasitics" $label [get_property [lindex $paths 0] slack] $scene]
+}
 close $log
