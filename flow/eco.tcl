@@ -1,6 +1,7 @@
 # revision A1 on the routed base: Change 1 and Change 2 from spare cells, metal only
 # ECO_STAGE=estimate connects the changes and times them on placement parasitics without routing;
-# ECO_STAGE=route also reroutes the touched nets and writes the A1 database
+# ECO_STAGE=route also routes the touched nets again and writes revision A1's database, DEF, netlist and
+# parasitics to RESULTS
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup_corners.tcl]
 source [file join [file dirname [info script]] trace.tcl]
@@ -14,6 +15,11 @@ proc note {text} {
 
 proc microns {value} {
     return [expr {$value / double($::dbu)}]
+}
+
+# the router follows the edits from here, so that only the touched nets are routed again
+if {$stage eq "route"} {
+    global_route -start_incremental
 }
 
 # base nets
@@ -184,6 +190,7 @@ proc connect_change {label change chosen} {
         foreach {pin source} $pins {
             set iterm [$inst findITerm $pin]
             [$iterm getNet] setDoNotTouch 0
+            lappend touched [$iterm getNet]
             $iterm disconnect
             $iterm connect $net_of($source)
             lappend touched $net_of($source)
@@ -272,6 +279,7 @@ set touched2 [connect_change change2 $change2 $chosen2]
 foreach {flop net} [list $flag_flop flag_next $capture bit24] {
     set d [$flop findITerm D]
     [$d getNet] setDoNotTouch 0
+    lappend touched2 [$d getNet]
     $d disconnect
     $d connect $net_of($net)
     lappend touched2 $net_of($net)
@@ -288,22 +296,57 @@ foreach {name inst} $chosen2 {
 set clusters2 [lsort -unique -integer $clusters2]
 note "change2: [llength $change2] gates and 1 flop in clusters [join $clusters2 {, }], [llength [lsort -unique $touched2]] nets touched"
 
-# timing on placement parasitics
-estimate_parasitics -placement
+# every touched net is routed again: the tie nets that lost pins, the hook net and the new nets
+if {$stage eq "route"} {
+    set rerouted [lsort -unique [concat $touched1 $touched2 [list [[$hook_tie findITerm L] getNet]]]]
+    foreach net $rerouted {
+        if {$net eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    note "route: [llength $rerouted] nets routed again"
+    global_route -end_incremental
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+    set violations 0
+    if {[file exists $reports/eco_route_drc.rpt]} {
+        set handle [open $reports/eco_route_drc.rpt]
+        set violations [regexp -all -line {^\s*violation type} [read $handle]]
+        close $handle
+    }
+    note "route: $violations router violations"
+    check_placement -verbose
+    write_db $results/6_final.odb
+    write_def $results/6_final.def
+    write_verilog -remove_cells [concat $tap_master $filler_cells] $results/6_final.v
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $results/6_final.spef
+    read_spef $results/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# timing of the changed paths
 set scene func_[lindex $corner_process 0]
+set parasitics [dict get {estimate "placement parasitics" route "extracted parasitics"} $stage]
 tee -variable detail [list report_checks -path_delay max -through [get_nets [$net_of(abandon) getName]] -digits 1]
 puts $log $detail
 set paths [find_timing_paths -path_delay max -through [get_nets [$net_of(abandon) getName]]]
 if {[llength $paths] == 0} {
     error "eco: no path through the abandon net"
 }
-note [format "change1: worst path through abandon %+.1f ps at %s, placement parasitics" \
-    [get_property [lindex $paths 0] slack] $scene]
+note [format "change1: worst path through abandon %+.1f ps at %s, %s" \
+    [get_property [lindex $paths 0] slack] $scene $parasitics]
 foreach {label net} [list "change2: worst path into the flag" flag_next "change2: worst path into bit 24" bit24] {
     set paths [find_timing_paths -path_delay max -through [get_nets [$net_of($net) getName]]]
     if {[llength $paths] == 0} {
         error "eco: no path through $net"
     }
-    note [format "%s %+.1f ps at %s, placement parasitics" $label [get_property [lindex $paths 0] slack] $scene]
+    note [format "%s %+.1f ps at %s, %s" $label [get_property [lindex $paths 0] slack] $scene $parasitics]
 }
 close $log
