@@ -341,6 +341,18 @@ module solver #(
     logic distance_clk;
     logic potential_clk;
 
+    // each column's registers are variables of their own, since an array written under 64 clocks
+    // reads as a memory with 64 write clocks
+    logic signed [24:0] distance_q;
+    logic [5:0] pred_column_q;
+    logic pred_root_q;
+    logic signed [24:0] potential_q;
+
+    assign distance[column] = distance_q;
+    assign pred_column[column] = pred_column_q;
+    assign pred_root[column] = pred_root_q;
+    assign potential[column] = potential_q;
+
     clock_gate u_gate_distance (
       .clk         (clk),
       .enable      (lanes_search && lane_group == GROUP),
@@ -350,9 +362,9 @@ module solver #(
 
     always_ff @(posedge distance_clk) begin
       if (lane_improve[LANE]) begin
-        distance[column] <= lane_sum[LANE];
-        pred_column[column] <= entry_column;
-        pred_root[column] <= entry_root;
+        distance_q <= lane_sum[LANE];
+        pred_column_q <= entry_column;
+        pred_root_q <= entry_root;
       end
     end
 
@@ -365,9 +377,9 @@ module solver #(
 
     always_ff @(posedge potential_clk) begin
       if (solve_start) begin
-        potential[column] <= '0;
+        potential_q <= '0;
       end else begin
-        potential[column] <= lane_sum[LANE];
+        potential_q <= lane_sum[LANE];
       end
     end
   end
