@@ -624,7 +624,7 @@ The die adds a margin of 2.16 um on each side for the pins.
 
    * - figure
      - first freeze (RTL of f60676e)
-     - second freeze (RTL of b3c00c8)
+     - second freeze (RTL of 407a381)
    * - synthesized standard-cell area
      - 7,808.7 um2
      - 7,388.7 um2
@@ -930,7 +930,7 @@ RTL freeze
 The RTL was first frozen at the RTL of commit f60676e, which the whole sign-off runs ``full-1``,
 ``full-2``, ``full-4`` and ``full-5`` were built from (Carnelian-MOT runs); ``full-4`` and ``full-5`` gave
 SIGNOFF PASS.
-The RTL is frozen again at the RTL of commit b3c00c8, which holds the changes listed below.
+The RTL is frozen again at the RTL of commit 407a381, which holds the changes listed below.
 The outline of Sizes and margins was derived again from that RTL's netlist by the same rule and is fixed
 with it: the layout flow draws the core at 233.334 by 145.800 um instead of deriving it, and the die is
 237.654 by 150.120 um (35,676.6 um2), within the 36,455 um2 of the first freeze's die.

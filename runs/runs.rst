@@ -241,6 +241,16 @@ corner, so they are estimates.
      -
      - 60,526
      - 18,888
+   * - full-6
+     - second freeze (flow 03bda86)
+     - whole sign-off, SIGNOFF FAIL
+     - +41.6
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 58,698
+     - 9,105 logic, 9,609 macros
 
 The RTL of commit f60676e is the frozen RTL (Carnelian-MOT specification, RTL freeze); the runs after
 full-1 change the flow, the constraints and the sign-off configuration only, and name the commit of
@@ -752,4 +762,40 @@ Clock gating through layout (gate-1 to gate-6)
   where Change 1's inputs are, and it is the layout of the second freeze.
   The hold buffer count moves between runs of one flow by more than the changes above explain (gate-6
   inserted 2,321 in its repair and kept 1,532).
+
+Whole sign-off of the second freeze (full-6)
+  ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 03bda86, the RTL of the second
+  freeze with its outline, took 51 minutes.
+  A run started on commit 447aefd was stopped in its placement, when the ECO mapping found that synthesis
+  had removed detection ingress's unread drop flop, which Change 2 needs (specification, RTL freeze).
+  The sign-off failed on two checks, and the project's own focus check failed.
+
+  .. code-block:: text
+
+     ERROR rtl          0 of 1 items passed, 286 s
+             error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+     ERROR faults       5 of 6 items passed, 252 s
+             error core_clk_faster: the command fails without the fault: ... check-focus ...
+     SIGNOFF FAIL carnelian_mot (not signed off): 27 passed; failed: rtl, faults; not applicable: frozen,
+       antenna, rebuilt, levels, record
+     check-focus: FAIL, under the floor: core_clk gated banks; ... core_clk gated banks within 30.4 ps of
+       the free registers' mean arrival (at most 25), 7168 of 9904 core_clk flops (72.4%) behind 215 gates
+
+  The rtl check reads the RTL into its own logic and maps arrays to registers.
+  The solver wrote each column of its distance, predecessor and potential arrays under that column's own
+  gated clock, so each array read as a memory with 64 write clocks, which the mapping leaves as a memory
+  cell ($mem_v2) that no library holds.
+  Each column's registers are now variables of their own in the column's generate block, and the arrays
+  are wires; after that no memory cell is left, and synthesis gives the same netlist size (51,283 cells).
+  The faults check failed only because its clean run of the focus check failed: the tree put the gates
+  of a few solver columns up to 30.4 ps after the free registers (27.8 ps at the clock step already),
+  where gate-6's layout of the same flow had 20.4 ps.
+
+  Everything else passed: slack +41.6 ps setup (func, SS) and +6.9 ps hold, clocks (16 of 16), crossings,
+  DRC, LVS, routing, IR drop, bench (16 of 16, frame 28,940 cycles), coverage, mutants, gatesim, goals
+  (die 35,677 um2 against the 36,455 um2 of the first freeze).
+  The own checks passed apart from the focus check: scan shift through 16 chains (10,630 flops), four-state
+  reset, layout figures (utilization 55.4%, SLVT 2.5%, spares 2.12% and 23.1 um), and the proof of the
+  routed netlist against the RTL.
+  The power of the workload fell from 41.2 mW (full-5) to 31.3 mW with the register clock gates.
 
