@@ -198,7 +198,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - share of flops behind a gate and flops per gate (synthesis report of the gating); power of the
        workload before and after (sign-off power); four-state reset check; scan shift through every chain;
        mutants
-     - RTL in progress; whole run pending
+     - full-6: 7,627 of 10,636 flops (71.7%) behind 218 gates, 16 to 256 flops a gate; the workload's
+       power 31.3 mW against 41.2 mW in full-5; four-state reset, scan shift and mutants pass
 
    * - R-02
      - Births, Q and R are diagonal and isotropic, so the x-y covariance terms and the gate's m_xy products
@@ -209,7 +210,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        (S_SINGULAR) and the error interrupt report it (specification, Predict and Gate and cost).
      - model tests (correlated noise against the float filter, the singular case); Kalman unit bench;
        bench scenarios with nonzero R_XY and a singular frame; mutants in the cross terms
-     - model and Kalman unit bench pass; top-level scenarios in progress
+     - full-6: bench 16 of 16 with the ``correlated`` and ``singular`` scenarios; the cross-term mutant
+       that survived in full-5 is caught
 
    * - R-03
      - The plan ORs Change 1's test into end_at_dummy. The search then ends at the dummy column of
@@ -222,14 +224,15 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        hook (the solver's abandon net, held low by a tie cell), since the compare alone needs all 30 gates.
      - model tests of the A1 mode (0xFF equals the base; kept rows optimal by brute force; a release
        prevented; a case that is not optimal); the mapping of Change 1 to spare cells (make eco-estimate)
-     - model tests pass; Change 1 maps to 30 gates, +234 ps on placement parasitics of layout ``hook-1``
+     - model tests pass; on full-6's database Change 1 takes 30 gates from clusters 48 and 49 (+152.8 ps,
+       routed and extracted), Change 2 one spare flop and 4 gates from cluster 11
 
    * - R-04
      - The layout figures check passes any utilization up to 56%, so a core drawn twice too large passes.
      - low
      - The routed utilization must lie between 54.5% and 56% (specification, Floorplan).
      - check-layout-figures, and its fault with a row at twice the core's height
-     - the fault reads 27.6% and fails; ``full-5``'s layout reads 55.6% and passes
+     - the fault reads 27.6% and fails; full-6's layout reads 55.4% and passes
 
    * - R-05
      - The run records give WNS, TNS and hold, but not which paths they are, so what limits the clock and
@@ -238,8 +241,7 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - Every whole run records the five worst setup paths (func, slow) and hold paths (fast) by start and end
        unit, logic depth, cell and wire delay and clock skew, and the hold buffers by unit (make path-record).
      - make path-record in make signoff
-     - ``full-5``'s record: setup limited by the solver's first tree levels, hold by scan inputs, 614 of
-       1,526 hold buffers in the solver
+     - records of full-5 and of every whole run after it (runs, records)
 
    * - G-01
      - The clock step took every clock gate off the clock as an SRAM gate, so register gates would get no
@@ -248,7 +250,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - high
      - Only gates whose clock reaches a macro leave the tree, and their taps must be ungated nets.
      - the clock step's log (gates kept and taken off) and its macro clock report in the whole run
-     - fixed in the flow; whole run pending
+     - full-6: 218 register gates kept on the tree, the 10 macro gates on ungated taps; sign-off's clocks
+       check passes
 
    * - G-02
      - Nothing bounds the skew between gated and free branches. The worst setup paths run from the solver's
@@ -258,7 +261,7 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - Every gated bank's mean clock arrival must lie within 25 ps of the free registers' mean at the slow
        corner. The clock step reports it per gate, and the focus check fails beyond it on the routed layout.
      - check-focus in the whole run
-     - whole run pending
+     - gate-6 20.4 ps; full-6 30.4 ps (FAIL), after the tree was built without looking at the data paths
 
    * - G-03
      - Registers on port paths (detection ingress, track egress, AHB staging) would be gated, and their
@@ -266,7 +269,7 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - medium
      - Registers that a port's path starts or ends at run free.
      - sign-off's clocks check (port skew) in the whole run
-     - whole run pending
+     - full-6: the clocks check passes
 
    * - G-04
      - "The enable must come from flops" rules out resets and input ports, which are not late, and gives no
@@ -275,7 +278,7 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - The budget is the gate's setup at the slow corner against its early clock (60 to 160 ps early by
        bank size); resets and ports may enter an enable where it holds.
      - sign-off's setup check, which times every gate's enable
-     - whole run pending
+     - full-6: setup slack +41.6 ps over every end, the gates' enables included
 
    * - G-05
      - "A bank" could be read per register or per array, which gives 128 solver gates or 2 to 6 gates of
@@ -284,7 +287,7 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - A bank is one register or one array element with one load condition. cost_row, column_minimum and
        the divider's registers are named as gated; arrays of 1-bit elements keep their multiplexers.
      - the synthesized netlist's gate count by unit
-     - RTL in progress
+     - 218 gates as the specification lists them (Clock gating, Gated banks)
 
    * - G-06
      - "A gate would save nothing" is wrong for the free pipelines: the gate lane's and the Kalman datapath's
@@ -300,7 +303,7 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - low
      - Spare flops hang only on ungated core_clk leaves.
      - the spare map of the whole run
-     - fixed in the flow; whole run pending
+     - fixed in the flow (full-6)
 
    * - G-08
      - Once the status capture bank is gated, its reserved bit 24 loads its D during reset, so Change 2
@@ -308,7 +311,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - low
      - Change 2 feeds bit 24 the flag ANDed with the released core reset.
      - revision A1's proof against the patched RTL
-     - for the respin
+     - the mapping of Change 2 has it (a NOR2 of the inverted flag and the reset); the proof is for the
+       respin
 
    * - G-09
      - In the shift mode SDC handed over, scan_en is held at 1, and OpenSTA gives a clock gate whose test
@@ -325,4 +329,4 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - low
      - Each RTL change after the first freeze is listed with its reason, and the RTL is frozen again.
      - the specification, RTL freeze
-     - listed; re-freeze pending
+     - listed; the RTL is frozen again (specification, RTL freeze)

@@ -18,7 +18,7 @@ Hand-off views
    * - carnelian_mot.gds
      - the merged layout; the SRAMs are abstracts (fakeram) with no layout of their own
    * - carnelian_mot.lef
-     - abstract of the block: outline 240.246 by 151.740 um, signal pins on M4 to M7, VDD and VSS on the
+     - abstract of the block: outline 237.654 by 150.120 um, signal pins on M4 to M7, VDD and VSS on the
        M9 straps, and obstructions on M1 to M9
    * - carnelian_mot_slow.lib, carnelian_mot_fast.lib
      - timing models at the slow (SS) and fast (FF) corners, each written in a session with that corner

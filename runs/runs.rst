@@ -798,4 +798,38 @@ Whole sign-off of the second freeze (full-6)
   reset, layout figures (utilization 55.4%, SLVT 2.5%, spares 2.12% and 23.1 um), and the proof of the
   routed netlist against the RTL.
   The power of the workload fell from 41.2 mW (full-5) to 31.3 mW with the register clock gates.
+  The worst setup paths are still the solver's first tree levels (31 levels, 98% cell delay, capture
+  clock 42 ps early), and the worst hold ends are scan inputs, with 1,280 hold buffers
+  (runs/records/paths_full6.txt).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - full-5
+       - full-6
+     * - setup slack, func SS
+       - +34.2 ps
+       - +41.6 ps
+     * - hold slack, FF
+       - +6.2 ps
+       - +6.9 ps
+     * - power of the workload, TT
+       - 41.2 mW
+       - 31.3 mW
+     * - clock skew, port registers from the mean
+       - 29.1 ps, 15.1 ps
+       - 39.6 ps, 22.6 ps
+     * - cells synthesized, routed
+       - 56,577, 66,579
+       - 51,273, 58,698
+     * - die
+       - 36,455 um2
+       - 35,677 um2
+     * - IR drop VDD, VSS
+       - 1.16%, 1.78%
+       - 1.06%, 1.57%
+     * - mutants all, control
+       - 93%, 90%
+       - 97%, 80%
 
