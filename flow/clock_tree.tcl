@@ -21,6 +21,7 @@ proc clocks_macro {gate} {
     }
     return 0
 }
+set register_gate_master [[ord::get_db] findMaster $register_gate_cell]
 set macro_gates {}
 set register_gates 0
 foreach inst [$block getInsts] {
@@ -29,6 +30,7 @@ foreach inst [$block getInsts] {
     }
     if {![clocks_macro $inst]} {
         incr register_gates
+        $inst swapMaster $register_gate_master
         continue
     }
     lappend macro_gates $inst

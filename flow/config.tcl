@@ -91,6 +91,9 @@ set port_buffer BUFx2_ASAP7_75t_L
 # macro clock pin loads 25 fF, so the buffer behind its clock gate is a BUFx12 too
 set clock_wire_layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
+# register clock gates are sized up before the tree is built: behind the RTL's ICGx1 the tree builder left
+# gated banks up to 29.1 ps after the free registers, and 18.2 ps behind ICGx3, on one placement
+set register_gate_cell ICGx3_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 55
 set macro_clock_buffer BUFx12_ASAP7_75t_L
