@@ -833,3 +833,15 @@ Whole sign-off of the second freeze (full-6)
        - 93%, 90%
        - 97%, 80%
 
+Stopped run and the gates' size (full-7)
+  ``make signoff SIGNOFF_FLAGS=--record`` on commit 5fa6bdf, with the solver's registers rewritten, was
+  stopped in its sign-off after the layout, because its clock step already put gated banks 29.1 ps after
+  the free registers, which the focus check would fail.
+  The late banks were 127 of the 218 gates over 20 ps, nearly all of them the solver's distance columns,
+  each behind an ICGx1 that drives one BUFx12 at the root of its subtree.
+  On full-7's placement the clock step was run again with the register gates sized up to ICGx3 first:
+  the largest offset fell to 18.2 ps, with a tree skew of 24.3 ps (22.3 ps before).
+  Two other variants on full-6's placement changed nothing: -max_skew 15 (or 0.015) with -no_timing, and
+  repair_clock_tree -no_timing -max_skew 15 after the tree (0 cells changed).
+  The flow now sizes every register gate to ICGx3 before the tree is built.
+
