@@ -69,7 +69,7 @@ define check_equivalence
 endef
 
 # layout: $(LAYOUT_RUN) -log LOG SCRIPT
-LAYOUT_RUN = $(LAYOUT_TOOL) -no_splash -exit -threads $(THREADS)
+LAYOUT_RUN = LAYOUT_TOOL_SETTINGS=tools/layout_settings.tcl $(LAYOUT_TOOL) -no_splash -exit -threads $(THREADS)
 
 # simulation: $(SIM_RUN) -f FILES.f --top BENCH --seed N
 SIM_RUN = $(SIM_TOOL) sim
