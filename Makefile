@@ -33,7 +33,7 @@ LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
-FLOW_SETUP = flow/config.tcl flow/setup.tcl
+FLOW_SETUP = flow/config.tcl flow/setup.tcl tools/layout_settings.tcl
 
 $(LAYOUT_DIR)/%: THREADS = 8
 spare-map floorplan-check: THREADS = 8

@@ -39,10 +39,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_gates] macro clock gates taken off the clock, $register_gates register clock gates kept"
 
-# the tree is built without looking at the data paths: skew spent on them put gated banks up to 35 ps
-# after the free registers and doubled the hold buffers
+# the layout tool's own options come from its settings in tools/: there the tree is built without looking
+# at the data paths, since skew spent on them put gated banks up to 35 ps after the free registers and
+# doubled the hold buffers
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing
+    -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

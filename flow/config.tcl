@@ -96,6 +96,8 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set register_gate_cell ICGx3_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 55
+# options of the tree builder beyond OpenROAD's, which the layout tool's settings give
+set clock_tree_options {}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_lead 80
 
@@ -123,3 +125,9 @@ foreach flavour $vt_flavours {
 # supply rc
 # the platform gives M8 and M9 no resistance, which stops any analysis of the grid
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# the layout tool's own settings, where make names them
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+    source $::env(LAYOUT_TOOL_SETTINGS)
+}
+

@@ -755,8 +755,9 @@ Clock gating through layout (gate-1 to gate-6)
   growth then fitted again, so gate-5 went back to the outline that the rule gives.
   gate-5 failed the focus check: the tree builder had spent skew on data paths and put 97 gated banks more
   than 25 ps after the free registers.
-  On gate-5's placement, the clock step was run twice more: with -useful_skew 0 nothing changed (34.6 ps,
-  1,562 hold buffers), and with -no_timing the largest offset was 16.8 ps and 647 hold buffers were
+  On gate-5's placement, the clock step was run twice more with options of the layout tool (tools/): with
+  no skew spent on data paths nothing changed (34.6 ps, 1,562 hold buffers), and with the tree built
+  without looking at the data paths the largest offset was 16.8 ps and 647 hold buffers were
   inserted, for 3.4 ps of setup slack at that step.
   gate-6 builds the tree that way and gives the extra spare sets to the clusters by the running minimum,
   where Change 1's inputs are, and it is the layout of the second freeze.
@@ -841,7 +842,7 @@ Stopped run and the gates' size (full-7)
   each behind an ICGx1 that drives one BUFx12 at the root of its subtree.
   On full-7's placement the clock step was run again with the register gates sized up to ICGx3 first:
   the largest offset fell to 18.2 ps, with a tree skew of 24.3 ps (22.3 ps before).
-  Two other variants on full-6's placement changed nothing: -max_skew 15 (or 0.015) with -no_timing, and
-  repair_clock_tree -no_timing -max_skew 15 after the tree (0 cells changed).
+  Two other variants on full-6's placement changed nothing: a skew limit of 15 ps for the tree builder, and
+  the layout tool's own repair of the tree after it was built (no cell changed).
   The flow now sizes every register gate to ICGx3 before the tree is built.
 
