@@ -897,10 +897,11 @@ It is set in the cycle after detection ingress drops a beat past the 64th detect
 ``drop`` pulse), and it is cleared in the cycle after the frame-end capture that follows a status clear,
 in the same way as BIRTH_DROP, so an event in the clearing cycle sets it again.
 A core reset clears it.
-At each frame end it is captured into the reserved bit 24 of the status word, which crosses to STATUS by the
-existing handshake.
-The reserved bits belong to the capture bank, whose gate opens in reset too, so bit 24 takes the flag ANDed
-with the released core reset.
+At each frame end the flag ORed with a drop pulse of that cycle is captured into the reserved bit 24 of the
+status word, as BIRTH_DROP is, so a beat dropped in the capture cycle is reported before a held clear acts.
+The word crosses to STATUS by the existing handshake.
+The reserved bits belong to the capture bank, whose gate opens in reset too, so bit 24 takes that value
+ANDed with the released core reset.
 Bits 31 to 25 stay reserved.
 
 Both changes are mapped to the cluster cell types on the routed base, using flop QN pins wherever they save
@@ -918,9 +919,9 @@ an inverter.
        of bits 23 to 16 and an OR of the inverted cost bits (NAND2 and NOR2 trees), and one AO22 that gives
        abandon = greater OR (high AND cost below 0xFF)
    * - 2
-     - one spare flop and 4 gates: INV, NAND2, AOI21, NOR2
+     - one spare flop and 4 gates: INV, NAND2, 2 AOI21
      - the flag flop's D is NOT(reset OR (NOT drop AND NOT(flag AND NOT clear))), from the QN pins of the
-       drop, clear and reset synchronizer flops; bit 24 takes NOT(NOT flag OR reset)
+       drop, clear and reset synchronizer flops; bit 24 takes NOT(reset OR (NOT flag AND NOT drop))
 
 An AO22 with its two input pairs tied together is an OR, and one with a pair left on the tie cell is an AND.
 

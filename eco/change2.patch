@@ -64,7 +64,7 @@
      end else begin
        word <= {1'b0, sticky_singular | singular, sticky_drop | birth_drop, accepted_count, det_count, live_count};
 -      word_reserved <= 8'd0;
-+      word_reserved <= {7'd0, sticky_excess};
++      word_reserved <= {7'd0, sticky_excess | excess_drop};
      end
    end
  

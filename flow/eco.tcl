@@ -238,8 +238,8 @@ set clusters1 [lsort -unique -integer $clusters1]
 note "change1: [llength $change1] gates in clusters [join $clusters1 {, }], [llength $touched1] nets touched"
 
 # Change 2: a sticky flag in a spare flop, set by ingress's drop pulse, cleared by the held status clear
-# and by core reset, and captured into the status word's reserved bit 24; the flop holds the flag, so its
-# QN is the inverted flag
+# and by core reset, and captured with the pulse of the capture cycle into the status word's reserved
+# bit 24; the flop holds the flag, so its QN is the inverted flag
 set net_of(drop_n) [inverted "u_det_ingress/drop"]
 set net_of(clear_n) [inverted "u_status_sync/clear_now"]
 set net_of(reset) [inverted "u_core_reset/stage2"]
@@ -272,7 +272,7 @@ set change2 {}
 lappend change2 [list flag INVx1 {A flag_n}]
 lappend change2 [list kept NAND2x1 {A flag B clear_n}]
 lappend change2 [list flag_next AOI21x1 {A1 drop_n A2 kept B reset}]
-lappend change2 [list bit24 NOR2x1 {A flag_n B reset}]
+lappend change2 [list bit24 AOI21x1 {A1 flag_n A2 drop_n B reset}]
 
 set chosen2 [take_spares $change2 [centre $capture]]
 set touched2 [connect_change change2 $change2 $chosen2]
