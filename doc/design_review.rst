@@ -309,10 +309,11 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - Once the status capture bank is gated, its reserved bit 24 loads its D during reset, so Change 2
        feeding it the flag alone would load the flag in reset.
      - low
-     - Change 2 feeds bit 24 the flag ANDed with the released core reset.
+     - Change 2 feeds bit 24 the flag, ORed with the capture cycle's drop pulse, ANDed with the released
+       core reset.
      - revision A1's proof against the patched RTL
-     - the mapping of Change 2 has it (a NOR2 of the inverted flag and the reset); the proof is for the
-       respin
+     - the mapping of Change 2 has it (an AOI21 of the inverted flag, the inverted drop pulse and the
+       reset); the proof is for the respin
 
    * - G-09
      - In the shift mode SDC handed over, scan_en is held at 1, and OpenSTA gives a clock gate whose test
