@@ -60,6 +60,7 @@ REGISTER_DEFAULTS = {
 STATUS_BIRTH_DROP = 1 << 21
 STATUS_S_SINGULAR = 1 << 22
 STATUS_CORE_IN_RESET = 1 << 23
+STATUS_EXCESS_DROP = 1 << 24
 
 
 def sat24(value):
@@ -558,6 +559,7 @@ class FrameResult:
     dropped: int
     not_gated: list
     config: Config
+    excess: int = 0
 
 
 class Tracker:
@@ -570,6 +572,7 @@ class Tracker:
         self.next_identifier = 0
         self.birth_drop = False
         self.s_singular = False
+        self.excess_drop = False
         self.status_clear = False
         self.status = 0
         self.frame_number = 0
@@ -587,6 +590,16 @@ class Tracker:
 
     def apply(self):
         self.pending = Config.from_registers(self.registers)
+
+    def core_reset(self):
+        """A reset of the core alone. STATUS keeps its last word and a clear on its way is lost. The
+        applied configuration is sent again before the next frame, so the frames run on it as before."""
+        self.slots = [None] * SLOTS
+        self.next_identifier = 0
+        self.birth_drop = False
+        self.s_singular = False
+        self.excess_drop = False
+        self.status_clear = False
 
     def live_slots(self):
         return [slot for slot in range(SLOTS) if self.slots[slot] is not None]
@@ -617,6 +630,9 @@ class Tracker:
                 continue
             detections.append(decode_detection(beat))
         count = len(detections)
+        excess = max(sum(1 for beat in beats if not beat >> 63 & 1) - MAX_DETECTIONS, 0)
+        if excess and self.revision == "A1":
+            self.excess_drop = True
 
         # predict and gate
         live = self.live_slots()
@@ -690,14 +706,17 @@ class Tracker:
             status |= STATUS_BIRTH_DROP
         if self.s_singular:
             status |= STATUS_S_SINGULAR
+        if self.excess_drop:
+            status |= STATUS_EXCESS_DROP
         self.status = status
 
         # a clear waits for the next capture, so every flag is captured once before it is cleared
         if self.status_clear:
             self.birth_drop = False
             self.s_singular = False
+            self.excess_drop = False
             self.status_clear = False
         self.frame_number += 1
 
         return FrameResult(words, status, dropped > 0 or bool(not_gated), solution.steps, detections, costs,
-                           pairs, births, deletions, dropped, not_gated, config)
+                           pairs, births, deletions, dropped, not_gated, config, excess)

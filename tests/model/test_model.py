@@ -613,6 +613,85 @@ class TrackManagement(unittest.TestCase):
         self.assertFalse(result.status & model.STATUS_BIRTH_DROP)
 
 
+class ExcessDrop(unittest.TestCase):
+    """Revision A1: EXCESS_DROP, STATUS bit 24, for a detection beat past the 64th of a frame."""
+
+    def beats(self, count, row=0):
+        return [model.encode_detection(1000 * (i % 64), 3000 * row + 5 * (i // 64)) for i in range(count)]
+
+    def flag(self, result):
+        return bool(result.status & model.STATUS_EXCESS_DROP)
+
+    def test_set_past_the_64th_detection(self):
+        for count in (63, 64, 65, 70):
+            tracker = model.Tracker(revision="A1")
+            result = tracker.run_frame(self.beats(count))
+            with self.subTest(count=count):
+                self.assertEqual(self.flag(result), count > 64)
+                self.assertEqual(result.excess, max(count - 64, 0))
+                self.assertEqual(result.status >> 7 & 0x7F, min(count, 64))
+                self.assertFalse(result.error)
+
+    def test_empty_beat_is_no_detection(self):
+        tracker = model.Tracker(revision="A1")
+        result = tracker.run_frame(self.beats(64) + [model.EMPTY_BEAT])
+        self.assertFalse(self.flag(result))
+        result = tracker.run_frame(self.beats(65, row=1) + [model.EMPTY_BEAT])
+        self.assertTrue(self.flag(result))
+
+    def test_base_unchanged(self):
+        tracker = model.Tracker()
+        revised = model.Tracker(revision="A1")
+        for count in (70, 10, 64):
+            result = tracker.run_frame(self.beats(count))
+            other = revised.run_frame(self.beats(count))
+            self.assertFalse(self.flag(result))
+            self.assertEqual(other.status & ~model.STATUS_EXCESS_DROP, result.status)
+            self.assertEqual(other.words, result.words)
+            self.assertEqual(other.error, result.error)
+
+    def test_sticky_until_a_held_clear(self):
+        tracker = model.Tracker(revision="A1")
+        flags = [self.flag(tracker.run_frame(self.beats(count))) for count in (70, 10, 64)]
+        self.assertEqual(flags, [True, True, True])
+        tracker.write(model.ADDRESS_CONTROL, 2)
+        flags = [self.flag(tracker.run_frame(self.beats(count))) for count in (10, 10)]
+        self.assertEqual(flags, [True, False])
+
+    def test_event_after_the_clear_is_reported(self):
+        # design review DR-15: a clear written after frame N's capture must not hide an excess in frame N+1
+        tracker = model.Tracker(revision="A1")
+        self.assertTrue(self.flag(tracker.run_frame(self.beats(70))))
+        tracker.write(model.ADDRESS_CONTROL, 2)
+        flags = [self.flag(tracker.run_frame(self.beats(count))) for count in (65, 10, 65, 10)]
+        self.assertEqual(flags, [True, False, True, True])
+
+    def test_core_reset(self):
+        tracker = model.Tracker(revision="A1")
+        result = tracker.run_frame(self.beats(70))
+        tracker.core_reset()
+        self.assertEqual(tracker.status, result.status)
+        self.assertEqual(tracker.live_slots(), [])
+        self.assertFalse(self.flag(tracker.run_frame(self.beats(10))))
+
+    def test_core_reset_loses_a_clear(self):
+        tracker = model.Tracker(revision="A1")
+        tracker.run_frame(self.beats(70))
+        tracker.write(model.ADDRESS_CONTROL, 2)
+        tracker.core_reset()
+        flags = [self.flag(tracker.run_frame(self.beats(count))) for count in (65, 10)]
+        self.assertEqual(flags, [True, True])
+
+    def test_with_birth_drop(self):
+        tracker = model.Tracker(revision="A1")
+        tracker.run_frame(self.beats(64))
+        result = tracker.run_frame(self.beats(70, row=1))
+        self.assertEqual(result.status & (model.STATUS_BIRTH_DROP | model.STATUS_EXCESS_DROP),
+                         model.STATUS_BIRTH_DROP | model.STATUS_EXCESS_DROP)
+        self.assertTrue(result.error)
+        self.assertEqual(result.dropped, 64)
+
+
 def track_fields(word):
     return {
         "x": model.signed(word, 24),
