@@ -810,5 +810,124 @@ class ScenarioFiles(unittest.TestCase):
                 self.assertRegex(text, r"^([wa]*b[wi]*d+t+nse)+[wa]*z$")
 
 
+# base scenario files that revision A1's testbench runs as they are
+BASE_CASES_IN_A1 = ("workload", "full_births", "empty", "nonassign", "compete", "confirm", "cfg_in_frame",
+                    "correlated", "singular", "rows", "limits")
+
+
+def file_frames(name):
+    """Records of a scenario file, as (records before the frame, in-frame records, beats, words, steps, status,
+    error) for each frame."""
+    with open(os.path.join(gen_cases.CASES, name + ".mem")) as handle:
+        lines = handle.read().splitlines()[1:]
+    frames = []
+    before = []
+    current = None
+    for line in lines:
+        kind, argument, data = int(line[:2], 16), int(line[2:8], 16), int(line[8:], 16)
+        if kind == gen_cases.FRAME_BEGIN:
+            current = {"before": before, "in_frame": [], "beats": [], "words": []}
+            before = []
+        elif current is None:
+            before.append((kind, argument, data))
+        elif kind in (gen_cases.CFG_WRITE, gen_cases.CFG_APPLY_IN_FRAME):
+            current["in_frame"].append((kind, argument, data))
+        elif kind == gen_cases.DET:
+            current["beats"].append(data)
+        elif kind == gen_cases.TRK:
+            current["words"].append(data)
+        elif kind == gen_cases.STEPS:
+            current["steps"] = data
+        elif kind == gen_cases.STATUS:
+            current["status"], current["error"] = data, bool(argument)
+        elif kind == gen_cases.FRAME_END:
+            frames.append(current)
+            current = None
+    return frames
+
+
+def replay_file(name, revision):
+    """Frames of a scenario file on the model of a revision, as (words, steps, status, error), beside the
+    file's own."""
+    tracker = model.Tracker(revision)
+    replayed = []
+    recorded = []
+    for frame in file_frames(name):
+        for kind, address, data in frame["before"]:
+            if kind == gen_cases.CFG_WRITE:
+                tracker.write(address, data)
+            else:
+                tracker.apply()
+
+        # a clear in the frame is held until its capture, while writes and applies reach the next frame
+        clear = (gen_cases.CFG_WRITE, model.ADDRESS_CONTROL, 2)
+        if clear in frame["in_frame"]:
+            tracker.write(model.ADDRESS_CONTROL, 2)
+        result = tracker.run_frame(frame["beats"])
+        for kind, address, data in frame["in_frame"]:
+            if kind == gen_cases.CFG_APPLY_IN_FRAME:
+                tracker.apply()
+            elif (kind, address, data) != clear:
+                tracker.write(address, data)
+        replayed.append((result.words, result.steps, result.status, result.error))
+        recorded.append((frame["words"], frame["steps"], frame["status"], frame["error"]))
+    return replayed, recorded
+
+
+class A1ScenarioFiles(unittest.TestCase):
+    def test_committed_files_match_generator(self):
+        with tempfile.TemporaryDirectory() as folder:
+            committed = gen_cases.CASES
+            gen_cases.CASES = folder
+            try:
+                for build in gen_cases.A1_SCENARIOS.values():
+                    build()
+            finally:
+                gen_cases.CASES = committed
+            for name in gen_cases.A1_SCENARIOS:
+                with self.subTest(name=name):
+                    self.assertTrue(name.startswith("a1_"))
+                    self.assertTrue(filecmp.cmp(os.path.join(folder, name + ".mem"),
+                                                os.path.join(committed, name + ".mem"), shallow=False))
+
+    def test_files_replay_on_their_revision(self):
+        for name in gen_cases.A1_SCENARIOS:
+            replayed, recorded = replay_file(name, "A1")
+            with self.subTest(name=name):
+                self.assertEqual(replayed, recorded)
+        replayed, recorded = replay_file("random", "base")
+        self.assertEqual(replayed, recorded)
+
+    def test_base_files_hold_in_a1(self):
+        for name in BASE_CASES_IN_A1:
+            replayed, recorded = replay_file(name, "A1")
+            with self.subTest(name=name):
+                self.assertEqual(replayed, recorded)
+
+    def test_files_left_out_differ_in_a1(self):
+        for name in ("random", "excess"):
+            replayed, recorded = replay_file(name, "A1")
+            with self.subTest(name=name):
+                self.assertNotEqual(replayed, recorded)
+
+    def test_chain_frame_in_a1_workload(self):
+        replayed, _ = replay_file("a1_workload", "A1")
+        chain = [(status, error) for words, steps, status, error in replayed if steps == STEP_BOUND]
+        self.assertEqual(len(chain), 1)
+        status, error = chain[0]
+        self.assertEqual(status >> 14 & 0x7F, SLOTS - 1)
+        self.assertTrue(error)
+
+    def test_excess_frames(self):
+        replayed, _ = replay_file("a1_excess", "A1")
+        flags = {}
+        for frame, (words, steps, status, error) in zip(file_frames("a1_excess"), replayed):
+            detections = sum(1 for beat in frame["beats"] if not beat >> 63 & 1)
+            flags.setdefault(detections, set()).add(bool(status & model.STATUS_EXCESS_DROP))
+        for count in (65, 70, 100):
+            self.assertIn(True, flags[count])
+        self.assertIn(False, flags[64])
+
+
 if __name__ == "__main__":
     unittest.main()
