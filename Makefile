@@ -207,6 +207,21 @@ $(A1_DIR)/rtl.stamp: $(SYNTH_SOURCES) $(A1_PATCHES)
 	for patch in $(A1_PATCHES); do patch -s -d $(A1_DIR) -p1 < $$patch || exit 1; done
 	touch $@
 
+# revision A1's testbench and design description, patched copies beside its RTL, which its sign-off
+# configuration reads
+A1_BENCH = $(A1_DIR)/tb/carnelian_mot_tb.sv
+A1_DESIGN = $(A1_DIR)/design.json
+
+a1: $(A1_DIR)/rtl.stamp $(A1_BENCH) $(A1_DESIGN)
+
+$(A1_BENCH): tb/carnelian_mot_tb.sv eco/tb_a1.patch
+	mkdir -p $(@D)
+	patch -s -p1 -o - tb/carnelian_mot_tb.sv < eco/tb_a1.patch > $@ || { rm -f $@; exit 1; }
+
+$(A1_DESIGN): design.json eco/design_a1.patch
+	mkdir -p $(@D)
+	patch -s -p1 -o - design.json < eco/design_a1.patch > $@ || { rm -f $@; exit 1; }
+
 # revision A1's changes mapped to spare cells on the routed base and timed on placement parasitics
 ECO_DIR = build/eco
 eco-estimate: THREADS = $(CHECK_THREADS)
@@ -286,7 +301,7 @@ FORCE:
 # planted fault, where it must fail
 include tools/scan_sim.mk
 
-.PHONY: a1-rtl eco-estimate path-record checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
+.PHONY: a1 a1-rtl eco-estimate path-record checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
 	check-layout-figures-bad check-layout-figures-large check-focus check-focus-bad check-equivalence-final check-equivalence-final-bad \
 	equivalence-run
 
