@@ -142,7 +142,30 @@
      join
  
      if (!play_abort) begin
-@@ -1710,6 +1744,94 @@
+@@ -1674,6 +1708,22 @@
+     event_action[2] = ACTION_FAB_RESET_READ;
+     play(0, frame_total - 1, 0, 0);
+     event_count = 0;
++    if (play_abort)
++      return;
++
++    // The fabric resets left the defaults in the hold register, so a core reset alone now sends them, and
++    // a scenario that starts on the defaults runs without its own setup.
++    load_scenario("empty");
++    core_step();
++    #(core_period_ns * 0.3);
++    core_rst_n = 1'b0;
++    core_reset_cycle = core_cycle;
++    $display("%s: core_rst_n asserted between frames after the fabric resets", scenario);
++    check_in_core_reset();
++    fork
++      core_release();
++      play(0, frame_total - 1, 1, 1);
++    join
+   endtask
+ 
+   task automatic run_link();
+@@ -1710,6 +1760,94 @@
        fail($sformatf("%s has no CFG_APPLY_IN_FRAME to sweep", file_names[0]));
    endtask
  
@@ -237,7 +260,7 @@
    // plusargs
    task automatic split_names(input string text);
      int start;
-@@ -1783,6 +1905,8 @@
+@@ -1783,6 +1921,8 @@
      interrupted_play = 0;
      sweep_count = 0;
      sweep_mode = 0;
@@ -246,7 +269,7 @@
      det_random = 0;
      trk_random = 0;
      trk_sweep = 0;
-@@ -1804,11 +1928,13 @@
+@@ -1804,11 +1944,13 @@
        fab_period_ns = 2.5;
      void'($urandom(seed));
      case (test_name)
@@ -265,7 +288,7 @@
        "cfg_sweep": names = "cfg_in_frame";
        "edges": names = "limits,rows";
        "link": names = "confirm";
-@@ -1849,6 +1975,7 @@
+@@ -1849,6 +1991,7 @@
        "reset_fab": run_reset_fab();
        "cfg_sweep": run_cfg_sweep();
        "link": run_link();
