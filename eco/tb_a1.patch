@@ -142,21 +142,35 @@
      join
  
      if (!play_abort) begin
-@@ -1674,6 +1708,22 @@
+@@ -1674,6 +1708,36 @@
      event_action[2] = ACTION_FAB_RESET_READ;
      play(0, frame_total - 1, 0, 0);
      event_count = 0;
 +    if (play_abort)
 +      return;
 +
-+    // The fabric resets left the defaults in the hold register, so a core reset alone now sends them, and
-+    // a scenario that starts on the defaults runs without its own setup.
++    // A fabric reset of one cycle, after an apply queued behind another, must still leave the defaults in
++    // the hold register. A core reset alone then sends them, and a scenario that starts on the defaults
++    // runs without its own setup.
++    ahb_acquire();
++    write_pair(REG_CONTROL, 32'h1, REG_CONTROL, 32'h1);
++    ahb_release();
++    wait_apply("two applies after the fabric resets");
++    ahb_acquire();
++    #(fab_period_ns * 0.36);
++    ahb_hresetn = 1'b0;
++    clear_mirror();
++    fab_step();
++    ahb_hresetn <= 1'b1;
++    check_defaults("register after a fabric reset of one cycle");
++    reg_write(REG_INT_ENABLE, 32'h3);
++    ahb_release();
 +    load_scenario("empty");
 +    core_step();
 +    #(core_period_ns * 0.3);
 +    core_rst_n = 1'b0;
 +    core_reset_cycle = core_cycle;
-+    $display("%s: core_rst_n asserted between frames after the fabric resets", scenario);
++    $display("%s: core_rst_n asserted between frames after a fabric reset of one cycle", scenario);
 +    check_in_core_reset();
 +    fork
 +      core_release();
@@ -165,7 +179,7 @@
    endtask
  
    task automatic run_link();
-@@ -1710,6 +1760,94 @@
+@@ -1710,6 +1774,94 @@
        fail($sformatf("%s has no CFG_APPLY_IN_FRAME to sweep", file_names[0]));
    endtask
  
@@ -260,7 +274,7 @@
    // plusargs
    task automatic split_names(input string text);
      int start;
-@@ -1783,6 +1921,8 @@
+@@ -1783,6 +1935,8 @@
      interrupted_play = 0;
      sweep_count = 0;
      sweep_mode = 0;
@@ -269,7 +283,7 @@
      det_random = 0;
      trk_random = 0;
      trk_sweep = 0;
-@@ -1804,11 +1944,13 @@
+@@ -1804,11 +1958,13 @@
        fab_period_ns = 2.5;
      void'($urandom(seed));
      case (test_name)
@@ -288,7 +302,7 @@
        "cfg_sweep": names = "cfg_in_frame";
        "edges": names = "limits,rows";
        "link": names = "confirm";
-@@ -1849,6 +1991,7 @@
+@@ -1849,6 +2005,7 @@
        "reset_fab": run_reset_fab();
        "cfg_sweep": run_cfg_sweep();
        "link": run_link();
