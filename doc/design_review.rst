@@ -105,8 +105,12 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - medium
      - The flag is a core_clk spare flop set by the drop event and cleared by the held, synchronized status
        clear, feeding a reserved bit of the core-side status capture.
-     - the respin's bench run with a frame of more than 64 detections
-     - not run: the respin (revision A1) is not built yet
+     - revision A1's bench: runs ``test=reset_core`` and ``test=reset_fab`` on scenario ``a1_excess``
+       (frames of 64, 65, 70 and 100 detection beats, held clears, a core reset and fabric resets), and run
+       ``test=excess_clear`` (one excess beat against a held clear at 11 offsets from the frame end)
+     - a1-function-3: ``reset_core`` and ``reset_fab`` pass; ``excess_clear`` fails where ingress's drop
+       pulse falls in the cycle of the frame-end capture, since bit 24 takes the flag without that cycle's
+       pulse and the clear then removes it, so the beat is never reported
 
    * - DR-09
      - The bands added up to 214.75 of 215 um with no halos, so cost column B and the track-state column
@@ -176,7 +180,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        after it. An event in the clearing cycle sets its flag again.
      - bench run ``test=random`` with status clears between frames; the respin's bench run for the excess
        flag
-     - ``random`` (seeds 1 and 2) passed in full-4; the excess flag is for the respin
+     - ``random`` (seeds 1 and 2) passed in full-4; in revision A1 the held clears of ``a1_excess`` pass and
+       ``excess_clear`` fails at one offset (DR-08)
 
    * - DR-16
      - A deferred apply copies the staging registers when the acknowledge returns, so a staging write made
@@ -222,7 +227,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        hook (the solver's abandon net, held low by a tie cell), since the compare alone needs all 30 gates.
      - model tests of the A1 mode (0xFF equals the base; kept rows optimal by brute force; a release
        prevented; a case that is not optimal); the mapping of Change 1 to spare cells (make eco-estimate)
-     - model tests pass; Change 1 maps to 30 gates, +234 ps on placement parasitics of layout ``hook-1``
+     - model tests pass; Change 1 maps to 30 gates, +234 ps on placement parasitics of layout ``hook-1``;
+       a1-function-3: scenarios ``a1_nonassign`` and ``a1_workload`` pass on the patched RTL
 
    * - R-04
      - The layout figures check passes any utilization up to 56%, so a core drawn twice too large passes.

@@ -753,3 +753,143 @@ Clock gating through layout (gate-1 to gate-6)
   The hold buffer count moves between runs of one flow by more than the changes above explain (gate-6
   inserted 2,321 in its repair and kept 1,532).
 
+
+Revision A1 function (a1-function-1 to a1-function-3, a1-figures-1 to a1-figures-3)
+  ``make a1`` builds in build/a1 the frozen RTL with Change 1 and Change 2 applied, the testbench with
+  eco/tb_a1.patch applied, and A1's design description with its 12 bench runs.
+  Each a1-function run was ``signoff run signoff/carnelian_mot_a1.toml --only lock,design,bench,coverage,mutants -j 4``,
+  on the RTL of commit 3eba2d4 with its two patches.
+  Lock, design and 11 of the 12 bench runs passed in every one, and the workload gave
+  ``FIGURE frame_cycles 29299`` (28,940 on the base) with its chain frame of 2,080 solver steps, whose last
+  step ends the search of row 63 at a non-assignment cost of 0x06.
+  The run ``test=excess_clear`` failed:
+
+  .. code-block:: text
+
+     a1_excess_clear frame 13: last beat 1 cycles after frame 12's last track word, EXCESS_DROP in frames 12 to 14: 100
+     a1_excess_clear frame 16: last beat 2 cycles after frame 15's last track word, EXCESS_DROP in frames 15 to 17: 000
+     BENCH FAIL a1_excess_clear frame 16: an excess beat 2 cycles after frame 15's last track word gave EXCESS_DROP 000 in frames 15 to 17, expected 100 or 011 at 113994.810 ns
+     a1_excess_clear frame 19: last beat 3 cycles after frame 18's last track word, EXCESS_DROP in frames 18 to 20: 011
+
+  A beat taken two cycles after the last track word puts ingress's drop pulse in the cycle of the
+  frame-end capture.
+  The flag is set at the end of that cycle, too late for the capture, and the held clear removes it in the
+  next cycle, so no STATUS word reports the beat.
+  The specification requires every flag to be captured at least once before it is cleared, and BIRTH_DROP
+  meets that because its status bit takes the flag ORed with the event of the same cycle.
+  By that rule frame 15 must read 1 in bit 24 and frames 16 and 17 must read 0 (outcome 100).
+  Bit 24 takes the flag alone, in the patched RTL and in the specification's mapping of Change 2.
+  On a copy outside the repository with bit 24 taking the flag ORed with the drop pulse, every offset
+  passed and the cases run still passed.
+  The RTL and the patches of Change 1 and Change 2 were left as they are, and the run stays in.
+
+  Because a run fails with no mutant on, coverage and mutants stopped with an error in every a1-function
+  run and gave no figures.
+  The a1-figures runs repeated bench, coverage and mutants on a copy of A1's design description in build/
+  that leaves out ``test=excess_clear``, only to obtain those figures.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - run
+       - bench
+       - lines
+       - branches
+       - mutants, all
+       - mutants, control
+     * - mutants-5 (base, e7e88ad)
+       - 12 of 12
+       - 99.60%
+       - 99.16%
+       - 29 of 30
+       - 18 of 20
+     * - a1-function-1 (13ac717)
+       - 11 of 12
+       - error
+       - error
+       - error
+       - error
+     * - a1-figures-1 (13ac717, 11 runs)
+       - 11 of 11
+       - 99.62%
+       - 99.22%
+       - 29 of 30
+       - 16 of 20
+     * - a1-figures-2 (6484a29, 11 runs)
+       - 11 of 11
+       - 99.62%
+       - 99.22%
+       - 29 of 30
+       - 16 of 20
+     * - a1-function-2 (6484a29)
+       - 11 of 12
+       - error
+       - error
+       - error
+       - error
+     * - a1-function-3 (38b612b)
+       - 11 of 12
+       - error
+       - error
+       - error
+       - error
+     * - a1-figures-3 (38b612b, 11 runs)
+       - 11 of 11
+       - 99.62%
+       - 99.22%
+       - 30 of 30
+       - 16 of 20
+
+  Survivor 13 of a1-figures-1 holds the hold register of cfg_sync out of its reset.
+  During a fabric reset of two cycles or more the register then loads the snapshot, which the reset has
+  already set to the defaults, so only a reset of one cycle after a queued apply shows it.
+  The run ``test=reset_fab`` now ends with two applies in consecutive cycles, a fabric reset of one cycle,
+  a core reset alone, and scenario ``empty`` run on the resent configuration without its own setup.
+  The first version of that test used the bench's fabric reset of four cycles, and the mutant survived in
+  a1-figures-2.
+  The four control survivors change nothing that a port shows.
+  The mutant of ``track_mgr.sv:206`` and that of ``frame_ctrl.sv:75`` are the two of mutants-5 in other
+  forms.
+  The divider's load in ``kalman.sv:179`` with its condition stuck at 1 only reloads the divisor during
+  update, which reads no quotient, and the next predict loads it again.
+  With ``!last_row`` stuck at 1 in ``solver.sv:263`` the root row wraps to 0 after row 63, but the results
+  pass addresses rows through the owners and the next solve clears the root row.
+  The draw held no mutant in the lines of Change 1 or Change 2.
+  Six such mutants were made by hand on copies of the patched RTL and run with the simulator, and each
+  failed a run: the saturation of the running minimum left out, the compare made greater or equal, the
+  saturation on bits 23 to 17 only, the drop pulse left unconnected, the flag not cleared by the held
+  clear, and the flag left out of the core reset (in two states from a random start).
+
+  The model tests of Change 2 were seen to fail on broken copies of the model, each test on one or more of
+  them.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - broken model
+       - tests that failed
+     * - flag at 64 detections
+       - set past the 64th detection, empty beat, excess frames, committed and replayed A1 files
+     * - an empty last beat counted
+       - empty beat, committed and replayed A1 files
+     * - excess beats taken as detections
+       - set past the 64th, empty beat, event after the clear, with BIRTH_DROP, excess frames, files left
+         out
+     * - flag in the base too
+       - base unchanged
+     * - flag not sticky
+       - sticky until a held clear, event after the clear, core reset loses a clear
+     * - clear acts when written
+       - sticky until a held clear, event after the clear, base files in A1
+     * - clear misses the flag
+       - sticky until a held clear, event after the clear, excess frames
+     * - core reset keeps the flag, or keeps a clear
+       - core reset, or core reset loses a clear
+     * - flag replaces BIRTH_DROP, or raises the error event
+       - with BIRTH_DROP, or set past the 64th detection
+     * - early end compared at equal bits
+       - chain frame in a1_workload, base files in A1, replayed A1 files
+
+  Not run: gate-level simulation and every logic, timing and layout check of revision A1.
+  The RTL used is that of commit 3eba2d4; the later re-freeze at b3c00c8 adds only a keep attribute on
+  ingress's drop flop.
