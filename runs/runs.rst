@@ -845,6 +845,9 @@ Stopped run and the gates' size (full-7)
   Two other variants on full-6's placement changed nothing: a skew limit of 15 ps for the tree builder, and
   the layout tool's own repair of the tree after it was built (no cell changed).
   The flow now sizes every register gate to ICGx3 before the tree is built.
+  A further trial on full-8's flow moved each gate whose bank was more than 8 ps late to an earlier tap of
+  the tree (69 gates), choosing taps by arrival and distance as the macro gates are hung; the largest
+  offset at the clock step came out 21.7 ps against 18.2 ps without it, so the step was not kept.
 
 
 
@@ -990,4 +993,16 @@ Revision A1 function (a1-function-1 to a1-function-3, a1-figures-1 to a1-figures
 
   After these runs the capture of Change 2 was changed to take the flag ORed with the drop pulse of the
   capture cycle, as BIRTH_DROP does (eco/change2.patch), which is the fix that the failing case points
-  to; the A1 function checks have not been run again on it.
+  to.
+  a1-function-4, the same command on commit 1e53a3f, passed every check it ran.
+
+  .. code-block:: text
+
+     PASS  bench        16 of 16 items passed, 290 s
+     PASS  coverage     3 of 3 items passed, 295 s
+     PASS  mutants      2 of 2 items passed, 936 s
+     figures: bench_frame_cycles=29299
+     SIGNOFF PARTIAL carnelian_mot_a1 (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+  Its coverage is 99.6% of lines and 99.2% of branches, and its mutants 30 of 30 and 18 of 20; the two
+  survivors (track_mgr.sv:206, frame_ctrl.sv:75) are those of the base that change nothing at the ports.
