@@ -267,7 +267,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - Every gated bank's mean clock arrival must lie within 25 ps of the free registers' mean at the slow
        corner. The clock step reports it per gate, and the focus check fails beyond it on the routed layout.
      - check-focus in the whole run
-     - gate-6 20.4 ps; full-6 30.4 ps (FAIL), after the tree was built without looking at the data paths
+     - gate-6 20.4 ps; full-6 30.4 ps (FAIL); full-8 26.3 ps (FAIL), with the register gates sized to ICGx3;
+       open
 
    * - G-03
      - Registers on port paths (detection ingress, track egress, AHB staging) would be gated, and their

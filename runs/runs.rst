@@ -251,6 +251,16 @@ corner, so they are estimates.
      - 0
      - 58,698
      - 9,105 logic, 9,609 macros
+   * - full-8
+     - second freeze (flow 663d9c2)
+     - whole sign-off, SIGNOFF FAIL
+     - +55.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 61,266
+     - 9,422 logic, 9,609 macros
 
 The RTL of commit f60676e is the frozen RTL (Carnelian-MOT specification, RTL freeze); the runs after
 full-1 change the flow, the constraints and the sign-off configuration only, and name the commit of
@@ -1006,3 +1016,33 @@ Revision A1 function (a1-function-1 to a1-function-3, a1-figures-1 to a1-figures
 
   Its coverage is 99.6% of lines and 99.2% of branches, and its mutants 30 of 30 and 18 of 20; the two
   survivors (track_mgr.sv:206, frame_ctrl.sv:75) are those of the base that change nothing at the ports.
+
+Whole sign-off with larger register gates (full-8)
+  ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 663d9c2 (the register gates sized
+  to ICGx3 before the tree), 61 minutes with revision A1's function run beside it.
+
+  .. code-block:: text
+
+     FAIL  rtl          7 of 8 items passed, 2279 s
+             fail pending/*: nothing fails under the pending row carnelian_mot:rtl: remove the row
+             note: not a full proof: 522 of 33537 compare points rest on 20000 random cycles ...
+     OPEN  faults       3 of 6 items passed, 228 s
+     SIGNOFF FAIL carnelian_mot (not signed off): 27 passed; failed: rtl; open: faults; not applicable: frozen,
+       antenna, rebuilt, levels, record
+     check-layout-figures: FAIL, build/layout/results/6_final.def: utilization 56.3% (54.5% to 56.0%), SLVT 1.4%
+     check-focus: FAIL, under the floor: core_clk gated banks; ... core_clk gated banks within 26.3 ps of the
+       free registers' mean arrival (at most 25) ...
+
+  The RTL check now reads the RTL and compares it with the netlist; it failed only on its pending row,
+  which is removed.
+  The gated banks came 18.2 ps after the free registers at the clock step and 26.3 ps after them on the
+  routed, extracted layout, so routing added about 8 ps.
+  The routed utilization rose from 55.4% (full-6) to 56.3% on the same outline: 9,422 um2 of cells against
+  9,105, with 2,600 more cells (61,266), since the larger gates and that layout's repair and hold buffering
+  added area.
+  Setup improved to +55.8 ps and hold stayed at +6.9 ps; power 31.4 mW; IR drop 1.06% and 1.56%.
+  The faults check could not judge three of its faults, because the clean runs of the focus and layout
+  figures checks failed; the other three failed their checks as planted.
+  Left for the next run: a tree that keeps the gated banks within 25 ps after routing, and the area that
+  holds the routed utilization under 56% on the frozen outline.
+
