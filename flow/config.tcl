@@ -126,6 +126,11 @@ foreach flavour $vt_flavours {
 # the platform gives M8 and M9 no resistance, which stops any analysis of the grid
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
+# estimates
+# commands that make placement and repair estimate wires as extraction will find them; the layout
+# tool's settings give them where it has such a command
+set estimate_commands {}
+
 # the layout tool's own settings, where make names them
 if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
     source $::env(LAYOUT_TOOL_SETTINGS)

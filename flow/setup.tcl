@@ -44,4 +44,7 @@ if {[regexp -line {^.*not found.*$} $sdc_messages unmatched]} {
     error "constraints: $unmatched"
 }
 source $platform_dir/setRC.tcl
+foreach command $estimate_commands {
+    {*}$command
+}
 set_dont_use $dont_use

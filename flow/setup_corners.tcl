@@ -76,5 +76,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 foreach {layer resistance} $supply_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
 }
+foreach command $estimate_commands {
+    {*}$command
+}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
