@@ -521,6 +521,8 @@ set.
 
 A fab reset alone returns the AHB-Lite registers to their defaults and clears the interrupt status.
 The tracker keeps running on the shadow configuration it holds, and no request reaches the core.
+The hold and snapshot registers return to the defaults in the first cycle of the fab reset, so a core
+reset alone after it brings the defaults into the core, whatever was applied before.
 
 Solver step schedule
 --------------------
