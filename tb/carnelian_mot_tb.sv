@@ -30,6 +30,7 @@ module carnelian_mot_tb;
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
   localparam logic [11:0] REG_GATE = 12'h020;
+  localparam logic [11:0] REG_MANAGE = 12'h024;
   localparam logic [11:0] REG_INT_ENABLE = 12'h028;
   localparam logic [11:0] REG_INT_STATUS = 12'h02C;
   localparam logic [11:0] REG_STATUS = 12'h030;
@@ -1674,6 +1675,43 @@ module carnelian_mot_tb;
     event_action[2] = ACTION_FAB_RESET_READ;
     play(0, frame_total - 1, 0, 0);
     event_count = 0;
+    if (play_abort)
+      return;
+
+    // defaults after a fabric reset of one cycle
+    // Two applies in consecutive cycles leave the applied set in the snapshot as well as in the hold
+    // register, and a fabric reset of two cycles or more would load the defaults through the snapshot
+    // too, so this reset lasts one cycle. M of 1 confirms a birth at once, so a core that came out of
+    // its own reset on this set instead of the defaults shows it in the first births of scenario empty.
+    ahb_acquire();
+    reg_write(REG_MANAGE, 32'h0000_0351);
+    write_pair(REG_CONTROL, 32'h1, REG_CONTROL, 32'h1);
+    ahb_release();
+    wait_apply("two applies before a fabric reset of one cycle");
+    ahb_acquire();
+    #(fab_period_ns * 0.36);
+    ahb_hresetn = 1'b0;
+    clear_mirror();
+    fab_step();
+    ahb_hresetn <= 1'b1;
+    check_defaults("register after a fabric reset of one cycle");
+    reg_write(REG_INT_ENABLE, 32'h3);
+    ahb_release();
+
+    // core reset alone, then a scenario on the resent defaults without its own setup
+    load_scenario("empty");
+    if (custom_config[0])
+      fail("scenario empty must run frame 0 on the default configuration");
+    core_step();
+    #(core_period_ns * 0.3);
+    core_rst_n = 1'b0;
+    core_reset_cycle = core_cycle;
+    $display("%s: core_rst_n asserted between frames after a fabric reset of one cycle", scenario);
+    check_in_core_reset();
+    fork
+      core_release();
+      play(0, frame_total - 1, 1, 1);
+    join
   endtask
 
   task automatic run_link();
