@@ -1,6 +1,6 @@
 --- a/tb/carnelian_mot_tb.sv
 +++ b/tb/carnelian_mot_tb.sv
-@@ -41,6 +41,7 @@
+@@ -42,6 +42,7 @@
    localparam logic [31:0] ID_VALUE = 32'h434D_4F54;
    localparam logic [31:0] APPLY_BUSY = 32'h0000_0300;
    localparam logic [31:0] CORE_IN_RESET = 32'h0080_0000;
@@ -8,7 +8,7 @@
  
    // frame phases for injected events
    localparam int PHASE_INGRESS = 0;
-@@ -236,6 +237,14 @@
+@@ -237,6 +238,14 @@
    int sweep_offsets [$];
    int sweep_count;
  
@@ -23,7 +23,7 @@
    // outputs as the next rising edge samples them, since they change on rising edges only
    logic         det_ready_seen;
    logic         trk_valid_seen;
-@@ -292,8 +301,8 @@
+@@ -293,8 +302,8 @@
    endfunction
  
    function automatic string status_text(input logic [31:0] value);
@@ -34,7 +34,7 @@
    endfunction
  
    task automatic finish_run();
-@@ -654,12 +663,27 @@
+@@ -655,12 +664,27 @@
        fab_step();
    endtask
  
@@ -62,7 +62,7 @@
    endtask
  
    task automatic set_interrupt_enable(input logic [31:0] value);
-@@ -893,6 +917,7 @@
+@@ -894,6 +918,7 @@
              overlapped_frames++;
          end
          beats_accepted[frame]++;
@@ -70,7 +70,7 @@
          det_valid <= 1'b0;
          if (det_random)
            det_data <= {$urandom, $urandom};
-@@ -1038,7 +1063,8 @@
+@@ -1039,7 +1064,8 @@
        match = -1;
        if (!play_overlap) begin
          match = frame;
@@ -80,7 +80,7 @@
            fail($sformatf("%s frame %0d: STATUS expected %h, got %h", scenario, frame, status_expected[frame], value));
            $display("  expected %s", status_text(status_expected[frame]));
            $display("  got      %s", status_text(value));
-@@ -1182,6 +1208,8 @@
+@@ -1183,6 +1209,8 @@
  
    // configuration and release of frames
    function automatic bit needs_idle_core(input int frame);
@@ -89,7 +89,7 @@
      if (!play_overlap)
        return 1;
      return pre_hi[frame] > pre_lo[frame] || in_hi[frame - 1] > in_lo[frame - 1];
-@@ -1395,14 +1423,12 @@
+@@ -1396,14 +1424,12 @@
        $display("%s: last word released %0d core cycles after ahb_hresetn rose, first event in INT_STATUS read %0d",
                 scenario, delay, arrival);
      end else begin
@@ -110,7 +110,7 @@
      end
      if (action != ACTION_FAB_RESET_LINK)
        check_defaults("register after ahb_hresetn");
-@@ -1432,7 +1458,11 @@
+@@ -1433,7 +1459,11 @@
        frame = event_frame[number];
        if (frame < play_first || frame > play_last)
          continue;
@@ -122,7 +122,7 @@
          hold_frame = frame;
          hold_word = trk_n[frame] > 1 ? 1 : 0;
          if (event_action[number] == ACTION_FAB_RESET_LINK)
-@@ -1463,7 +1493,7 @@
+@@ -1464,7 +1494,7 @@
    task automatic play(input int first, input int last, input bit skip_setup, input bit resend);
      for (int frame = 0; frame < MAX_FRAMES; frame++) begin
        go[frame] = 0;
@@ -131,7 +131,7 @@
        closed[frame] = 0;
        ended[frame] = 0;
        checked[frame] = 0;
-@@ -1495,6 +1525,10 @@
+@@ -1496,6 +1526,10 @@
          if (bus_random)
            bus_traffic_thread();
        end
@@ -142,44 +142,7 @@
      join
  
      if (!play_abort) begin
-@@ -1674,6 +1708,36 @@
-     event_action[2] = ACTION_FAB_RESET_READ;
-     play(0, frame_total - 1, 0, 0);
-     event_count = 0;
-+    if (play_abort)
-+      return;
-+
-+    // A fabric reset of one cycle, after an apply queued behind another, must still leave the defaults in
-+    // the hold register. A core reset alone then sends them, and a scenario that starts on the defaults
-+    // runs without its own setup.
-+    ahb_acquire();
-+    write_pair(REG_CONTROL, 32'h1, REG_CONTROL, 32'h1);
-+    ahb_release();
-+    wait_apply("two applies after the fabric resets");
-+    ahb_acquire();
-+    #(fab_period_ns * 0.36);
-+    ahb_hresetn = 1'b0;
-+    clear_mirror();
-+    fab_step();
-+    ahb_hresetn <= 1'b1;
-+    check_defaults("register after a fabric reset of one cycle");
-+    reg_write(REG_INT_ENABLE, 32'h3);
-+    ahb_release();
-+    load_scenario("empty");
-+    core_step();
-+    #(core_period_ns * 0.3);
-+    core_rst_n = 1'b0;
-+    core_reset_cycle = core_cycle;
-+    $display("%s: core_rst_n asserted between frames after a fabric reset of one cycle", scenario);
-+    check_in_core_reset();
-+    fork
-+      core_release();
-+      play(0, frame_total - 1, 1, 1);
-+    join
-   endtask
- 
-   task automatic run_link();
-@@ -1710,6 +1774,94 @@
+@@ -1748,6 +1782,94 @@
        fail($sformatf("%s has no CFG_APPLY_IN_FRAME to sweep", file_names[0]));
    endtask
  
@@ -274,7 +237,7 @@
    // plusargs
    task automatic split_names(input string text);
      int start;
-@@ -1783,6 +1935,8 @@
+@@ -1821,6 +1943,8 @@
      interrupted_play = 0;
      sweep_count = 0;
      sweep_mode = 0;
@@ -283,7 +246,7 @@
      det_random = 0;
      trk_random = 0;
      trk_sweep = 0;
-@@ -1804,11 +1958,13 @@
+@@ -1842,11 +1966,13 @@
        fab_period_ns = 2.5;
      void'($urandom(seed));
      case (test_name)
@@ -302,7 +265,7 @@
        "cfg_sweep": names = "cfg_in_frame";
        "edges": names = "limits,rows";
        "link": names = "confirm";
-@@ -1849,6 +2005,7 @@
+@@ -1887,6 +2013,7 @@
        "reset_fab": run_reset_fab();
        "cfg_sweep": run_cfg_sweep();
        "link": run_link();
