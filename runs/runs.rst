@@ -1046,3 +1046,125 @@ Whole sign-off with larger register gates (full-8)
   Left for the next run: a tree that keeps the gated banks within 25 ps after routing, and the area that
   holds the routed utilization under 56% on the frozen outline.
 
+Survivors of full-8 (mutants-6, a1-function-5)
+  full-8's mutant check left survivor 13 in the draw over all modules and survivors 92 and 95 in the
+  control draw, and proved 96 and 99 equivalent.
+  Survivor 13 holds the hold register of cfg_sync out of the fab reset (``cfg_sync.sv:135``).
+  Its gate still opens in reset, so the register loads the snapshot instead, and after a fab reset of two
+  cycles or more that is already the defaults.
+  Revision A1's bench had a test for it since a1-figures-3, and the base bench had none.
+  ``test=reset_fab`` of the base now ends with that test: MANAGE is written with M of 1, APPLY is written
+  in two consecutive cycles, ahb_hresetn is low for one cycle, core_rst_n is then asserted alone, and
+  scenario ``empty`` runs on the resent configuration without its own setup.
+  The core must come out of its reset on the defaults (Carnelian-MOT specification, Resets of one domain),
+  so the three births of frame 1 are unconfirmed, while the mutant resends the applied set and confirms
+  them at once.
+  Revision A1's bench patch no longer carries its own copy of the test.
+
+  Each mutant was made by hand on a copy of the RTL outside the repository, and the simulator ran the
+  bench's 12 runs on it and on an unchanged copy, which passed all 12.
+
+  .. code-block:: text
+
+     BENCH FAIL empty frame 1 word 0: expected 008000000000000000000000c8000064 last 0, got 00c000000000000000000000c8000064 last 0 at 66931.639 ns
+       expected x 100 y 200 vx 0 vy 0 id 0 slot 0 confirmed 0 associated 1 misses 0 none 0 last 0
+       got      x 100 y 200 vx 0 vy 0 id 0 slot 0 confirmed 1 associated 1 misses 0 none 0 last 0
+
+  .. list-table::
+     :header-rows: 1
+
+     * - mutant
+       - change made by hand
+       - in full-8
+       - bench now, on the copy
+     * - 13, ``cfg_sync.sv:135``
+       - the hold register's reset condition made false
+       - survived
+       - ``test=reset_fab`` fails (above), 11 runs pass
+     * - 92, ``track_mgr.sv:206``
+       - ``updating`` cleared in every idle cycle without predict_start, and kept on predict_start
+       - survived
+       - 12 runs pass
+     * - 95, ``frame_ctrl.sv:75``
+       - ``gate_start`` raised on predict_done in every state
+       - survived
+       - 12 runs pass
+     * - 96, ``kalman.sv:179``
+       - the divisor's gate opened at step 16 in any mode, running or not
+       - proved equivalent
+       - 12 runs pass
+     * - 99, ``solver.sv:264``
+       - the root row counted on past row 63
+       - proved equivalent
+       - 12 runs pass
+
+  Survivors 92 and 95 change nothing that a port shows.
+  ``updating`` is read only in the write state.
+  The mutant clears it in idle cycles without predict_start instead of on predict_start, and such a cycle
+  always comes between an update pass and the next predict_start, so every pass enters with the same value
+  as in the RTL (after reset both are 0).
+  ``predict_done`` is raised only by the predict pass, which frame control starts and waits for in its
+  predict state, so ``gate_start`` rises in the same cycles.
+  Both claims were proved with an open model checker on frame control and track management together,
+  with every other input free and the clock gates modelled as latches: ``gate_start`` equals the mutant's
+  in every cycle after reset, and ``updating`` equals the mutant's in every write state (PDR, 436 s).
+  Planted assertions on the same model failed within a few cycles of a frame's start, so its assumptions
+  leave the passes reachable.
+  The sign-off's proofs of 96 and 99 agree with the RTL.
+  The divisor is read only while the divider steps, and every stepping run starts with a load that writes
+  it, so a further load in update or idle changes nothing.
+  The root row is read only while its own row is searched, and moves on at the end of that search.
+  After row 63 the results pass reads rows through the owners, and the next solve sets the root row to 0
+  before its first scan.
+
+  Both runs were ``signoff run ... --only lock,design,bench,coverage,mutants -j 4``, the base on
+  signoff/carnelian_mot.toml and revision A1, after ``make a1``, on signoff/carnelian_mot_a1.toml.
+  The draw was the same as full-8's.
+
+  .. code-block:: text
+
+     PASS  bench        16 of 16 items passed, 216 s
+     PASS  coverage     3 of 3 items passed, 222 s
+     PASS  mutants      2 of 2 items passed, 729 s
+             note: survivor 92 (control): rtl/track_mgr.sv:206: u_frame_ctrl.predict_start inverted ...
+             note: survivor 95 (control): rtl/frame_ctrl.sv:75: the case match for 'if (predict_done) begin' stuck at 1 ...
+     figures: bench_frame_cycles=28940
+     SIGNOFF PARTIAL carnelian_mot (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+  .. list-table::
+     :header-rows: 1
+
+     * - run
+       - bench
+       - lines
+       - branches
+       - mutants, all
+       - mutants, control
+     * - full-8 (base)
+       - 12 of 12
+       - 99.62%
+       - 99.22%
+       - 29 of 30
+       - 18 of 20
+     * - mutants-6 (base)
+       - 12 of 12
+       - 99.62%
+       - 99.22%
+       - 30 of 30
+       - 18 of 20
+     * - a1-function-4 (A1)
+       - 12 of 12
+       - 99.6%
+       - 99.2%
+       - 30 of 30
+       - 18 of 20
+     * - a1-function-5 (A1)
+       - 12 of 12
+       - 99.62%
+       - 99.22%
+       - 30 of 30
+       - 18 of 20
+
+  The bench's runs took 30 s of simulation on the base and 42 s on revision A1, against the 40 s that the
+  sign-off advises.
+  Not run: gate-level simulation and every logic, timing and layout check.
