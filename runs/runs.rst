@@ -261,6 +261,56 @@ corner, so they are estimates.
      - 0
      - 61,266
      - 9,422 logic, 9,609 macros
+   * - closure-1
+     - full-8 placement, estimates from the rules behind it
+     - routed, no sign-off
+     - +41.4
+     - 0
+     - +8.3
+     - 0
+     -
+     - 59,222
+     - 18,790
+   * - closure-2
+     - full-8 placement, gates at their banks' centres
+     - routed, no sign-off
+     - +33.5
+     - 0
+     - +8.6
+     - 0
+     -
+     - 60,215
+     - 18,895
+   * - closure-3
+     - closure-1 and closure-2 together
+     - routed, no sign-off
+     - +29.3
+     - 0
+     - +8.8
+     - 0
+     -
+     - 58,713
+     - 18,724
+   * - closure-4
+     - commit a6116ae (estimates from the rules in every stage)
+     - routed, no sign-off
+     - +39.0
+     - 0
+     - +8.4
+     - 0
+     -
+     - 58,814
+     - 18,717
+   * - closure-5
+     - closure-4 with the gates at their banks' centres
+     - routed, no sign-off
+     - +30.1
+     - 0
+     - +7.7
+     - 0
+     -
+     - 59,309
+     - 18,768
 
 The RTL of commit f60676e is the frozen RTL (Carnelian-MOT specification, RTL freeze); the runs after
 full-1 change the flow, the constraints and the sign-off configuration only, and name the commit of
@@ -1045,4 +1095,73 @@ Whole sign-off with larger register gates (full-8)
   figures checks failed; the other three failed their checks as planted.
   Left for the next run: a tree that keeps the gated banks within 25 ps after routing, and the area that
   holds the routed utilization under 56% on the frozen outline.
+
+Estimates from the extraction rules (closure-1 to closure-5)
+  full-8 failed on two figures of its own checks: gated banks 26.3 ps after the free registers, and 56.3%
+  utilization.
+  Its clock step had put the banks within 18.2 ps, so the arrivals of the tree at the clock step and on the
+  routed, extracted layout were compared bank by bank.
+  Routing made the free registers 13.2 ps earlier and the gated ones 9.3 ps earlier on average, and the
+  solver's column banks, whose gates hang on long trunk nets, up to 16.6 ps later against the rest.
+  The tree's leaf nets matched (0.1 ps apart); the difference lay in the trunks, which the placement
+  estimate priced from set_wire_rc.
+  The layout tool can take its estimates from the kit's extraction rules instead (tools/).
+
+  Each run was taken from full-8's placement, or from the floorplan for closure-4 and closure-5, through
+  the clock tree, routing and the final stage, and then through check-focus and check-layout-figures.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - run
+       - change
+       - banks at the clock step (ps)
+       - banks routed (ps)
+       - utilization
+       - hold buffers
+     * - full-8
+       - none
+       - 18.2
+       - 26.3 (FAIL)
+       - 56.3% (FAIL)
+       - 2,098
+     * - closure-1
+       - estimates from the rules from the clock step on
+       - 17.7
+       - 19.1
+       - 55.6%
+       - 1,450
+     * - closure-2
+       - each register gate moved to the centre of its bank before the tree
+       - 24.8
+       - 25.7 (FAIL)
+       - 55.9%
+       - 1,649
+     * - closure-3
+       - both
+       - 19.6
+       - 19.7
+       - 55.4%
+       - 1,613
+     * - closure-4
+       - estimates from the rules in every stage, from the floorplan
+       - 19.8
+       - 17.6
+       - 55.4%
+       - 1,706
+     * - closure-5
+       - closure-4 with the gates moved
+       - 27.0
+       - 28.2 (FAIL)
+       - 55.6%
+       - 2,234
+
+  With the rules, the routed offset of each bank came within 1.3 ps of its clock-step value on average
+  (standard deviation 1.9 ps, against 4.4 and 4.3 ps in full-8), and repair added about 240 um2 less, most
+  of it in hold and rebuffering cells.
+  Moving the gates to their banks' centres saved some area on full-8's placement but put banks later on a
+  fresh one (closure-5), so it was not kept.
+  A repair of the routed tree by the layout tool (on full-8's routed database) kept nothing for core_clk and
+  left the banks at 26.3 ps.
+  The flow now estimates from the rules in every stage (commit a6116ae, the layout of closure-4).
 
