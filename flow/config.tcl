@@ -68,6 +68,9 @@ set spare_reach 25.0
 # clock gates the tree and hold buffers grow more, and a layout that grew 11.5% left 1.98% at 10%
 set post_place_growth 0.15
 
+# hooks of revision A1: tie cells that hold nets of the metal-only changes low in the base
+set eco_hooks {u_solver/u_abandon_tie/u_tie}
+
 # placement
 set place_density 0.62
 

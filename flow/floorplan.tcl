@@ -232,5 +232,31 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 source [file join [file dirname [info script]] scan_swap.tcl]
 
+# hooks of the metal-only respin
+# each hook's tie cell, its net and every gate on that net keep their form: repair would otherwise fold
+# the constant into the gates, and revision A1 would reconnect a net with fewer loads than the RTL gives it
+foreach name $eco_hooks {
+    set tie [$block findInst $name]
+    if {$tie eq "NULL"} {
+        error "floorplan: no hook cell $name"
+    }
+    $tie setDoNotTouch 1
+    foreach iterm [$tie getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        $net setDoNotTouch 1
+        set loads 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                [$load getInst] setDoNotTouch 1
+                incr loads
+            }
+        }
+        puts "floorplan: hook [$net getName] kept with $loads loads"
+    }
+}
+
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def
