@@ -205,7 +205,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        mutants
      - full-6: 7,627 of 10,636 flops (71.7%) behind 218 gates, 16 to 256 flops a gate; the workload's
        power 31.3 mW against 41.2 mW in full-5; four-state reset, scan shift and mutants pass. full-9:
-       gated banks within 17.6 ps of the free registers (26.3 ps in full-8), power 31.3 mW, SIGNOFF PASS
+       gated banks within 17.6 ps of the free registers (26.3 ps in full-8), power 31.3 mW, SIGNOFF PASS;
+       full-10 24.3 ps, 31.1 mW, SIGNOFF PASS
 
    * - R-02
      - Births, Q and R are diagonal and isotropic, so the x-y covariance terms and the gate's m_xy products
@@ -240,7 +241,7 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - The routed utilization must lie between 54.5% and 56% (specification, Floorplan).
      - check-layout-figures, and its fault with a row at twice the core's height
      - the fault reads 27.6% and fails; full-6's layout reads 55.4% and passes; full-8 56.3% (FAIL);
-       full-9 55.4% (PASS)
+       full-9 55.4% (PASS); full-10 55.1% (PASS)
 
    * - R-05
      - The run records give WNS, TNS and hold, but not which paths they are, so what limits the clock and
@@ -270,7 +271,7 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        corner. The clock step reports it per gate, and the focus check fails beyond it on the routed layout.
      - check-focus in the whole run
      - gate-6 20.4 ps; full-6 30.4 ps (FAIL); full-8 26.3 ps (FAIL), with the register gates sized to ICGx3;
-       full-9 17.6 ps (PASS), with wire estimates from the extraction rules
+       full-9 17.6 ps (PASS), with wire estimates from the extraction rules; full-10 24.3 ps (PASS)
 
    * - G-03
      - Registers on port paths (detection ingress, track egress, AHB staging) would be gated, and their

@@ -1,15 +1,15 @@
 name,figure,value
 carnelian_mot,bench_frame_cycles,28940
-carnelian_mot,cell_area_um2,9107.82
+carnelian_mot,cell_area_um2,8982.45
 carnelian_mot,core_area_um2,34020.1
 carnelian_mot,die_area_um2,35676.6
 carnelian_mot,excepted_endpoints,2804
 carnelian_mot,exceptions,25
-carnelian_mot,hold_slack_ns,0.008364
+carnelian_mot,hold_slack_ns,0.006479
 carnelian_mot,max_delays_ns,3.611
 carnelian_mot,period_ns,1.111
-carnelian_mot,power_mw,31.3032
-carnelian_mot,setup_slack_ns,0.045075
+carnelian_mot,power_mw,31.1473
+carnelian_mot,setup_slack_ns,0.056763
 carnelian_mot,synth_cells,51273
 carnelian_mot,timed_endpoints,46465
-carnelian_mot,wire_length_um,604984
+carnelian_mot,wire_length_um,611985
