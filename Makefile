@@ -418,3 +418,6 @@ check-layout-figures-large:
 	@mkdir -p $(CHECKS_DIR)/figures_large
 	@tests/faults/wide_core.sh $(FIGURES_DEF) $(CHECKS_DIR)/figures_large/layout.def
 	$(call layout_figures,$(CHECKS_DIR)/figures_large/layout.def,$(CHECKS_DIR)/figures_large)
+
+# revision A1: layout, hand-off views, sign-off and own checks
+include eco/a1.mk

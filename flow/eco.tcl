@@ -197,12 +197,33 @@ proc connect_change {label change chosen} {
         }
         [$inst findITerm Y] connect $net_of($name)
         lappend touched $net_of($name)
+    }
+
+    # each gate with the distance to the farthest driver of its inputs
+    foreach gate $change {
+        lassign $gate name type pins
+        set inst [dict get $chosen $name]
         regexp {^spare_(\d+)_} [$inst getName] -> cluster
         lassign [centre $inst] x y
-        note [format "%s %-14s %-12s %-24s cluster %3s at (%.1f, %.1f)" $label $name $type [$inst getName] \
-            $cluster [microns $x] [microns $y]]
+        set farthest 0.0
+        foreach {pin source} $pins {
+            set farthest [expr {max($farthest, [driver_distance $net_of($source) $inst])}]
+        }
+        note [format "%s %-14s %-12s %-24s cluster %3s at (%.1f, %.1f), farthest input driver %.1f um" $label \
+            $name $type [$inst getName] $cluster [microns $x] [microns $y] $farthest]
     }
     return [lsort -unique $touched]
+}
+
+proc driver_distance {net inst} {
+    lassign [centre $inst] x y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [centre [$iterm getInst]] driver_x driver_y
+            return [microns [expr {hypot($driver_x - $x, $driver_y - $y)}]]
+        }
+    }
+    return 0.0
 }
 
 # Change 1 takes over the hook net from its tie cell; its gates come from the clusters by the running
@@ -324,6 +345,30 @@ if {$stage eq "route"} {
     write_db $results/6_final.odb
     write_def $results/6_final.def
     write_verilog -remove_cells [concat $tap_master $filler_cells] $results/6_final.v
+    foreach {mode file} $mode_constraints {
+        write_sdc -mode $mode $results/6_final_$mode.sdc
+    }
+
+    # routed length of each change's nets
+    foreach {label touched} [list change1 $touched1 change2 $touched2] {
+        set total 0
+        set longest 0
+        set longest_net ""
+        foreach net [lsort -unique $touched] {
+            if {![string match eco_* [$net getName]] || [$net getWire] eq "NULL"} {
+                continue
+            }
+            set length [[$net getWire] getLength]
+            set total [expr {$total + $length}]
+            if {$length > $longest} {
+                set longest $length
+                set longest_net [$net getName]
+            }
+        }
+        note [format "%s: new nets routed %.1f um in all, longest %s %.1f um" $label [microns $total] \
+            $longest_net [microns $longest]]
+    }
+
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $results/6_final.spef
     read_spef $results/6_final.spef
