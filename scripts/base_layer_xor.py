@@ -2,6 +2,10 @@
 
 The base layers are every layer below M1: they make the cells, and a metal-only change must leave them
 exactly as they are. The report names each layer with the area of its difference.
+
+M1 is reported but not judged. It is the first metal mask, which a metal-only change may redraw: the
+ECO's routes start on M2 and reach the spare cells' pins through V1, but the router may add M1 shapes
+for pin access. Revision A1 on full-8 left M1 identical and changed V1 and the layers above it.
 """
 
 import argparse
@@ -29,12 +33,12 @@ BASE_LAYERS = {
     100: "boundary",
     110: "SRAM VT",
 }
+REPORTED_LAYERS = {19: "M1"}
 
 
-def flat_region(layout, top, layer_index):
-    region = db.Region(top.begin_shapes_rec(layer_index))
-    region.merge()
-    return region
+# both layouts share one store, so the XOR is taken cell by cell where their hierarchies agree
+def layer_region(store, top, layer_index):
+    return db.Region(top.begin_shapes_rec(layer_index), store)
 
 
 def main():
@@ -42,6 +46,7 @@ def main():
     parser.add_argument("base")
     parser.add_argument("revised")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
     layouts = []
@@ -57,28 +62,39 @@ def main():
 
     # every datatype of each base layer that either file holds
     pairs = set()
+    reported = set()
     for layout in layouts:
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             if info.layer in BASE_LAYERS:
                 pairs.add((info.layer, info.datatype))
+            elif info.layer in REPORTED_LAYERS:
+                reported.add((info.layer, info.datatype))
     if not pairs:
         sys.exit("base layer xor: neither file holds a base layer")
+    if base.dbu != revised.dbu:
+        sys.exit(f"base layer xor: database units differ ({base.dbu} and {revised.dbu})")
 
+    store = db.DeepShapeStore()
+    store.threads = arguments.threads
     lines = [f"base {arguments.base}", f"revised {arguments.revised}"]
     differing = 0
-    for layer, datatype in sorted(pairs):
+    for layer, datatype in sorted(pairs) + sorted(reported):
         regions = []
         for layout, top in ((base, base_top), (revised, revised_top)):
             index = layout.find_layer(layer, datatype)
-            regions.append(db.Region() if index is None else flat_region(layout, top, index))
+            regions.append(db.Region() if index is None else layer_region(store, top, index))
         difference = regions[0] ^ regions[1]
         area = difference.area() * base.dbu * base.dbu
         shapes = regions[0].count()
         verdict = "identical" if difference.is_empty() else "DIFFERENT"
-        if not difference.is_empty():
-            differing += 1
-        lines.append(f"{layer}/{datatype} {BASE_LAYERS[layer]}: {shapes} shapes, xor area {area:.6f} um2, {verdict}")
+        if layer in REPORTED_LAYERS:
+            name = f"{REPORTED_LAYERS[layer]} (not judged)"
+        else:
+            name = BASE_LAYERS[layer]
+            if not difference.is_empty():
+                differing += 1
+        lines.append(f"{layer}/{datatype} {name}: {shapes} shapes, xor area {area:.6f} um2, {verdict}")
 
     if differing:
         summary = f"FAIL {differing} of {len(pairs)} base layers differ"
@@ -87,7 +103,7 @@ def main():
     lines.append(summary)
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"base layer xor: {summary} ({arguments.report})")
+    print(f"{summary} ({arguments.report})")
     return 1 if differing else 0
 
 
