@@ -7,7 +7,7 @@ A1_VIEWS = $(A1_LAYOUT_DIR)/views
 
 .PHONY: a1-layout a1-gds a1-views a1-synth signoff-a1 signoff-a1-power a1-checks check-eco-gates \
 	check-eco-gates-bad check-base-layers check-base-layers-bad check-equivalence-a1 check-equivalence-a1-bad \
-	check-scan-a1
+	check-scan-a1 check-scan-a1-bad
 
 a1-layout: $(A1_VIEWS)/$(TOP).lef
 a1-gds: $(A1_RESULTS)/6_final.gds
@@ -57,3 +57,110 @@ define a1_spare_map
 		$(LAYOUT_RUN) scripts/spare_map.tcl > $(A1_LOGS)/spare_map_$(2).log 2>&1 \
 		|| { tail -n 20 $(A1_LOGS)/spare_map_$(2).log; exit 1; }
 endef
+
+# revision A1's RTL as a file list, and its synthesis, which sign-off proves the routed netlist against
+A1_FILES = $(A1_DIR)/files.f
+A1_SYNTH_DIR = $(A1_DIR)/synth
+
+$(A1_FILES): $(A1_DIR)/rtl.stamp rtl/files.f
+	sed 's|^rtl/|$(A1_DIR)/rtl/|' rtl/files.f > $@
+
+a1-synth: $(A1_FILES)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(A1_SYNTH_DIR) SYNTH_FILES=$(A1_FILES)
+
+# sign-off of revision A1 on the existing base layout, then its own checks
+# its feed points are the base's, since the outline is the same
+SIGNOFF_A1_CONFIG = signoff/carnelian_mot_a1.toml
+SIGNOFF_JOBS ?= 8
+
+signoff-a1-power: $(LAYOUT_RESULTS)/2_power.odb
+	tclsh flow/power_sources.tcl $(SIGNOFF_A1_CONFIG) $(LAYOUT_RESULTS)/power_sources.toml
+
+signoff-a1: a1 a1-layout a1-synth signoff-a1-power
+	status=0; signoff run $(SIGNOFF_A1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) a1-checks || status=1; \
+	exit $$status
+
+# the checks read built files and have no prerequisites, so that sign-off's faults run them on a copy
+# without building the layout again
+A1_CHECKS = $(A1_DIR)/checks
+
+a1-checks:
+	@status=0; \
+	for check in check-eco-gates check-base-layers check-equivalence-a1 check-scan-a1; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	grep -h ': worst path' $(A1_REPORTS)/eco.log || status=1; \
+	exit $$status
+
+# gates of each change, from the routed netlists of both revisions and the ECO's log
+# at most 30 gates a change (specification, Planned metal-only changes)
+ECO_GATE_LIMIT = 30
+CELL_LEFS = $(filter-out %tech_1x_201209.lef,$(SYNTH_LEFS))
+
+# $(call eco_gates,NETLIST,FOLDER)
+define eco_gates
+	@mkdir -p $(2)
+	@tclsh scripts/eco_gates.tcl $(ECO_GATE_LIMIT) $(A1_REPORTS)/eco.log $(LAYOUT_RESULTS)/6_final.v $(1) \
+		$(CELL_LEFS) > $(2)/gates.log 2>&1; echo "exit status $$?" >> $(2)/gates.log
+	@scripts/check_verdict.sh check-eco-gates "$(1)=$(2)/gates.log"
+endef
+
+check-eco-gates:
+	$(call eco_gates,$(A1_RESULTS)/6_final.v,$(A1_CHECKS)/gates)
+
+# a NAND2 of the solver takes an input from Change 1
+check-eco-gates-bad:
+	@mkdir -p $(A1_CHECKS)/gates_bad
+	@tests/faults/reuse_base_gate.sh $(A1_RESULTS)/6_final.v $(A1_CHECKS)/gates_bad/netlist.v
+	$(call eco_gates,$(A1_CHECKS)/gates_bad/netlist.v,$(A1_CHECKS)/gates_bad)
+
+# base layers of both revisions' GDS: $(call base_layers,GDS,FOLDER)
+define base_layers
+	@mkdir -p $(2)
+	@$(PYTHON_EXE) scripts/base_layer_xor.py $(LAYOUT_RESULTS)/6_final.gds $(1) --report $(2)/xor.txt \
+		--threads $(THREADS) > $(2)/xor.log 2>&1; echo "exit status $$?" >> $(2)/xor.log
+	@scripts/check_verdict.sh check-base-layers "$(1)=$(2)/xor.log"
+endef
+
+check-base-layers:
+	$(call base_layers,$(A1_RESULTS)/6_final.gds,$(A1_CHECKS)/base_layers)
+
+# one NAND2 moved by a gate pitch
+check-base-layers-bad:
+	@mkdir -p $(A1_CHECKS)/base_layers_bad
+	@$(PYTHON_EXE) tests/faults/move_cell.py $(A1_RESULTS)/6_final.gds $(A1_CHECKS)/base_layers_bad/layout.gds \
+		> $(A1_CHECKS)/base_layers_bad/move.log
+	$(call base_layers,$(A1_CHECKS)/base_layers_bad/layout.gds,$(A1_CHECKS)/base_layers_bad)
+
+# the routed netlist against revision A1's RTL, with the base's synthesis stages as hints:
+# $(call a1_equivalence,NETLIST,FOLDER)
+define a1_equivalence
+	@mkdir -p $(2)
+	@if $(MAKE) --no-print-directory equivalence-run SYNTH_FILES=$(A1_FILES) EQUIV_NETLIST=$(1) EQUIV_OUT=$(2)/run \
+			> $(2)/check.log 2>&1; then \
+		echo "check-equivalence-a1: PASS, $(1) proved equal to revision A1's RTL with scan_en = 0 ($(2)/check.log)"; \
+	else \
+		echo "check-equivalence-a1: FAIL, $(1) not proved equal to revision A1's RTL ($(2)/check.log)"; exit 1; \
+	fi
+endef
+
+check-equivalence-a1: $(A1_FILES)
+	$(call a1_equivalence,$(A1_RESULTS)/6_final.v,$(A1_CHECKS)/equivalence)
+
+# the first NAND2 of Change 1 made an AND2
+check-equivalence-a1-bad: $(A1_FILES)
+	@mkdir -p $(A1_CHECKS)/equivalence_bad
+	@tests/faults/swap_eco_gate.sh $(A1_RESULTS)/6_final.v $(A1_REPORTS)/eco.log \
+		$(A1_CHECKS)/equivalence_bad/netlist.v
+	$(call a1_equivalence,$(A1_CHECKS)/equivalence_bad/netlist.v,$(A1_CHECKS)/equivalence_bad)
+
+# scan shift through the base's chains on revision A1's netlist
+check-scan-a1: $(CELL_SHIM)
+	$(call scan_shift,$(A1_RESULTS)/6_final.v,$(A1_CHECKS)/scan)
+
+# one scan input of revision A1's netlist left open
+check-scan-a1-bad: $(CELL_SHIM)
+	@mkdir -p $(A1_CHECKS)/scan_bad
+	@tests/faults/open_scan_input.sh $(A1_RESULTS)/6_final.v $(A1_CHECKS)/scan_bad/netlist.v
+	$(call scan_shift,$(A1_CHECKS)/scan_bad/netlist.v,$(A1_CHECKS)/scan_bad)
