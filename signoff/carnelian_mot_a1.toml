@@ -2,6 +2,34 @@ include = "signoff/carnelian_mot.limits.toml"
 design = "build/a1/design.json"
 patience = 3
 
+# revision A1's layout is the routed base with spare cells rewired by the ECO; the synthesized netlist is
+# revision A1's RTL synthesized afresh, against which the routed netlist is proved
+[files]
+synth = "build/a1/synth/carnelian_mot.v"
+def = "build/a1/layout/results/6_final.def"
+gds = "build/a1/layout/results/6_final.gds"
+
+# a metal-only change: every cell, its place and the layers below M1 stay as the base has them
+[frozen]
+start = "build/layout/results/6_final.def"
+keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -68,3 +96,147 @@ reason = "the hold register changes only while no request is outstanding, and th
 scheme = "qualified"
 from = ["u_status_sync.word", "u_status_sync.word_reserved", "u_status_sync.word_error"]
 reason = "the core holds the captured status word, EXCESS_DROP in bit 24 of its reserved part included, until the fab side acknowledges it, and the fab side takes it only on the synchronized request toggle"
+
+# the project's own checks of revision A1, each with a fault that it must catch
+[[fault]]
+name = "reuse_base_gate"
+build = "tests/faults/reuse_base_gate.sh build/a1/layout/results/6_final.v build/a1/layout/results/6_final.v"
+command = "make check-eco-gates"
+says = "check-eco-gates: FAIL"
+needs = ["build/a1/layout/results/6_final.v", "build/a1/layout/reports/eco.log", "build/layout/results/6_final.v"]
+
+[[fault]]
+name = "move_cell"
+build = "python3 tests/faults/move_cell.py build/a1/layout/results/6_final.gds build/a1/layout/results/6_final.gds"
+command = "make check-base-layers"
+says = "check-base-layers: FAIL"
+needs = ["build/a1/layout/results/6_final.gds", "build/layout/results/6_final.gds"]
+
+[[fault]]
+name = "swap_eco_gate"
+build = "tests/faults/swap_eco_gate.sh build/a1/layout/results/6_final.v build/a1/layout/reports/eco.log build/a1/layout/results/6_final.v"
+command = "make check-equivalence-a1"
+says = "check-equivalence-a1: FAIL"
+needs = ["build/a1/layout/results/6_final.v", "build/a1/layout/reports/eco.log", "build/synth/carnelian_mot.v"]
+
+[[fault]]
+name = "open_scan_input"
+build = "tests/faults/open_scan_input.sh build/a1/layout/results/6_final.v build/a1/layout/results/6_final.v"
+command = "make check-scan-a1"
+says = "check-scan: FAIL"
+needs = ["build/a1/layout/results/6_final.v", "build/layout/reports/scan_chains.txt"]
+
+[power.sources]
+VDD = [
+    ["M9", 18.027, 19.060],
+    ["M9", 18.027, 25.060],
+    ["M9", 18.027, 31.060],
+    ["M9", 18.027, 69.060],
+    ["M9", 18.027, 75.060],
+    ["M9", 18.027, 81.060],
+    ["M9", 18.027, 119.060],
+    ["M9", 18.027, 125.060],
+    ["M9", 18.027, 131.060],
+    ["M9", 68.027, 19.060],
+    ["M9", 68.027, 25.060],
+    ["M9", 68.027, 31.060],
+    ["M9", 68.027, 69.060],
+    ["M9", 68.027, 75.060],
+    ["M9", 68.027, 81.060],
+    ["M9", 68.027, 119.060],
+    ["M9", 68.027, 125.060],
+    ["M9", 68.027, 131.060],
+    ["M9", 118.027, 19.060],
+    ["M9", 118.027, 25.060],
+    ["M9", 118.027, 31.060],
+    ["M9", 118.027, 69.060],
+    ["M9", 118.027, 75.060],
+    ["M9", 118.027, 81.060],
+    ["M9", 118.027, 119.060],
+    ["M9", 118.027, 125.060],
+    ["M9", 118.027, 131.060],
+    ["M9", 168.027, 19.060],
+    ["M9", 168.027, 25.060],
+    ["M9", 168.027, 31.060],
+    ["M9", 168.027, 69.060],
+    ["M9", 168.027, 75.060],
+    ["M9", 168.027, 81.060],
+    ["M9", 168.027, 119.060],
+    ["M9", 168.027, 125.060],
+    ["M9", 168.027, 131.060],
+    ["M9", 218.027, 19.060],
+    ["M9", 218.027, 25.060],
+    ["M9", 218.027, 31.060],
+    ["M9", 218.027, 69.060],
+    ["M9", 218.027, 75.060],
+    ["M9", 218.027, 81.060],
+    ["M9", 218.027, 119.060],
+    ["M9", 218.027, 125.060],
+    ["M9", 218.027, 131.060],
+]
+VSS = [
+    ["M9", 49.277, 6.060],
+    ["M9", 36.777, 6.060],
+    ["M9", 49.277, 44.060],
+    ["M9", 49.277, 50.060],
+    ["M9", 49.277, 56.060],
+    ["M9", 36.777, 44.060],
+    ["M9", 36.777, 50.060],
+    ["M9", 36.777, 56.060],
+    ["M9", 49.277, 94.060],
+    ["M9", 49.277, 100.060],
+    ["M9", 49.277, 106.060],
+    ["M9", 36.777, 94.060],
+    ["M9", 36.777, 100.060],
+    ["M9", 36.777, 106.060],
+    ["M9", 49.277, 144.060],
+    ["M9", 36.777, 144.060],
+    ["M9", 99.277, 6.060],
+    ["M9", 86.777, 6.060],
+    ["M9", 99.277, 44.060],
+    ["M9", 99.277, 50.060],
+    ["M9", 99.277, 56.060],
+    ["M9", 86.777, 44.060],
+    ["M9", 86.777, 50.060],
+    ["M9", 86.777, 56.060],
+    ["M9", 99.277, 94.060],
+    ["M9", 99.277, 100.060],
+    ["M9", 99.277, 106.060],
+    ["M9", 86.777, 94.060],
+    ["M9", 86.777, 100.060],
+    ["M9", 86.777, 106.060],
+    ["M9", 99.277, 144.060],
+    ["M9", 86.777, 144.060],
+    ["M9", 149.277, 6.060],
+    ["M9", 136.777, 6.060],
+    ["M9", 149.277, 44.060],
+    ["M9", 149.277, 50.060],
+    ["M9", 149.277, 56.060],
+    ["M9", 136.777, 44.060],
+    ["M9", 136.777, 50.060],
+    ["M9", 136.777, 56.060],
+    ["M9", 149.277, 94.060],
+    ["M9", 149.277, 100.060],
+    ["M9", 149.277, 106.060],
+    ["M9", 136.777, 94.060],
+    ["M9", 136.777, 100.060],
+    ["M9", 136.777, 106.060],
+    ["M9", 149.277, 144.060],
+    ["M9", 136.777, 144.060],
+    ["M9", 199.277, 6.060],
+    ["M9", 186.777, 6.060],
+    ["M9", 199.277, 44.060],
+    ["M9", 199.277, 50.060],
+    ["M9", 199.277, 56.060],
+    ["M9", 186.777, 44.060],
+    ["M9", 186.777, 50.060],
+    ["M9", 186.777, 56.060],
+    ["M9", 199.277, 94.060],
+    ["M9", 199.277, 100.060],
+    ["M9", 199.277, 106.060],
+    ["M9", 186.777, 94.060],
+    ["M9", 186.777, 100.060],
+    ["M9", 186.777, 106.060],
+    ["M9", 199.277, 144.060],
+    ["M9", 186.777, 144.060],
+]
