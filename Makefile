@@ -168,7 +168,8 @@ signoff-power: $(LAYOUT_RESULTS)/2_power.odb
 signoff-quick: final gds signoff-power
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/quick
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv; the project's own checks run whatever the verdict
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; the project's own checks run whatever the verdict, and
+# revision A1 follows on the base's layout
 SIGNOFF_FLAGS ?=
 signoff: final gds views signoff-power
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
@@ -176,6 +177,7 @@ signoff: final gds views signoff-power
 	$(MAKE) check-focus || status=1; \
 	$(MAKE) check-equivalence-final || status=1; \
 	$(MAKE) path-record || status=1; \
+	$(MAKE) signoff-a1 || status=1; \
 	exit $$status
 
 # worst paths and hold buffers of the routed layout for the run record, one corner and mode a session:
