@@ -35,6 +35,20 @@ Hand-off views
 The SRAMs' timing and power rest on one typical abstract view used at every corner, so figures that
 involve them are estimates.
 
+Revision A1
+~~~~~~~~~~~
+
+Revision A1 is the metal-only respin of the same outline, pins and cells (Carnelian-MOT specification,
+Planned metal-only changes).
+``make a1-layout`` writes its views to ``build/a1/layout/views`` under the same names as the base's.
+The LEF keeps the base's outline and pins, and its obstructions follow the new wires.
+The netlist, the parasitics and the timing models are written from revision A1's layout, and the scan
+chain list is the base's, because no cell or scan connection moves.
+Its spare-cell map lists every spare of both revisions with its master, cluster, place and state in each
+revision (free, tie, or the change that took it).
+The base layers of the two GDS (every layer below M1) are compared by ``make check-base-layers`` and must
+be identical.
+
 Clocks and resets
 -----------------
 
