@@ -7,7 +7,7 @@ A1_VIEWS = $(A1_LAYOUT_DIR)/views
 
 .PHONY: a1-layout a1-gds a1-views a1-synth signoff-a1 signoff-a1-power a1-checks check-eco-gates \
 	check-eco-gates-bad check-base-layers check-base-layers-bad check-equivalence-a1 check-equivalence-a1-bad \
-	check-scan-a1 check-scan-a1-bad
+	check-scan-a1 check-scan-a1-bad check-eco-hooks check-eco-hooks-bad
 
 a1-layout: $(A1_VIEWS)/$(TOP).lef
 a1-gds: $(A1_RESULTS)/6_final.gds
@@ -87,7 +87,7 @@ A1_CHECKS = $(A1_DIR)/checks
 
 a1-checks:
 	@status=0; \
-	for check in check-eco-gates check-base-layers check-equivalence-a1 check-scan-a1; do \
+	for check in check-eco-hooks check-eco-gates check-base-layers check-equivalence-a1 check-scan-a1; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	grep -h ': worst path' $(A1_REPORTS)/eco.log || status=1; \
@@ -114,6 +114,23 @@ check-eco-gates-bad:
 	@mkdir -p $(A1_CHECKS)/gates_bad
 	@tests/faults/reuse_base_gate.sh $(A1_RESULTS)/6_final.v $(A1_CHECKS)/gates_bad/netlist.v
 	$(call eco_gates,$(A1_CHECKS)/gates_bad/netlist.v,$(A1_CHECKS)/gates_bad)
+
+# the hooks that synthesis gave the changes, each with all its loads on the routed base:
+# $(call eco_hooks,NETLIST,FOLDER)
+define eco_hooks
+	@mkdir -p $(2)
+	@tclsh scripts/eco_hooks.tcl $(SYNTH_NETLIST) $(1) > $(2)/hooks.log 2>&1; echo "exit status $$?" >> $(2)/hooks.log
+	@scripts/check_verdict.sh check-eco-hooks "$(1)=$(2)/hooks.log"
+endef
+
+check-eco-hooks:
+	$(call eco_hooks,$(LAYOUT_RESULTS)/6_final.v,$(A1_CHECKS)/hooks)
+
+# one load of the hook on a net of its own
+check-eco-hooks-bad:
+	@mkdir -p $(A1_CHECKS)/hooks_bad
+	@tests/faults/detach_hook_load.sh $(LAYOUT_RESULTS)/6_final.v $(A1_CHECKS)/hooks_bad/netlist.v
+	$(call eco_hooks,$(A1_CHECKS)/hooks_bad/netlist.v,$(A1_CHECKS)/hooks_bad)
 
 # base layers of both revisions' GDS: $(call base_layers,GDS,FOLDER)
 define base_layers

@@ -99,6 +99,13 @@ reason = "the core holds the captured status word, EXCESS_DROP in bit 24 of its 
 
 # the project's own checks of revision A1, each with a fault that it must catch
 [[fault]]
+name = "detach_hook_load"
+build = "tests/faults/detach_hook_load.sh build/layout/results/6_final.v build/layout/results/6_final.v"
+command = "make check-eco-hooks"
+says = "check-eco-hooks: FAIL"
+needs = ["build/layout/results/6_final.v", "build/synth/carnelian_mot.v"]
+
+[[fault]]
 name = "reuse_base_gate"
 build = "tests/faults/reuse_base_gate.sh build/a1/layout/results/6_final.v build/a1/layout/results/6_final.v"
 command = "make check-eco-gates"
