@@ -78,13 +78,15 @@ if {$hook_tie eq "NULL"} {
     error "eco: no abandon hook in the base"
 }
 set net_of(abandon) [[$hook_tie findITerm L] getNet]
+# the base may hold the hook net from repair by dont-touch, which would bar this edit too
+$net_of(abandon) setDoNotTouch 0
 
 # Change 1: fire when bits 15 to 8 of the saturated running minimum exceed the non-assignment cost
 # greater is the compare of bits 15 to 8, built from bit 8 upwards; high is bits 23 to 16 not all 0,
 # and below_ff is a cost other than 0xFF. An AO22 with its inputs paired is an OR, and one with a
 # pair left on the tie is an AND.
 set change1 {}
-lappend change1 [list greater0 AO22x1 {A1 m_t8 A2 n_n0}]
+lappend change1 [list greater0 AO22x1 {A1 m_t8 A2 n_n0 B1 hook_low B2 hook_low}]
 for {set i 1} {$i <= 7} {incr i} {
     set k [expr {8 + $i}]
     lappend change1 [list equal$i XNOR2x1 [list A m_n$k B n_n$i]]
@@ -247,7 +249,11 @@ proc centre_of_flops {pattern} {
 }
 set target [centre_of_flops u_solver/column_minimum*]
 set chosen1 [take_spares $change1 $target]
+# the hook's tie cell, freed from the hook net, holds the unused pair of the first compare gate low, so
+# that it stays connected and the netlist keeps every cell of the base
 [$hook_tie findITerm L] disconnect
+set net_of(hook_low) [odb::dbNet_create $block eco_change1_hook_low]
+[$hook_tie findITerm L] connect $net_of(hook_low)
 set touched1 [connect_change change1 $change1 $chosen1]
 
 set clusters1 {}

@@ -107,7 +107,7 @@ dict for {name cell} $base {
 # rewired cells
 # a spare is taken when it was free in the base (a gate with every input and a flop with D on its
 # cluster's tie net, a gate with no load); any other cell may change only where the base held an input
-# on a tie net or a tie cell drove the net that it lets go
+# on a tie net, and a tie cell may drive other loads
 set spares {}
 foreach name $changed {
     lassign [dict get $base $name] master base_pins
@@ -135,7 +135,7 @@ foreach name $changed {
         if {$before eq $after} {
             continue
         }
-        if {[string match TIE* $master] && $after eq ""} {
+        if {[string match TIE* $master]} {
             continue
         }
         if {![is_output $master $pin] && [dict exists $tie_nets $before]} {
