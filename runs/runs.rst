@@ -261,6 +261,16 @@ corner, so they are estimates.
      - 0
      - 61,266
      - 9,422 logic, 9,609 macros
+   * - a1-signoff-1
+     - revision A1 on full-8's layout (commit d51853d)
+     - ECO route and whole sign-off, SIGNOFF FAIL
+     - +55.8
+     - 0
+     - +6.9 (FF)
+     -
+     - 0
+     - 61,256
+     - 9,422 logic, 9,609 macros
 
 The RTL of commit f60676e is the frozen RTL (Carnelian-MOT specification, RTL freeze); the runs after
 full-1 change the flow, the constraints and the sign-off configuration only, and name the commit of
@@ -1046,3 +1056,70 @@ Whole sign-off with larger register gates (full-8)
   Left for the next run: a tree that keeps the gated banks within 25 ps after routing, and the area that
   holds the routed utilization under 56% on the frozen outline.
 
+
+Revision A1 on full-8 (a1-layout-1, a1-signoff-1, a1-faults-1)
+  ``make a1-layout`` ran the ECO script's route stage on a copy of full-8's routed database in 25 s:
+  74 nets were routed again with no router violation, and the GDS and hand-off views followed in 40 s.
+
+  .. code-block:: text
+
+     change1 greater0       AO22x1       spare_49_ao22x1_0        cluster  49 at (104.8, 75.2), farthest input driver 56.8 um
+     change1 below_nor2_0   NOR2x1       spare_49_nor2x1_2        cluster  49 at (108.3, 75.2), farthest input driver 60.5 um
+     change1: 30 gates in clusters 9, 49, 63 nets touched
+     change2 flag           SDFHx1_ASAP7_75t_L spare_11_flop1           cluster  11 at (68.6, 135.1), 14.1 um from the capture flop
+     change2: 4 gates and 1 flop in clusters 11, 10 nets touched
+     change1: new nets routed 358.5 um in all, longest eco_change1_below_nor2_3 47.3 um
+     change2: new nets routed 24.3 um in all, longest eco_change2_bit24 18.3 um
+     change1: worst path through abandon +279.8 ps at func_slow, extracted parasitics
+
+  Change 1's worst path runs from the non-assignment bits of the configuration shadow (bit 147, in the
+  north strip) through the nine AO22 of the compare in clusters 49 and 9 and four gates of the solver's
+  next-state logic to ``u_solver/state[3]``.
+  The farthest input of any spare is 60.5 um from its driver, and the spare flop of Change 2 stands 14.1 um
+  from the status word's capture flop.
+  The gate count (30 and 4 with one spare flop), the base-layer comparison (15 layers identical, M1 too)
+  and scan shift through all 16 chains of the A1 netlist passed.
+  The proof of the A1 netlist against the patched RTL by the equivalence checker ended without an answer
+  (exit 2, no relation found between the registers), with the base's synthesis stages as hints and also
+  with those of A1's own synthesis, whose netlist differs from the base's in nearly every module.
+  A1's RTL against A1's synthesized netlist was proved in under a minute.
+
+  The whole sign-off (a1-signoff-1) gave SIGNOFF FAIL.
+  Setup (+55.8 ps), hold (+6.9 ps), DRC, LVS, routing, crossings, structure and the frozen comparison
+  (placement, base layers, pins, pin order and outline unchanged, 198 nets rerouted) passed.
+
+  .. code-block:: text
+
+     equiv: 16 of 10571 registers' next states differ from the synthesised netlist: u_solver.chosen_column[0],
+       u_solver.chosen_column[1], u_solver.chosen_column[2], u_solver.chosen_column[3], u_solver.chosen_column[4] and 11 more
+     gatesim: final/test=cases fails from seed1, seed2, seed3, ones: BENCH FAIL a1_nonassign frame 8 word 1:
+       expected 00810018000000000000fffffbffffb4 last 0, got 00810018000000000000ffffff00002e last 0
+     goals: cells_removed 1 (at most 0)
+
+  The compare of Change 1 was evaluated on all 2^24 values of the running minimum's bits 23 to 8 and the
+  non-assignment cost from the routed netlist, and gives the RTL's abandon in each.
+  The fault lies in the base: synthesis gave the abandon hook four loads (an inverter, an AO222 and two
+  AO32), and the repair at detailed placement gave two of them tie cells of their own and replaced the
+  inverter by tie-high cells on its two loads (RSZ-9912 in the log of 3_placed), so only one AO32 is left
+  on the net that the ECO drives.
+  ``check-eco-hooks`` now compares each hook's loads in the synthesized netlist with the routed base:
+
+  .. code-block:: text
+
+     check-eco-hooks: FAIL, build/layout/results/6_final.v: hook u_solver/u_abandon_tie: load u_solver/_21740_
+       (INVx1_ASAP7_75t_L) is gone, and 2 more; u_solver/u_abandon_tie 1 of 4 loads on the hook net
+
+  Global placement's netlist of full-8 passes it with 4 of 4, and full-9's routed netlist fails it in the
+  same way.
+  Driving the lost loads as well would take an inverter more than the 30 gates that a change may use, so
+  the base flow must hold the hook net and its loads from repair.
+  The lost tie also counted as a removed cell, since the ECO left it unconnected; it now holds the unused
+  pair of Change 1's first AO22 low, and ``signoff --only frozen,goals`` then counts no cell removed.
+  Its 52.3 um route to cluster 49 is now the longest new net of Change 1 (411.8 um in all), and the
+  path through abandon keeps +274.9 ps.
+
+  The faults check of a1-signoff-1 ran its commands under a dry run of make and judged nothing.
+  ``signoff run signoff/carnelian_mot_a1.toml --only faults`` (a1-faults-1) caught three of its four
+  faults; the fourth, a NAND2 of Change 1 made an AND2, could not be judged because the proof fails
+  without it.
+  Not run on full-8: the record, which has no row for revision A1 yet.
