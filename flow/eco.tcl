@@ -78,13 +78,15 @@ if {$hook_tie eq "NULL"} {
     error "eco: no abandon hook in the base"
 }
 set net_of(abandon) [[$hook_tie findITerm L] getNet]
+# the base may hold the hook net from repair by dont-touch, which would bar this edit too
+$net_of(abandon) setDoNotTouch 0
 
 # Change 1: fire when bits 15 to 8 of the saturated running minimum exceed the non-assignment cost
 # greater is the compare of bits 15 to 8, built from bit 8 upwards; high is bits 23 to 16 not all 0,
 # and below_ff is a cost other than 0xFF. An AO22 with its inputs paired is an OR, and one with a
 # pair left on the tie is an AND.
 set change1 {}
-lappend change1 [list greater0 AO22x1 {A1 m_t8 A2 n_n0}]
+lappend change1 [list greater0 AO22x1 {A1 m_t8 A2 n_n0 B1 hook_low B2 hook_low}]
 for {set i 1} {$i <= 7} {incr i} {
     set k [expr {8 + $i}]
     lappend change1 [list equal$i XNOR2x1 [list A m_n$k B n_n$i]]
@@ -197,12 +199,33 @@ proc connect_change {label change chosen} {
         }
         [$inst findITerm Y] connect $net_of($name)
         lappend touched $net_of($name)
+    }
+
+    # each gate with the distance to the farthest driver of its inputs
+    foreach gate $change {
+        lassign $gate name type pins
+        set inst [dict get $chosen $name]
         regexp {^spare_(\d+)_} [$inst getName] -> cluster
         lassign [centre $inst] x y
-        note [format "%s %-14s %-12s %-24s cluster %3s at (%.1f, %.1f)" $label $name $type [$inst getName] \
-            $cluster [microns $x] [microns $y]]
+        set farthest 0.0
+        foreach {pin source} $pins {
+            set farthest [expr {max($farthest, [driver_distance $net_of($source) $inst])}]
+        }
+        note [format "%s %-14s %-12s %-24s cluster %3s at (%.1f, %.1f), farthest input driver %.1f um" $label \
+            $name $type [$inst getName] $cluster [microns $x] [microns $y] $farthest]
     }
     return [lsort -unique $touched]
+}
+
+proc driver_distance {net inst} {
+    lassign [centre $inst] x y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [centre [$iterm getInst]] driver_x driver_y
+            return [microns [expr {hypot($driver_x - $x, $driver_y - $y)}]]
+        }
+    }
+    return 0.0
 }
 
 # Change 1 takes over the hook net from its tie cell; its gates come from the clusters by the running
@@ -226,7 +249,11 @@ proc centre_of_flops {pattern} {
 }
 set target [centre_of_flops u_solver/column_minimum*]
 set chosen1 [take_spares $change1 $target]
+# the hook's tie cell, freed from the hook net, holds the unused pair of the first compare gate low, so
+# that it stays connected and the netlist keeps every cell of the base
 [$hook_tie findITerm L] disconnect
+set net_of(hook_low) [odb::dbNet_create $block eco_change1_hook_low]
+[$hook_tie findITerm L] connect $net_of(hook_low)
 set touched1 [connect_change change1 $change1 $chosen1]
 
 set clusters1 {}
@@ -324,6 +351,30 @@ if {$stage eq "route"} {
     write_db $results/6_final.odb
     write_def $results/6_final.def
     write_verilog -remove_cells [concat $tap_master $filler_cells] $results/6_final.v
+    foreach {mode file} $mode_constraints {
+        write_sdc -mode $mode $results/6_final_$mode.sdc
+    }
+
+    # routed length of each change's nets
+    foreach {label touched} [list change1 $touched1 change2 $touched2] {
+        set total 0
+        set longest 0
+        set longest_net ""
+        foreach net [lsort -unique $touched] {
+            if {![string match eco_* [$net getName]] || [$net getWire] eq "NULL"} {
+                continue
+            }
+            set length [[$net getWire] getLength]
+            set total [expr {$total + $length}]
+            if {$length > $longest} {
+                set longest $length
+                set longest_net [$net getName]
+            }
+        }
+        note [format "%s: new nets routed %.1f um in all, longest %s %.1f um" $label [microns $total] \
+            $longest_net [microns $longest]]
+    }
+
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $results/6_final.spef
     read_spef $results/6_final.spef
