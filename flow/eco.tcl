@@ -78,8 +78,9 @@ if {$hook_tie eq "NULL"} {
     error "eco: no abandon hook in the base"
 }
 set net_of(abandon) [[$hook_tie findITerm L] getNet]
-# the base may hold the hook net from repair by dont-touch, which would bar this edit too
+# the floorplan holds the hook's tie cell and net from repair by dont-touch, which would bar this edit too
 $net_of(abandon) setDoNotTouch 0
+$hook_tie setDoNotTouch 0
 
 # Change 1: fire when bits 15 to 8 of the saturated running minimum exceed the non-assignment cost
 # greater is the compare of bits 15 to 8, built from bit 8 upwards; high is bits 23 to 16 not all 0,
