@@ -97,7 +97,9 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        types, inverters included. A comparator in the base was not taken, because it would serve no function
        of the base.
      - slack of the paths from ``end_at_dummy`` in every placed run's timing report
-     - full-4 (make check-focus): +728.5 ps from ``u_solver/dummy_below`` at SS on the routed, extracted layout, against the floor of 400 ps
+     - full-4 (make check-focus): +728.5 ps from ``u_solver/dummy_below`` at SS on the routed, extracted layout, against the floor of 400 ps;
+       full-10 +758.4 ps; revision A1 on full-10 (a1-layout-2): Change 1's 30 gates in clusters 8 and 9, the farthest
+       73.9 um from its input driver, and the routed path through abandon +157.2 ps at SS
 
    * - DR-08
      - The excess-detection event is a one-cycle core_clk pulse. A sticky flag on fab_clk would catch it
@@ -110,7 +112,9 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        ``test=excess_clear`` (one excess beat against a held clear at 11 offsets from the frame end)
      - a1-function-3: ``reset_core`` and ``reset_fab`` pass; ``excess_clear`` fails where ingress's drop
        pulse falls in the cycle of the frame-end capture, since bit 24 takes the flag without that cycle's
-       pulse and the clear then removes it, so the beat is never reported
+       pulse and the clear then removes it, so the beat is never reported; a1-function-4 passes after the capture took
+       the flag ORed with the pulse; on full-10 (a1-layout-2) the flag is one spare flop 15 um from the capture
+       flop, set and cleared by 4 gates in cluster 11, with +827.3 ps into the flag and +808.5 ps into bit 24
 
    * - DR-09
      - The bands added up to 214.75 of 215 um with no halos, so cost column B and the track-state column

@@ -49,6 +49,33 @@ revision (free, tie, or the change that took it).
 The base layers of the two GDS (every layer below M1) are compared by ``make check-base-layers`` and must
 be identical.
 
+The revisions differ only as follows, so chip integration that has closed on the base changes nothing but
+its views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - revision A1
+   * - solver search (Change 1)
+     - every search runs to a free or dummy column
+     - a search ends early, its row unassigned, when the saturated running minimum's bits 15 to 8 exceed the
+       non-assignment cost (GATE bits 23 to 16); a cost of 0xFF gives the base's result
+   * - STATUS bit 24 (Change 2)
+     - reads 0
+     - EXCESS_DROP, sticky, set by a frame that offered more than 64 detections; cleared by a status clear
+       and by core reset; raises no interrupt
+   * - cells, placement, pins, outline, clock tree, scan chains, power grid
+     - as routed
+     - unchanged, M1 included; 35 spare cells are wired on V1 and the layers above it
+   * - timing views
+     - from the base's layout
+     - from A1's layout; Change 1's path keeps +157.2 ps at the slow corner (run a1-layout-2)
+
+Ports, clocks, resets, port budgets, the power feed points and the scan chains are the same in both
+revisions.
+
 Clocks and resets
 -----------------
 
