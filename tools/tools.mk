@@ -68,6 +68,11 @@ define check_equivalence
 		grep -h 'Verdict' eqcheck.out; [ $$status -eq 0 ] || { tail -n 20 eqcheck.out; exit 1; }
 endef
 
+# a copy of a netlist whose registers carry the base synthesis's instance names, with the names that a
+# later synthesis gives them, from both syntheses' stage ladders and the ECO's log:
+# $(call synthesis_register_names,BASE_SYNTH_DIR,SYNTH_DIR,ECO_LOG,NETLIST,OUT)
+synthesis_register_names = tclsh tools/register_names.tcl $(1)/stages/ladder.txt $(2)/stages/ladder.txt $(3) $(4) $(5)
+
 # layout: $(LAYOUT_RUN) -log LOG SCRIPT
 LAYOUT_RUN = LAYOUT_TOOL_SETTINGS=tools/layout_settings.tcl $(LAYOUT_TOOL) -no_splash -exit -threads $(THREADS)
 
