@@ -150,14 +150,19 @@ check-base-layers-bad:
 		> $(A1_CHECKS)/base_layers_bad/move.log
 	$(call base_layers,$(A1_CHECKS)/base_layers_bad/layout.gds,$(A1_CHECKS)/base_layers_bad)
 
-# the routed netlist against revision A1's RTL, with the base's synthesis stages as hints:
+# the routed netlist against revision A1's RTL, with revision A1's synthesis stages as hints; a copy of
+# the netlist first takes the register names that A1's synthesis gives (the ECO's spare flop and any
+# register whose name A1's synthesis changed), since the routed netlist carries the base's:
 # $(call a1_equivalence,NETLIST,FOLDER)
 define a1_equivalence
 	@mkdir -p $(2)
-	@if $(MAKE) --no-print-directory equivalence-run SYNTH_FILES=$(A1_FILES) EQUIV_NETLIST=$(1) EQUIV_OUT=$(2)/run \
-			> $(2)/check.log 2>&1; then \
+	@if $(call synthesis_register_names,$(SYNTH_DIR),$(A1_SYNTH_DIR),$(A1_REPORTS)/eco.log,$(1),$(2)/netlist.v) \
+			> $(2)/names.log 2>&1 \
+		&& $(MAKE) --no-print-directory equivalence-run SYNTH_FILES=$(A1_FILES) SYNTH_DIR=$(A1_SYNTH_DIR) \
+			EQUIV_NETLIST=$(2)/netlist.v EQUIV_OUT=$(2)/run > $(2)/check.log 2>&1; then \
 		echo "check-equivalence-a1: PASS, $(1) proved equal to revision A1's RTL with scan_en = 0 ($(2)/check.log)"; \
 	else \
+		tail -n 3 $(2)/names.log; \
 		echo "check-equivalence-a1: FAIL, $(1) not proved equal to revision A1's RTL ($(2)/check.log)"; exit 1; \
 	fi
 endef
@@ -169,8 +174,8 @@ check-equivalence-a1: $(A1_FILES)
 check-equivalence-a1-bad: $(A1_FILES)
 	@mkdir -p $(A1_CHECKS)/equivalence_bad
 	@tests/faults/swap_eco_gate.sh $(A1_RESULTS)/6_final.v $(A1_REPORTS)/eco.log \
-		$(A1_CHECKS)/equivalence_bad/netlist.v
-	$(call a1_equivalence,$(A1_CHECKS)/equivalence_bad/netlist.v,$(A1_CHECKS)/equivalence_bad)
+		$(A1_CHECKS)/equivalence_bad/faulty.v
+	$(call a1_equivalence,$(A1_CHECKS)/equivalence_bad/faulty.v,$(A1_CHECKS)/equivalence_bad)
 
 # scan shift through the base's chains on revision A1's netlist
 check-scan-a1: $(CELL_SHIM)

@@ -124,7 +124,7 @@ name = "swap_eco_gate"
 build = "tests/faults/swap_eco_gate.sh build/a1/layout/results/6_final.v build/a1/layout/reports/eco.log build/a1/layout/results/6_final.v"
 command = "make check-equivalence-a1"
 says = "check-equivalence-a1: FAIL"
-needs = ["build/a1/layout/results/6_final.v", "build/a1/layout/reports/eco.log", "build/synth/carnelian_mot.v"]
+needs = ["build/a1/layout/results/6_final.v", "build/a1/layout/reports/eco.log", "build/synth/stages/*", "build/a1/synth/stages/*"]
 
 [[fault]]
 name = "open_scan_input"
