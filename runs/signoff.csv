@@ -13,3 +13,17 @@ carnelian_mot,setup_slack_ns,0.056763
 carnelian_mot,synth_cells,51273
 carnelian_mot,timed_endpoints,46465
 carnelian_mot,wire_length_um,611985
+carnelian_mot_a1,bench_frame_cycles,29299
+carnelian_mot_a1,cell_area_um2,8982.45
+carnelian_mot_a1,core_area_um2,34020.1
+carnelian_mot_a1,die_area_um2,35676.6
+carnelian_mot_a1,excepted_endpoints,2804
+carnelian_mot_a1,exceptions,25
+carnelian_mot_a1,hold_slack_ns,0.006479
+carnelian_mot_a1,max_delays_ns,3.611
+carnelian_mot_a1,period_ns,1.111
+carnelian_mot_a1,power_mw,31.1516
+carnelian_mot_a1,setup_slack_ns,0.056487
+carnelian_mot_a1,synth_cells,51302
+carnelian_mot_a1,timed_endpoints,46469
+carnelian_mot_a1,wire_length_um,613076
