@@ -99,7 +99,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - slack of the paths from ``end_at_dummy`` in every placed run's timing report
      - full-4 (make check-focus): +728.5 ps from ``u_solver/dummy_below`` at SS on the routed, extracted layout, against the floor of 400 ps;
        full-10 +758.4 ps; revision A1 on full-10 (a1-layout-2): Change 1's 30 gates in clusters 8 and 9, the farthest
-       73.9 um from its input driver, and the routed path through abandon +157.2 ps at SS
+       73.9 um from its input driver, and the routed path through abandon +157.2 ps at SS; revision A1 signed
+       off at +56.5 ps setup (a1-record-1)
 
    * - DR-08
      - The excess-detection event is a one-cycle core_clk pulse. A sticky flag on fab_clk would catch it
@@ -327,7 +328,7 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        core reset.
      - revision A1's proof against the patched RTL
      - the mapping of Change 2 has it (an AOI21 of the inverted flag, the inverted drop pulse and the
-       reset); the proof is for the respin
+       reset); the proof of revision A1's routed netlist against its RTL passes (a1-eq-3, a1-record-1)
 
    * - G-09
      - In the shift mode SDC handed over, scan_en is held at 1, and OpenSTA gives a clock gate whose test

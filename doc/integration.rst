@@ -47,7 +47,10 @@ chain list is the base's, because no cell or scan connection moves.
 Its spare-cell map lists every spare of both revisions with its master, cluster, place and state in each
 revision (free, tie, or the change that took it).
 The base layers of the two GDS (every layer below M1) are compared by ``make check-base-layers`` and must
-be identical.
+be identical; its report, build/a1/checks/base_layers/xor.txt, gives each layer's shapes and XOR area, and
+lists M1 as well (identical, not judged, since an ECO may use it).
+In the signed-off revision the spare map counts 30 spares taken by Change 1, 5 by Change 2 (one of them the
+flag's spare flop), 69 tie cells and 1,419 free spares.
 
 The revisions differ only as follows, so chip integration that has closed on the base changes nothing but
 its views.
@@ -72,6 +75,9 @@ its views.
    * - timing views
      - from the base's layout
      - from A1's layout; Change 1's path keeps +157.2 ps at the slow corner (run a1-layout-2)
+   * - sign-off figures (runs full-10 and a1-record-1)
+     - setup +56.8 ps (SS), hold +6.5 ps (FF), IR drop 1.06% VDD and 1.56% VSS, 31.15 mW
+     - setup +56.5 ps (SS), hold +6.5 ps (FF), IR drop 1.06% VDD and 1.56% VSS, 31.15 mW
 
 Ports, clocks, resets, port budgets, the power feed points and the scan chains are the same in both
 revisions.
@@ -131,6 +137,11 @@ The block has one supply pair, VDD and VSS, on an M8 and M9 mesh.
 Each supply is fed from a bump array at a 50 um pitch with 16 um pads, the arrays offset by 25 um.
 The static drop limit of 3% per rail is the block's whole share; no part of it is left to the chip level,
 so the chip's own grid drop comes on top and must be budgeted there.
+The sign-off feeds the grid at the bumps' points on the M9 straps, 45 for VDD and 64 for VSS, listed in
+``[power.sources]`` of both sign-off configurations; the same points serve both revisions.
+With them the static drop of the workload at TT is 1.06% on VDD and 1.56% on VSS in both revisions (runs
+full-10 and a1-record-1), its worst points at the west detection SRAMs; the SRAMs are taken at the
+limits' estimated power, so these figures are estimates.
 M8 and M9 carry only power, and signals use M1 to M7.
 
 Scan
