@@ -2,10 +2,20 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= $(firstword $(wildcard /opt/eda/bin/python3) python3)
 
+# the speed grade: grades/$(GRADE).tcl holds all that differs between grades (core_clk's period, the Vt
+# plan, the clock plan), the constraints and the flow read it, and each grade but the first builds in a
+# folder of its own
+GRADE ?= 900mhz
+export GRADE
+ifeq ($(wildcard grades/$(GRADE).tcl),)
+$(error no speed grade $(GRADE): grades/$(GRADE).tcl is missing)
+endif
+BUILD_DIR = $(if $(filter 900mhz,$(GRADE)),build,build/$(GRADE))
+
 include tools/tools.mk
 
 .DEFAULT_GOAL := layout
-.PHONY: ci synth layout floorplan power place picture spare-map floorplan-check \
+.PHONY: ci synth layout floorplan power place picture spare-map floorplan-check signoff-1ghz signoff-all check-pins check-pins-bad \
 	ci-flow ci-floorplan-check ci-equivalence layout-clean FORCE \
 	cts route final gds views signoff signoff-quick signoff-power routed-picture
 
@@ -17,7 +27,7 @@ SYNTH_SOURCES = $(shell sed -e 's|//.*||' -e '/^ *+/d' -e '/^ *$$/d' $(SYNTH_FIL
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha: $(SYNTH_FILES) $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth.tcl FORCE
+$(SYNTH_DIR)/inputs.sha: $(SYNTH_FILES) $(SYNTH_SOURCES) $(SYNTH_SDC) grades/$(GRADE).tcl tools/synth.tcl FORCE
 	@scripts/stamp.sh $@ "$(SYNTH_TOOL) $(SYNTH_LIBS)" $(filter-out FORCE,$^)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -26,14 +36,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # layout
 # Each stage reads the database of the one before and writes its own .odb and .def. A stage runs
 # again only when the hash of its inputs changes, so a touched but unchanged file costs nothing.
-LAYOUT_DIR = build/layout
+LAYOUT_DIR = $(BUILD_DIR)/layout
 LAYOUT_RESULTS = $(LAYOUT_DIR)/results
 LAYOUT_REPORTS = $(LAYOUT_DIR)/reports
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
-FLOW_SETUP = flow/config.tcl flow/setup.tcl tools/layout_settings.tcl
+FLOW_SETUP = flow/config.tcl flow/setup.tcl tools/layout_settings.tcl grades/$(GRADE).tcl
 
 $(LAYOUT_DIR)/%: THREADS = 8
 spare-map floorplan-check: THREADS = 8
@@ -85,7 +95,8 @@ $(LAYOUT_RESULTS)/3_placed.odb: $(LAYOUT_STAMPS)/place_detail.sha
 # clock tree, routing and final outputs
 # these stages time both modes at the slow and the fast corner
 LAYOUT_MODES = constraints/func.sdc constraints/shift.sdc
-ROUTE_SETUP = flow/config.tcl flow/setup_corners.tcl flow/trace.tcl flow/checks.tcl flow/reports.tcl
+ROUTE_SETUP = flow/config.tcl flow/setup_corners.tcl flow/trace.tcl flow/checks.tcl flow/reports.tcl \
+	grades/$(GRADE).tcl
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 
@@ -160,25 +171,63 @@ $(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final
 
 # sign-off
 # the grid's feed points follow the outline, so they are copied into the configuration first
-SIGNOFF_CONFIG = signoff/carnelian_mot.toml
+SIGNOFF_CONFIG = signoff/carnelian_mot$(if $(filter 900mhz,$(GRADE)),,_$(GRADE)).toml
+
+# a grade's design description gives core_clk the grade's period
+GRADE_DESIGN = $(if $(filter 900mhz,$(GRADE)),design.json,$(BUILD_DIR)/design.json)
+
+$(BUILD_DIR)/design.json: design.json grades/$(GRADE).tcl scripts/grade_design.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/grade_design.tcl design.json grades/$(GRADE).tcl $@
 
 signoff-power: $(LAYOUT_RESULTS)/2_power.odb
 	tclsh flow/power_sources.tcl $(SIGNOFF_CONFIG) $(LAYOUT_RESULTS)/power_sources.toml
 
-signoff-quick: final gds signoff-power
-	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/quick
+signoff-quick: final gds signoff-power $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD_DIR)/signoff/quick
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv; the project's own checks run whatever the verdict, and
-# revision A1 follows on the base's layout
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; the project's own checks run whatever the verdict.
+# On the 900 MHz grade revision A1 follows on the base's layout; another grade compares its pins with
+# the 900 MHz grade's
 SIGNOFF_FLAGS ?=
-signoff: final gds views signoff-power
+signoff: final gds views signoff-power $(GRADE_DESIGN)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) checks SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v FIGURES_DEF=$(LAYOUT_RESULTS)/6_final.def || status=1; \
 	$(MAKE) check-focus || status=1; \
 	$(MAKE) check-equivalence-final || status=1; \
 	$(MAKE) path-record || status=1; \
-	$(MAKE) signoff-a1 || status=1; \
+	$(if $(filter 900mhz,$(GRADE)),$(MAKE) signoff-a1,$(MAKE) check-pins) || status=1; \
 	exit $$status
+
+# the 1 GHz grade's whole sign-off, after the 900 MHz grade's views that its pins are compared with; and
+# both grades with revision A1, the two sign-offs side by side
+signoff-1ghz:
+	$(MAKE) views GRADE=900mhz
+	$(MAKE) signoff GRADE=1ghz
+
+signoff-all:
+	$(MAKE) views GRADE=900mhz
+	$(MAKE) -j 2 signoff signoff-1ghz
+
+# pins and outline of the grade's LEF against the 900 MHz grade's, both built before
+BASE_LEF = build/layout/views/$(TOP).lef
+GRADE_LEF = $(LAYOUT_DIR)/views/$(TOP).lef
+
+# $(call compare_pins,LEF,FOLDER)
+define compare_pins
+	@mkdir -p $(2)
+	@tclsh scripts/compare_pins.tcl $(BASE_LEF) $(1) > $(2)/pins.log 2>&1; echo "exit status $$?" >> $(2)/pins.log
+	@scripts/check_verdict.sh check-pins "$(1)=$(2)/pins.log"
+endef
+
+check-pins:
+	$(call compare_pins,$(GRADE_LEF),$(CHECKS_DIR)/pins)
+
+# one pin moved along its edge
+check-pins-bad:
+	@mkdir -p $(CHECKS_DIR)/pins_bad
+	@tests/faults/move_pin.sh $(GRADE_LEF) $(CHECKS_DIR)/pins_bad/$(TOP).lef
+	$(call compare_pins,$(CHECKS_DIR)/pins_bad/$(TOP).lef,$(CHECKS_DIR)/pins_bad)
 
 # worst paths and hold buffers of the routed layout for the run record, one corner and mode a session:
 # $(call path_record,CORNER,SDC,max|min,NAME)
@@ -259,7 +308,7 @@ floorplan-check: $(LAYOUT_RESULTS)/3_placed.odb scripts/check_floorplan.tcl
 	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/3_placed.odb,scripts/check_floorplan.tcl)
 
 # continuous integration
-ci-flow: $(LAYOUT_RESULTS)/3_placed.odb
+ci-flow: $(LAYOUT_RESULTS)/3_placed.odb $(GRADE_DESIGN)
 	mkdir -p $(LAYOUT_DIR)/ci
 	cp $(LAYOUT_RESULTS)/3_placed.def $(LAYOUT_DIR)/ci/placed.def
 
@@ -307,7 +356,7 @@ include tools/scan_sim.mk
 	check-layout-figures-bad check-layout-figures-large check-focus check-focus-bad check-equivalence-final check-equivalence-final-bad \
 	equivalence-run
 
-CHECKS_DIR = build/checks
+CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS = 2
 SCAN_NETLIST ?= $(LAYOUT_RESULTS)/3_placed.v
 SCAN_CHAINS ?= $(LAYOUT_REPORTS)/scan_chains.txt

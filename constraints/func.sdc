@@ -1,5 +1,12 @@
+# the speed grade's file gives core_clk's period (core_period, ps): GRADE names it, 900mhz by default
+if {[info exists ::env(GRADE)]} {
+    source grades/$::env(GRADE).tcl
+} else {
+    source grades/900mhz.tcl
+}
+
 # clocks
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -48,7 +55,7 @@ set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 # core reset
 # core_rst_n is asserted asynchronously and has no input delay, so its wires to the reset
 # synchronizers of both clocks are bounded to one core_clk period instead
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # fabric reset
@@ -92,6 +99,6 @@ set_max_delay 2500 -to [get_ports scan_out[*]]
 # behind a synchronized toggle, so each path is bounded to one period of the clock that receives it,
 # without a hold check
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

@@ -1,3 +1,10 @@
+# the speed grade's file gives core_clk's period (core_period, ps): GRADE names it, 900mhz by default
+if {[info exists ::env(GRADE)]} {
+    source grades/$::env(GRADE).tcl
+} else {
+    source grades/900mhz.tcl
+}
+
 # clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]
@@ -78,13 +85,13 @@ set_false_path -hold -from [get_ports ahb_hresetn] -to [get_clocks core_clk]
 # core reset
 # core_rst_n is asserted asynchronously and has no input delay, so its wires to the reset
 # synchronizers of both clocks are bounded to one core_clk period instead
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # crossings between core_clk and fab_clk
 # the clocks stay asynchronous in shift and no chain mixes them, so the functional crossings keep
 # the bound of the functional mode without a hold check
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]

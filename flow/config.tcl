@@ -139,3 +139,9 @@ if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
     source $::env(LAYOUT_TOOL_SETTINGS)
 }
 
+# the speed grade's file: core_clk's period and whatever else differs between grades, over the settings above
+if {[info exists ::env(GRADE)]} {
+    source [file join [file dirname [info script]] .. grades $::env(GRADE).tcl]
+} else {
+    source [file join [file dirname [info script]] .. grades 900mhz.tcl]
+}
