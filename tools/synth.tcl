@@ -43,6 +43,13 @@ set_design_rules -same_polarity
 set_thread_count $option(-threads)
 
 read_sdc -read_dir /opt/signoff $option(-sdc)
+# a constraint that fails is only a warning here, so the clock that the speed grade gives is checked
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "900mhz"}]
+source grades/$grade.tcl
+set clocks [get_clocks -quiet core_clk]
+if {[llength $clocks] != 1 || abs([get_property $clocks period] - $core_period) > 0.001} {
+    error "constraints: core_clk is not the $core_period ps of grade $grade"
+}
 # synthesis aims at a late derate 5% over the layout's, to leave room for placement and wires
 set_timing_derate -late 1.10
 

@@ -29,7 +29,7 @@ SYNTH_LEFS = \
 	$(KIT_LEF_DIR)/fakeram_32x46.lef
 
 # synthesis
-SYNTH_DIR = build/synth
+SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_FILES = rtl/files.f
 SYNTH_SDC = constraints/func.sdc
@@ -38,7 +38,7 @@ SYNTH_REPORTS = $(SYNTH_DIR)/reports
 define synthesize
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH_TOOL) tools/synth.tcl -libs "$(SYNTH_LIBS)" -lefs "$(SYNTH_LEFS)" -files $(SYNTH_FILES) \
+	DESIGN_DIR=$(CURDIR) $(SYNTH_TOOL) tools/synth.tcl -libs "$(SYNTH_LIBS)" -lefs "$(SYNTH_LEFS)" -files $(SYNTH_FILES) \
 		-sdc $(SYNTH_SDC) -out $(SYNTH_DIR) -threads $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
