@@ -64,12 +64,20 @@ floorplan: $(LAYOUT_RESULTS)/1_floorplan.odb
 power: $(LAYOUT_RESULTS)/2_power.odb
 place: $(LAYOUT_RESULTS)/3_placed.odb
 
+# a grade other than 900 MHz takes its pins from the 900 MHz grade's floorplan
+PINS_FROM = $(if $(filter 900mhz,$(GRADE)),,build/layout/results/1_floorplan.def)
+
+ifneq ($(PINS_FROM),)
+$(PINS_FROM): FORCE
+	$(MAKE) floorplan GRADE=900mhz
+endif
+
 $(LAYOUT_STAMPS)/floorplan.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOW_SETUP) flow/floorplan.tcl \
-		flow/scan_swap.tcl FORCE
+		flow/scan_swap.tcl flow/pins_from.tcl $(PINS_FROM) FORCE
 	@scripts/stamp.sh $@ "$(LAYOUT_RUN)" $(filter-out FORCE,$^)
 
 $(LAYOUT_RESULTS)/1_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
-	$(call layout_stage,NETLIST=$(LAYOUT_NETLIST),flow/floorplan.tcl)
+	$(call layout_stage,NETLIST=$(LAYOUT_NETLIST) $(if $(PINS_FROM),PINS_FROM=$(PINS_FROM)),flow/floorplan.tcl)
 
 $(LAYOUT_STAMPS)/power.sha: $(LAYOUT_RESULTS)/1_floorplan.odb $(LAYOUT_SDC) $(FLOW_SETUP) \
 		flow/power_grid.tcl FORCE
@@ -229,7 +237,8 @@ check-pins-bad:
 	@tests/faults/move_pin.sh $(GRADE_LEF) $(CHECKS_DIR)/pins_bad/$(TOP).lef
 	$(call compare_pins,$(CHECKS_DIR)/pins_bad/$(TOP).lef,$(CHECKS_DIR)/pins_bad)
 
-# worst paths and hold buffers of the routed layout for the run record, one corner and mode a session:
+# worst paths and hold buffers of the routed layout for the run record, one corner and mode a session,
+# and the SLVT share by unit as synthesized and as routed:
 # $(call path_record,CORNER,SDC,max|min,NAME)
 PATHS_DIR = $(CHECKS_DIR)/paths
 
@@ -245,7 +254,9 @@ path-record:
 	$(call path_record,slow,constraints/func.sdc,max,setup_func_slow)
 	$(call path_record,fast,constraints/func.sdc,min,hold_func_fast)
 	$(call path_record,fast,constraints/shift.sdc,min,hold_shift_fast)
-	@cat $(PATHS_DIR)/setup_func_slow.txt $(PATHS_DIR)/hold_func_fast.txt $(PATHS_DIR)/hold_shift_fast.txt
+	@tclsh scripts/vt_by_unit.tcl $(LAYOUT_RESULTS)/1_floorplan.def $(LAYOUT_RESULTS)/6_final.def > $(PATHS_DIR)/slvt_by_unit.txt
+	@cat $(PATHS_DIR)/setup_func_slow.txt $(PATHS_DIR)/hold_func_fast.txt $(PATHS_DIR)/hold_shift_fast.txt \
+		$(PATHS_DIR)/slvt_by_unit.txt
 
 # revision A1's RTL: a copy of the frozen RTL with the metal-only changes applied
 A1_DIR = build/a1

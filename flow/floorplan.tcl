@@ -207,28 +207,33 @@ set grouped [llength $north_cells]
 puts [format "regions: %d cells in %.1f um of the north strip" $grouped $north_width]
 
 # pins
-# each interface sits on its own edge, centred on the logic that serves it
-set pin_span(left) [list [expr {$core_margin + $middle - 10}] [expr {$core_margin + $middle + 10}]]
-set pin_span(right) [list [expr {$core_margin + $middle - 20}] [expr {$core_margin + $middle + 20}]]
-set pin_span(top) [list [expr {$die_width / 2 - 30}] [expr {$die_width / 2 + 30}]]
-set solver_middle [expr {$core_margin + $column_x(cost_a) + $wide + $solver_band / 2}]
-set pin_span(bottom) [list [expr {$solver_middle - 15}] [expr {$solver_middle + 15}]]
-set edge_ports [dict create]
-foreach {prefix edge layers} $pin_plan {
-    dict lappend edge_ports $edge {*}[ports_with_prefix $prefix]
+# each interface sits on its own edge, centred on the logic that serves it; a speed grade other than the
+# first takes every pin's layer and place from the first grade's floorplan (PINS_FROM), to fit its slot
+if {[info exists ::env(PINS_FROM)]} {
+    source [file join [file dirname [info script]] pins_from.tcl]
+} else {
+    set pin_span(left) [list [expr {$core_margin + $middle - 10}] [expr {$core_margin + $middle + 10}]]
+    set pin_span(right) [list [expr {$core_margin + $middle - 20}] [expr {$core_margin + $middle + 20}]]
+    set pin_span(top) [list [expr {$die_width / 2 - 30}] [expr {$die_width / 2 + 30}]]
+    set solver_middle [expr {$core_margin + $column_x(cost_a) + $wide + $solver_band / 2}]
+    set pin_span(bottom) [list [expr {$solver_middle - 15}] [expr {$solver_middle + 15}]]
+    set edge_ports [dict create]
+    foreach {prefix edge layers} $pin_plan {
+        dict lappend edge_ports $edge {*}[ports_with_prefix $prefix]
+    }
+    dict for {edge names} $edge_ports {
+        lassign $pin_span($edge) low high
+        set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $low $high]
+    }
+    # scan ports run west to east in chain order, each scan_in beside its scan_out
+    set scan_order scan_en
+    for {set index 0} {$index < $scan_chains} {incr index} {
+        lappend scan_order "scan_in\[$index\]" "scan_out\[$index\]"
+    }
+    set_io_pin_constraint -group -order -pin_names $scan_order
+    place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 }
-dict for {edge names} $edge_ports {
-    lassign $pin_span($edge) low high
-    set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $low $high]
-}
-# scan ports run west to east in chain order, each scan_in beside its scan_out
-set scan_order scan_en
-for {set index 0} {$index < $scan_chains} {incr index} {
-    lappend scan_order "scan_in\[$index\]" "scan_out\[$index\]"
-}
-set_io_pin_constraint -group -order -pin_names $scan_order
-place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 source [file join [file dirname [info script]] scan_swap.tcl]
 
