@@ -113,7 +113,7 @@ name = "swap_gate"
 build = "tests/faults/swap_gate.sh build/layout/results/6_final.v build/layout/results/6_final.v"
 command = "make check-equivalence-final"
 says = "check-equivalence-final: FAIL"
-needs = ["build/layout/results/6_final.v", "build/synth/carnelian_mot.v"]
+needs = ["build/layout/results/6_final.v", "build/synth/carnelian_mot.v", "build/synth/stages/*"]
 
 [power.sources]
 VDD = [
