@@ -51,12 +51,18 @@ endef
 comma = ,
 empty =
 space = $(empty) $(empty)
-EQUIV_LIBERTY = [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SYNTH_LIBS),'$(lib)')))]
+# repair may give a flop without a scan twin an SLVT twin, which synthesis never maps, so the proof reads
+# the SLVT flops as well
+EQUIV_LIBS = $(filter-out %fakeram7_64x256.lib %fakeram_32x46.lib,$(SYNTH_LIBS)) \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	$(KIT_LIB_DIR)/fakeram7_64x256.lib \
+	$(KIT_LIB_DIR)/fakeram_32x46.lib
+EQUIV_LIBERTY = [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))]
 EQUIV_BUDGET_S = 1200
 
 define check_equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
-	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -f $(SYNTH_FILES) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) -f $(SYNTH_FILES) --remove-port scan_out \
 		-o $(2)/in/reference.v --findings $(2)/in/reference.findings > $(2)/reference.log 2>&1 \
 		|| { tail -n 20 $(2)/reference.log; exit 1; }
 	tclsh scripts/remove_output_ports.tcl $(1) $(2)/in/netlist.v $(TOP) scan_out
