@@ -8,7 +8,9 @@ Every finding below gives the case that failed, its severity, the fix taken into
 the reason for none), and the test or run that covers it.
 Rows DR-13 to DR-16 come from a second reading of the plan and its requirements.
 Rows R-01 to R-05 come from a reading of the signed-off base (run ``full-5``) against the requirements,
-and rows G-01 to G-10 from a review of the register clock-gating plan before its RTL was written.
+rows R-06 and R-07 from a reading of release 1.0 for the 1 GHz speed grade, rows S-01 onwards from a
+review of that grade's plan (written after its exploratory layouts and before its signed-off run), and
+rows G-01 to G-10 from a review of the register clock-gating plan before its RTL was written.
 What each test or run has shown so far is recorded in the runs table (Carnelian-MOT runs).
 
 .. list-table::
@@ -256,6 +258,32 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        unit, logic depth, cell and wire delay and clock skew, and the hold buffers by unit (make path-record).
      - make path-record in make signoff
      - records of full-5 and of every whole run after it (runs, records)
+
+   * - R-06
+     - At 1.000 ns (the 1 GHz grade) the five worst setup paths of full-10, all from the solver's minimum
+       tree into ``stage_value`` (31 levels, about 962 ps of cell delay and 16 ps of wire, capture clock 35
+       to 41 ps ahead of launch), miss by about 55 to 65 ps. SLVT is 2.4% of cells against an allowance of
+       32%, because the flow keeps repair to LVT.
+     - high for the 1 GHz grade
+     - A Vt plan from the paths: placement and repair may use SLVT, which is about 0.83 times as slow as
+       LVT at SS, and they keep it where slack asks for it (the solver ends with 29.5% SLVT, the whole
+       block 19.0%). No useful skew, since hold at FF and the gated banks' bound leave no room for it
+       (Carnelian-MOT specification, Speed grade 1 GHz).
+     - runs g1-lvt, g1-vt, g1-pins; the grade's whole sign-off
+     - g1-record-1: SIGNOFF PASS at 1.000 ns, setup +43.4 ps (func, SS), 19.0% SLVT; with LVT-only repair
+       the global route missed by 0.2 ps (g1-lvt)
+
+   * - R-07
+     - Faster cells and any useful skew move hold and the gated banks' clock arrival. Hold at FF holds 6.5 ps
+       in full-10 (on scan inputs with 24 to 28 ps of skew), and the gated banks keep 0.7 ps of their 25 ps
+       bound.
+     - medium for the 1 GHz grade
+     - No useful skew, flops and clock gates in LVT, hold repaired at FF with a 5 ps margin as in the
+       900 MHz grade. The grade's runs record hold at FF, the hold buffers by unit and the gated banks'
+       offset on the routed layout.
+     - the grade's check-focus and make path-record
+     - g1-record-1: hold +7.5 ps (FF), 1,126 hold buffers (413 in the solver, 170 at detection ingress,
+       137 at egress); gated banks within 23.1 ps of the free registers (bound 25)
 
    * - G-01
      - The clock step took every clock gate off the clock as an SRAM gate, so register gates would get no

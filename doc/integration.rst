@@ -82,6 +82,44 @@ its views.
 Ports, clocks, resets, port budgets, the power feed points and the scan chains are the same in both
 revisions.
 
+Speed grade 1 GHz
+~~~~~~~~~~~~~~~~~
+
+The 1 GHz grade is the same RTL in the same slot, with core_clk at 1.000 ns (Carnelian-MOT specification,
+Speed grade 1 GHz).
+``make signoff-1ghz`` builds it under ``build/1ghz`` and writes its views to ``build/1ghz/layout/views``
+under the same names as the 900 MHz grade's.
+Its LEF has the 900 MHz grade's outline and every pin on the same layer and at the same place, which
+``make check-pins GRADE=1ghz`` compares; the obstructions differ, since the cells and wires do.
+It carries the spare clusters and the hook of Change 1 as the 900 MHz grade does, but revision A1 has not
+been applied to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 900 MHz grade
+     - 1 GHz grade
+   * - core_clk in functional mode
+     - 900 MHz (1.111 ns)
+     - 1 GHz (1.000 ns); fab_clk, scan shift and the port budgets as the 900 MHz grade
+   * - timing views
+     - carnelian_mot_slow.lib and carnelian_mot_fast.lib of its layout
+     - the same names, from the grade's layout; core_rst_n's bound and the crossings into core_clk follow
+       the period (1.000 ns)
+   * - cells, Vt
+     - 58,391 routed, 2.4% SLVT
+     - 59,137 routed, 19.0% SLVT
+   * - sign-off figures (runs full-10 and g1-record-1)
+     - setup +56.8 ps (SS), hold +6.5 ps (FF), IR drop 1.06% VDD and 1.56% VSS, 31.15 mW
+     - setup +43.4 ps (SS), hold +7.5 ps (FF), IR drop 1.08% VDD and 1.60% VSS, 32.33 mW
+   * - power feed points
+     - 45 VDD and 64 VSS on M9
+     - the same points
+
+The grade's timing views hold its own clock period, so a chip that uses the 1 GHz grade must time it with
+those views and the grade's SDC, not the 900 MHz grade's.
+
 Clocks and resets
 -----------------
 

@@ -963,3 +963,91 @@ RTL changes after the first freeze:
      - A review finding. With diagonal births, process noise and measurement noise, the x-y covariance
        terms and the gate's m_xy products were zero in every reachable state, so no input tested that logic
        and its mutants survived.
+
+Speed grade 1 GHz
+-----------------
+
+The 1 GHz grade is the frozen RTL of commit 407a381 built with core_clk at 1.000 ns, for a planner that
+needs the track list sooner.
+Every other limit is the 900 MHz grade's (SS at 0.63 V and 100 C with 5% OCV, 33 ps setup and 8 ps hold
+uncertainty, fab_clk at 400 MHz, scan shift at 100 MHz), and the port budgets stay in absolute time.
+The grade has the same die (237.654 by 150.120 um), the same pins on the same layers and places, the
+same macro placement, power grid and spare clusters, and the steering of Change 1, so that it drops into
+the 900 MHz grade's slot and revision A1's changes could later be applied to it.
+All that differs between the grades stands in the grade's own file: core_clk's period, the Vt plan and
+the clock plan.
+The constraints take the period from that file, and the bounds derived from it (the core reset's wires and
+the crossings into core_clk) follow it.
+
+Sizes and margins of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core_clk path at the slow corner has 1,000 ps less 33 ps of uncertainty, the capture flop's setup
+(about 20 ps for an SDFH flop) and its clock-to-output (about 50 ps), which leaves about 900 ps for logic,
+wires and the difference of the two clock arrivals.
+In release 1.0 the five worst setup paths run from the solver's minimum tree into ``stage_value``
+through 31 levels, with about 962 ps of cell delay and 16 ps of wire, and the capture clock arrives 35 to
+41 ps ahead of the launch clock.
+At 1.000 ns those paths would miss by about 55 to 65 ps.
+Synthesis at the grade's period gives 53,135 cells and 16,930 um2 of cells (51,283 cells and 16,740 um2 at
+900 MHz), 1.1% more area, which keeps the routed utilization in the band of 54.5% to 56%.
+
+At the slow corner an SLVT cell is about 0.83 times as slow as its LVT twin (NAND2x1 0.85, AO21x1 0.81,
+XNOR2x1 0.83 on the kit's tables at the middle slew and load), so about 40% of a 31-level path in SLVT gains
+the 65 ps.
+An SLVT cell leaks about ten times as much as its LVT twin at the typical corner (NAND2x1 8.5 nW against
+0.85 nW), so 11,000 SLVT cells add about 0.09 mW, and even the full allowance of 32% of the cells would add
+about 0.15 mW to the 31.15 mW of the 900 MHz grade's workload.
+
+Vt plan
+~~~~~~~
+
+Synthesis maps with LVT and SLVT logic cells, flops and clock gates in LVT, and in the 900 MHz grade it
+leaves 17.8% of its cells in SLVT.
+That grade's flow bars SLVT from placement and repair, which then resize every SLVT cell that they touch
+back to LVT, and its routed layout holds 2.4% SLVT.
+In the 1 GHz grade, placement and repair may use SLVT as well.
+Repair swaps Vt both ways by slack, so the share is set by the paths and not by a fixed list: the
+synthesized netlist holds 23.8% SLVT, and the routed layout 19.0% (runs ``g1-pins``), below the 32% bar.
+By unit, the solver ends with 29.5% of its cells in SLVT, the gate lane 14.1%, the Kalman datapath 13.0%
+and the cells that repair and the tree added 14.3%, and every other unit under 3%.
+The share moves with the repair's path: one placement with other pins ended at 5.2% with the same slack
+(runs ``g1-vt``), so the bar keeps a margin of 13 points rather than a tight target.
+With the flow of the 900 MHz grade at the faster period (LVT-only repair) the globally routed layout
+misses by 0.2 ps, with 3.8% SLVT, 0.5% more cell area and 2.7 times the tree step's repair time (runs
+``g1-lvt``).
+Scan flops and clock gates stay LVT, since repair does not resize them, and the clock buffers are LVT
+by the tree's buffer list; SLVT register clock gates had moved the gated banks further from the free
+registers (runs ``g1-icg``).
+Repair may give a flop without a scan twin its SLVT twin, and in the grade's layout one reset
+synchronizer flop (``u_core_reset/stage2``) is SLVT, which shortens its clock-to-output and does not
+lengthen the time it has to resolve.
+
+Clock plan
+~~~~~~~~~~
+
+The clock tree is built as in the 900 MHz grade, balanced and without looking at the data paths, and no
+useful skew is applied.
+Hold at the fast corner keeps about 6.5 ps in the 900 MHz grade, on scan inputs whose clocks lie 24 to
+28 ps apart, and the gated banks keep less than a picosecond of their 25 ps bound, so a capture clock
+delayed on the solver's loop would be paid for in hold buffers or break that bound.
+With the Vt plan the solver's paths meet the period without it.
+A tighter skew target for the tree builder (15 and 20 ps against 25) gave the same tree (runs
+``g1-skew``).
+The gated banks are held to the same 25 ps bound as in the 900 MHz grade, on the routed and extracted
+layout at the slow corner.
+
+Hold and placement
+~~~~~~~~~~~~~~~~~~
+
+Hold is repaired at the fast corner with a 5 ps margin, after the tree and again on the global routes,
+as in the 900 MHz grade.
+SLVT cells shorten short paths too, but repair keeps SLVT only on paths with little setup slack, which are
+long, so hold buffering stays near the 900 MHz grade's.
+The grade's records list the hold buffers by unit.
+Macro placement, the power grid and the spare clusters are the 900 MHz grade's, because the limiting paths
+lie inside the solver band and no path of the grade calls for a change.
+The workload's power rises with the clock, to about 35 mW, and the static IR drop with it, from about 1.1%
+and 1.6% per rail, within the 3% bar.
+The port budgets are absolute, so a detection input has 560 ps of the cycle inside the block (671 ps at
+900 MHz) and a track output 500 ps (611 ps); their paths end or start at a flop behind a port buffer.
