@@ -374,3 +374,70 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - Each RTL change after the first freeze is listed with its reason, and the RTL is frozen again.
      - the specification, RTL freeze
      - listed; the RTL is frozen again (specification, RTL freeze)
+
+   * - S-01
+     - The gated banks' 25 ps bound is met or missed by chance: g1-vt's routed layout misses it at 26.5 ps
+       and g1-pins', which differs only in its pins, meets it at 23.1 ps; the clock step's estimate moves by
+       -3.8 to +1.5 ps on the way to the routed figure, and no setting of the plan moves the banks.
+     - high
+     - Not fixed in release 1.1: the signed-off layout keeps 1.9 ps. Proposed: larger clock gates on the
+       late solver banks, or gates placed at their banks' centroids, and a stop at the clock step above
+       about 21 ps. Listed as open in the README.
+     - check-focus of each whole run; g1-vt-focus
+     - g1-vt-focus fails at 26.5 ps; g1-record-1 passes at 23.1 ps
+
+   * - S-02
+     - The plan said hold buffering stays near the 900 MHz grade's; it rises from 848 to 1,126 buffers,
+       because of 22 to 29 ps of clock skew on scan links (505 buffers end at a scan input), not SLVT (2
+       SLVT cells lie on paths with under 20 ps of hold slack).
+     - medium
+     - The specification gives the count and its cause. There is room for the buffers (the solver band
+       is 47% full).
+     - make path-record (hold buffers by unit)
+     - g1-record-1: 1,126 hold buffers, hold +7.5 ps at FF
+
+   * - S-03
+     - The plan said port paths start or end at a flop behind a port buffer; trk_ready enters a clock gate's
+       enable whose clock is about 130 ps early, and runs through 11 SLVT levels into ``remaining``, so it is
+       the tightest port path (+60.8 ps in g1-pins, +44.4 ps into the gate in g1-vt).
+     - medium
+     - The specification names the tightest port paths. Adding trk_ready and the detection inputs to the
+       focus paths with a floor is proposed and not done in release 1.1.
+     - the sign-off's slack check (every port path)
+     - g1-record-1: setup +43.4 ps over all paths
+
+   * - S-04
+     - Change 1 would keep about +50 ps at 1 GHz, but nothing in the grade checks it, and the focus floor on
+       end_at_dummy (400 ps) assumes that the change costs 275 ps behind it, where release 1.0 shows about
+       600 ps from the configuration shadow.
+     - medium
+     - The specification states the estimate. A check on the hook's path (or a trial of the ECO on the
+       grade) is proposed and not done; applying revision A1 to the grade is outside release 1.1.
+     - none yet
+     - listed in the README's known weaknesses
+
+   * - S-05
+     - The plan's 35 mW scaled the SRAMs' fixed estimate (22 mW) with the clock; about 32 mW follows.
+     - low
+     - The specification gives 32.33 mW and says that power and IR drop rest on the SRAM estimate.
+     - the sign-off's power and ir checks
+     - g1-record-1: 32.33 mW, IR drop 1.08% and 1.60%
+
+   * - S-06
+     - The Vt plan said flops stay LVT and SLVT is kept only where a path needs it; repair gave one reset
+       synchronizer flop its SLVT twin, 2,988 SLVT cells lie on paths with over 100 ps of slack, and the unit
+       shares were misstated.
+     - low
+     - The specification describes the share as repair's outcome, names the SLVT flop and gives the shares
+       of make path-record. The proof reads the SLVT flops' Liberty. No leakage recovery step (about 0.1 mW
+       at TT).
+     - make path-record (SLVT by unit); check-layout-figures (SLVT share)
+     - g1-record-1: 19.0% SLVT
+
+   * - S-07
+     - The plan's sizes: the miss at 1.000 ns is 62 to 67 ps (not 55 to 65), the standard cells grow 2.6%
+       (not 1.1%, which included the SRAMs), and the grade's worst paths are in the gate lane, not the solver.
+     - low
+     - Corrected in the specification.
+     - make path-record (worst setup paths)
+     - g1-record-1: the five worst setup paths end in the gate lane's quadratic form

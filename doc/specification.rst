@@ -988,13 +988,14 @@ wires and the difference of the two clock arrivals.
 In release 1.0 the five worst setup paths run from the solver's minimum tree into ``stage_value``
 through 31 levels, with about 962 ps of cell delay and 16 ps of wire, and the capture clock arrives 35 to
 41 ps ahead of the launch clock.
-At 1.000 ns those paths would miss by about 55 to 65 ps.
-Synthesis at the grade's period gives 53,135 cells and 16,930 um2 of cells (51,283 cells and 16,740 um2 at
-900 MHz), 1.1% more area, which keeps the routed utilization in the band of 54.5% to 56%.
+Their routed slack at 1.111 ns is +44.5 to +48.7 ps, so at 1.000 ns they would miss by 62 to 67 ps.
+Synthesis at the grade's period gives 53,135 cells and 7,578.7 um2 of standard cells (51,283 cells and
+7,388.7 um2 at 900 MHz), 2.6% more, and the routed layout's utilization is 55.3%, within the band of
+54.5% to 56%.
 
 At the slow corner an SLVT cell is about 0.83 times as slow as its LVT twin (NAND2x1 0.85, AO21x1 0.81,
-XNOR2x1 0.83 on the kit's tables at the middle slew and load), so about 40% of a 31-level path in SLVT gains
-the 65 ps.
+XNOR2x1 0.83 on the kit's tables at the middle slew and load), so about half of a 31-level path in SLVT
+gains the 67 ps and repair's setup margin of 15 ps.
 An SLVT cell leaks about ten times as much as its LVT twin at the typical corner (NAND2x1 8.5 nW against
 0.85 nW), so 11,000 SLVT cells add about 0.09 mW, and even the full allowance of 32% of the cells would add
 about 0.15 mW to the 31.15 mW of the 900 MHz grade's workload.
@@ -1009,10 +1010,11 @@ back to LVT, and its routed layout holds 2.4% SLVT.
 In the 1 GHz grade, placement and repair may use SLVT as well.
 Repair swaps Vt both ways by slack, so the share is set by the paths and not by a fixed list: the
 synthesized netlist holds 23.8% SLVT, and the routed layout 19.0% (runs ``g1-pins``), below the 32% bar.
-By unit, the solver ends with 29.5% of its cells in SLVT, the gate lane 14.1%, the Kalman datapath 13.0%
-and the cells that repair and the tree added 14.3%, and every other unit under 3%.
-The share moves with the repair's path: one placement with other pins ended at 5.2% with the same slack
-(runs ``g1-vt``), so the bar keeps a margin of 13 points rather than a tight target.
+By unit, the solver ends with 29.5% of its cells in SLVT, the gate lane 14.1%, the Kalman datapath 13.0%,
+the cells that repair and the tree added 14.3%, track egress 5.7% and the configuration crossing 4.9%.
+The share is the outcome of repair and not a rule: 2,988 of the 11,235 SLVT cells lie on paths with more
+than 100 ps of setup slack, and one placement with other pins ended at 5.2% for the same slack (runs
+``g1-vt``), so the bar keeps a margin of 13 points rather than a tight target.
 With the flow of the 900 MHz grade at the faster period (LVT-only repair) the globally routed layout
 misses by 0.2 ps, with 3.8% SLVT, 0.5% more cell area and 2.7 times the tree step's repair time (runs
 ``g1-lvt``).
@@ -1031,23 +1033,35 @@ useful skew is applied.
 Hold at the fast corner keeps about 6.5 ps in the 900 MHz grade, on scan inputs whose clocks lie 24 to
 28 ps apart, and the gated banks keep less than a picosecond of their 25 ps bound, so a capture clock
 delayed on the solver's loop would be paid for in hold buffers or break that bound.
-With the Vt plan the solver's paths meet the period without it.
+With the Vt plan the solver's paths meet the period without it, and the grade's worst paths are then in the
+gate lane's quadratic form (+43.4 ps at sign-off), followed by the Kalman multiply-accumulate and divider.
 A tighter skew target for the tree builder (15 and 20 ps against 25) gave the same tree (runs
 ``g1-skew``).
 The gated banks are held to the same 25 ps bound as in the 900 MHz grade, on the routed and extracted
 layout at the slow corner.
+The plan has no setting that holds them there: the signed-off layout keeps 1.9 ps of the bound (23.1 ps),
+the layout of run ``g1-vt``, which differs only in its pins, misses it at 26.5 ps, and the clock step's
+estimate moved by -3.8 to +1.5 ps on the way to the routed figure.
 
 Hold and placement
 ~~~~~~~~~~~~~~~~~~
 
 Hold is repaired at the fast corner with a 5 ps margin, after the tree and again on the global routes,
 as in the 900 MHz grade.
-SLVT cells shorten short paths too, but repair keeps SLVT only on paths with little setup slack, which are
-long, so hold buffering stays near the 900 MHz grade's.
+Hold buffering rises from 848 to 1,126 buffers, and SLVT is not the cause: only 2 SLVT cells lie on paths
+with less than 20 ps of hold slack at FF.
+The tight hold ends are scan inputs fed straight from the previous flop of the chain, with 22 to 29 ps of
+clock skew between the two flops, as in the 900 MHz grade, and 505 of the buffers end at a scan input.
 The grade's records list the hold buffers by unit.
-Macro placement, the power grid and the spare clusters are the 900 MHz grade's, because the limiting paths
-lie inside the solver band and no path of the grade calls for a change.
-The workload's power rises with the clock, to about 35 mW, and the static IR drop with it, from about 1.1%
-and 1.6% per rail, within the 3% bar.
-The port budgets are absolute, so a detection input has 560 ps of the cycle inside the block (671 ps at
-900 MHz) and a track output 500 ps (611 ps); their paths end or start at a flop behind a port buffer.
+Macro placement, the power grid and the spare clusters are the 900 MHz grade's, because no path of the
+grade runs between macros or across the die.
+Of the workload's 31.15 mW at 900 MHz, 22 mW is the requirements' fixed estimate for the SRAMs, which does
+not follow the clock, so the grade's power is about 32 mW (32.33 mW at sign-off) and the static IR drop
+rises from 1.06% and 1.56% to 1.08% and 1.60%, within the 3% bar; both rest on that estimate.
+The port budgets are absolute, so a port path has 111 ps less of the cycle inside the block than at
+900 MHz.
+The tightest is trk_ready, which enters the clock gate of egress's spare data register, whose clock
+arrives about 130 ps ahead of the registers' mean, and runs into ``remaining`` through 11 levels, in SLVT
+at the grade (+60.8 ps at the slow corner); detection inputs keep about +100 ps.
+Change 1 would keep about +50 ps at 1 GHz (+157.2 ps at 900 MHz) with the same spares and wires; the grade
+has no check of that path.
