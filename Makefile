@@ -294,18 +294,21 @@ eco-estimate:
 		|| { tail -n 20 $(ECO_DIR)/estimate.log; exit 1; }
 	@grep -h '^change' $(ECO_DIR)/eco.log
 
-routed-picture: runs/routed.png
+# a grade other than the base draws its pictures under its own name
+PICTURE_SUFFIX = $(if $(filter 900mhz,$(GRADE)),,_$(GRADE))
 
-runs/routed.png: $(LAYOUT_RESULTS)/6_final.odb flow/picture.tcl
+routed-picture: runs/routed$(PICTURE_SUFFIX).png
+
+runs/routed$(PICTURE_SUFFIX).png: $(LAYOUT_RESULTS)/6_final.odb flow/picture.tcl
 	mkdir -p runs
 	DEF=$(LAYOUT_RESULTS)/6_final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/routed_picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_LOGS)/routed_picture.log; exit 1; }
 
 # pictures are drawn by the open viewer from the DEF
-picture: runs/placed.png
+picture: runs/placed$(PICTURE_SUFFIX).png
 
-runs/placed.png: $(LAYOUT_RESULTS)/3_placed.odb flow/picture.tcl
+runs/placed$(PICTURE_SUFFIX).png: $(LAYOUT_RESULTS)/3_placed.odb flow/picture.tcl
 	mkdir -p runs
 	DEF=$(LAYOUT_RESULTS)/3_placed.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1 \
