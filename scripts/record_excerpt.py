@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Writes the excerpt of a sign-off run that runs/records keeps.
 
-usage: record_excerpt.py TITLE LOG REPORT_JSON [--build DIR] [--path OLD=NEW]... [--verdict N]
+usage: record_excerpt.py TITLE LOG REPORT_JSON [--build DIR] [--path OLD=NEW]... [--verdict N] [--report-checks]
 
 TITLE is the first lines of the excerpt (\\n splits them). From LOG (the output of make signoff or
 make signoff-a1) it takes the sign-off's check lines and verdict, and the project's own check lines that
 follow the verdict; from REPORT_JSON (the sign-off's report) the items of the checks that the records
 quote. --build DIR is written as build/ in paths, and each --path OLD=NEW as NEW; --verdict N takes the N-th sign-off run of the log
-(from 0; make signoff runs the base, then revision A1). Exits 1 if the log has no verdict line or the report
+(from 0; make signoff runs the base, then revision A1). --report-checks lists each check's status and
+item count from REPORT_JSON instead of the log's check lines, for a log in which two sign-offs ran side
+by side and their check lines are interleaved; the verdict line still comes from the log. Exits 1 if the log has no verdict line or the report
 lacks a quoted check, so that an excerpt is never written from a broken run without saying so.
 """
 import json
@@ -22,6 +24,9 @@ CLOCKS = ("port_skew/func/SS/", "slew/func/TT")
 def main(argv):
     args = argv[1:]
     build, which, paths = None, 0, []
+    from_report = "--report-checks" in args
+    if from_report:
+        args.remove("--report-checks")
     while "--path" in args:
         at = args.index("--path")
         paths.append(args[at + 1].split("=", 1))
@@ -56,11 +61,19 @@ def main(argv):
     end = verdicts[which + 1] if which + 1 < len(verdicts) else len(lines)
     # the check lines of the run that ends with this verdict, after the verdict before it
     start = verdicts[which - 1] + 1 if which else 0
-    out += [line for line in lines[start:first + 1] if re.match(r"^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF)\s", line)]
-    out += ["", "Items (from the report; slack: slow-corner setup and fast-corner hold; clocks: slow-corner port skew and slew):"]
     report = json.load(open(report_path))
     checks = report["checks"]
     checks = checks if isinstance(checks, dict) else {c["name"]: c for c in checks}
+    if from_report:
+        out.append("Checks (from the report):")
+        for name, check in checks.items():
+            items = check.get("items", [])
+            passed = sum(1 for item in items if item.get("status") == "pass")
+            out.append(f"  {name}: {check.get('status')}, {passed} of {len(items)} items passed")
+        out.append(lines[first])
+    else:
+        out += [line for line in lines[start:first + 1] if re.match(r"^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF)\s", line)]
+    out += ["", "Items (from the report; slack: slow-corner setup and fast-corner hold; clocks: slow-corner port skew and slew):"]
     for name in QUOTED:
         if name not in checks:
             print(f"record_excerpt: {report_path} has no check {name}", file=sys.stderr)
