@@ -554,6 +554,52 @@ A compare-select level of the minimum tree (a 25-bit compare, the select fan-out
 takes about 225 ps at the slow corner in LVT, so no cycle holds more than three levels.
 SOLVER_LANES may be 16, 32 or 64; each halving adds two cycles a step.
 
+Focus paths
+-----------
+
+Besides the sign-off's slack check over all paths, the focus check times a few named paths on the
+routed, extracted layout at the slow corner and holds each to a floor, so that a layout which leaves no
+room for a planned change, or on which a known tight path has drifted, fails on its own.
+The gated banks are held there as well (Gated banks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - floor
+     - reason
+   * - into the running minimum (``column_minimum``)
+     - 0 ps
+     - the solver's loop, whose cycle 6 holds the last tree levels and the broadcast
+   * - from end_at_dummy (``dummy_below``)
+     - 610 ps
+     - room for Change 1 behind the hook
+   * - from trk_ready into the enable of track egress's clock gate
+     - 5% of core_clk's period
+     - the tightest port path, into a gate whose clock runs about 130 ps ahead of the mean
+   * - from the detection inputs (det_valid, det_last, det_data)
+     - 5% of core_clk's period
+     - port paths of the adjacent fusion block
+   * - through Change 1 (revision A1 only)
+     - 0 ps
+     - the changed path on the solver's loop
+
+The floor on end_at_dummy is Change 1's cost, measured on revision A1 of the 900 MHz grade.
+There end_at_dummy keeps +758.4 ps in the base and Change 1's path through the hook keeps +157.2 ps
+(runs ``full-12``, ``a1-record-1``), so the change costs 601.2 ps.
+Both paths start at a register on the same clock edge and end in the solver's decision logic, and the
+difference is the compare of Change 1 (nine gate stages from the configuration shadow) with its wires to
+clusters 8 and 9.
+The floor rounds that cost up to 610 ps.
+A base whose end_at_dummy keeps less could not take Change 1 with the same spares, and fails.
+
+The port budgets count from the registers' mean clock arrival, and the sign-off holds every register on a
+port path within 5% of the period of that mean, so a later tree or a respin's rerouting may move a port
+register's clock that far without a failure of its own.
+A port focus path keeps that 5% (55.6 ps at 900 MHz, 50.0 ps at 1 GHz) so that such a move leaves it met.
+Track egress's clock gate is not a register, and the sign-off does not bound its clock, so its enable
+path gets the same allowance.
+
 Floorplan
 ---------
 
@@ -926,6 +972,80 @@ an inverter.
        drop, clear and reset synchronizer flops; bit 24 takes NOT(reset OR (NOT flag AND NOT drop))
 
 An AO22 with its two input pairs tied together is an OR, and one with a pair left on the tie cell is an AND.
+
+Revision A1 of the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A1 is applied to the 1 GHz grade by the same ECO script and the same patches, on the grade's own
+routed database.
+The grade selects the database, its spare cells and core_clk's period, and nothing else differs, so the
+grade's base layers, cells, pins and outline stay as the grade's base has them.
+The grade has the spare clusters of the 900 MHz grade, legalized a few sites apart, and the script picks
+spares by the same query: for Change 1 the free spares of the clusters nearest the centre of the
+running minimum's flops, which are also the clusters beside the hook's loads in the solver's decision
+logic, and for Change 2 those nearest the status word's capture flop.
+Change 1 then takes 27 gates from cluster 9 (the compare of bits 15 to 8 but its last stage, and both OR
+trees) and 3 from cluster 8 (the last compare stage, the test of the cost against 0xFF and the abandon
+gate), and Change 2 takes its spare flop and 4 gates from cluster 11, as in the 900 MHz grade.
+
+The expected timing at 1.000 ns comes from the ECO's estimate on the grade's routed database, which times
+the connected changes on placement parasitics before any routing (make eco-estimate GRADE=1ghz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at SS
+     - 900 MHz, estimate
+     - 900 MHz, routed
+     - 1 GHz, estimate
+     - 1 GHz, expected routed
+   * - Change 1, through abandon
+     - +128.8 ps
+     - +157.2 ps
+     - +59.4 ps
+     - +73 to +88 ps
+   * - Change 2, into the flag
+     - +805.0 ps
+     - +827.3 ps
+     - +729.6 ps
+     - about +750 ps
+   * - Change 2, into bit 24
+     - +785.1 ps
+     - +808.5 ps
+     - +712.6 ps
+     - about +735 ps
+
+At 900 MHz the routed path kept 28.4 ps more than the estimate, which gives +88 ps for the grade.
+The focus paths give the lower figure: Change 1 costs 601.2 ps against end_at_dummy at 900 MHz (Focus
+paths), and the grade's end_at_dummy keeps +673.9 ps, so Change 1 should keep about +73 ps.
+Change 1's worst path starts at the configuration shadow's non-assignment bits, runs through the ripple
+compare (eight AO22 stages, seven in cluster 9 and one in cluster 8) and the abandon gate, and ends in
+the solver's choice of the next column (``chosen_column``).
+
+Revision A1 of the grade differs from the 900 MHz grade's revision A1 as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 900 MHz grade
+     - 1 GHz grade
+   * - database
+     - the 900 MHz grade's routed base
+     - the grade's routed base, with its SLVT cells and hold buffers
+   * - core_clk
+     - 1.111 ns
+     - 1.000 ns, from the grade's file, in the constraints, the design description and the synthesis that
+       the routed netlist is proved against
+   * - spare cells used
+     - clusters 8, 9 and 11
+     - the same clusters and types, found by the same query on the grade's spare map
+   * - sign-off
+     - the 900 MHz limits, frozen against the 900 MHz base
+     - the 1 GHz limits, frozen against the grade's base
+
+The functional difference, the gate counts, the bench and the frame of A1's workload (29,299 cycles)
+are those of the 900 MHz grade's revision A1.
 
 RTL freeze
 ----------
