@@ -11,13 +11,14 @@ ifeq ($(wildcard grades/$(GRADE).tcl),)
 $(error no speed grade $(GRADE): grades/$(GRADE).tcl is missing)
 endif
 BUILD_DIR = $(if $(filter 900mhz,$(GRADE)),build,build/$(GRADE))
+GRADE_SUFFIX = $(if $(filter 900mhz,$(GRADE)),,_$(GRADE))
 
 include tools/tools.mk
 
 .DEFAULT_GOAL := layout
 .PHONY: ci synth layout floorplan power place picture spare-map floorplan-check signoff-1ghz signoff-all check-pins check-pins-bad \
 	ci-flow ci-floorplan-check ci-equivalence layout-clean FORCE \
-	cts route final gds views signoff signoff-quick signoff-power routed-picture
+	cts route final gds views signoff signoff-level signoff-quick signoff-power routed-picture
 
 ci:
 	scripts/ci.sh
@@ -179,7 +180,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final
 
 # sign-off
 # the grid's feed points follow the outline, so they are copied into the configuration first
-SIGNOFF_CONFIG = signoff/carnelian_mot$(if $(filter 900mhz,$(GRADE)),,_$(GRADE)).toml
+SIGNOFF_CONFIG = signoff/carnelian_mot$(GRADE_SUFFIX).toml
 
 # a grade's design description gives core_clk the grade's period
 GRADE_DESIGN = $(if $(filter 900mhz,$(GRADE)),design.json,$(BUILD_DIR)/design.json)
@@ -195,27 +196,45 @@ signoff-quick: final gds signoff-power $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD_DIR)/signoff/quick
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv; the project's own checks run whatever the verdict.
-# On the 900 MHz grade revision A1 follows on the base's layout; another grade compares its pins with
-# the 900 MHz grade's
+# A grade's sign-off is that of its base layout, then revision A1's on it; a grade other than the 900 MHz
+# grade also compares its pins with the 900 MHz grade's
 SIGNOFF_FLAGS ?=
-signoff: final gds views signoff-power $(GRADE_DESIGN)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=$$?; \
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	status=0; $(MAKE) signoff-level || status=1; $(MAKE) signoff-a1 || status=1; exit $$status
+
+signoff-level: final gds views signoff-power $(GRADE_DESIGN)
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) checks SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v FIGURES_DEF=$(LAYOUT_RESULTS)/6_final.def || status=1; \
 	$(MAKE) check-focus || status=1; \
 	$(MAKE) check-equivalence-final || status=1; \
 	$(MAKE) path-record || status=1; \
-	$(if $(filter 900mhz,$(GRADE)),$(MAKE) signoff-a1,$(MAKE) check-pins) || status=1; \
+	$(if $(filter 900mhz,$(GRADE)),,$(MAKE) check-pins || status=1;) \
 	exit $$status
 
-# the 1 GHz grade's whole sign-off, after the 900 MHz grade's views that its pins are compared with; and
-# both grades with revision A1, the two sign-offs side by side
+# the 1 GHz grade's whole sign-off, after the 900 MHz grade's views that its pins are compared with
 signoff-1ghz:
 	$(MAKE) views GRADE=900mhz
 	$(MAKE) signoff GRADE=1ghz
 
+# both grades with their revision A1: every layout and view first, then the four sign-offs side by side
+# at four threads each, each one's output in one piece
+GRADES = 900mhz 1ghz
+
 signoff-all:
 	$(MAKE) views GRADE=900mhz
-	$(MAKE) -j 2 signoff signoff-1ghz
+	$(MAKE) -j 2 $(addprefix part-prepare-,$(GRADES))
+	$(MAKE) -j 4 -O SIGNOFF_JOBS=4 $(addprefix part-level-,$(GRADES)) $(addprefix part-a1-,$(GRADES))
+
+part-prepare-%:
+	$(MAKE) views a1 a1-layout a1-synth cell-shim GRADE=$*
+
+part-level-%:
+	$(MAKE) signoff-level GRADE=$*
+
+part-a1-%:
+	$(MAKE) signoff-a1 GRADE=$*
 
 # pins and outline of the grade's LEF against the 900 MHz grade's, both built before
 BASE_LEF = build/layout/views/$(TOP).lef
@@ -258,8 +277,9 @@ path-record:
 	@cat $(PATHS_DIR)/setup_func_slow.txt $(PATHS_DIR)/hold_func_fast.txt $(PATHS_DIR)/hold_shift_fast.txt \
 		$(PATHS_DIR)/slvt_by_unit.txt
 
-# revision A1's RTL: a copy of the frozen RTL with the metal-only changes applied
-A1_DIR = build/a1
+# revision A1's RTL: a copy of the frozen RTL with the metal-only changes applied; each grade builds its
+# revision A1 under its own folder, from its own routed layout
+A1_DIR = $(BUILD_DIR)/a1
 A1_PATCHES = eco/change1.patch eco/change2.patch
 
 a1-rtl: $(A1_DIR)/rtl.stamp
@@ -280,12 +300,16 @@ $(A1_BENCH): tb/carnelian_mot_tb.sv eco/tb_a1.patch
 	mkdir -p $(@D)
 	patch -s -p1 -o - tb/carnelian_mot_tb.sv < eco/tb_a1.patch > $@ || { rm -f $@; exit 1; }
 
-$(A1_DESIGN): design.json eco/design_a1.patch
+# the patch names the base's folder; a grade's description points at its own copy and takes its period
+$(A1_DESIGN): design.json eco/design_a1.patch grades/$(GRADE).tcl scripts/grade_design.tcl
 	mkdir -p $(@D)
-	patch -s -p1 -o - design.json < eco/design_a1.patch > $@ || { rm -f $@; exit 1; }
+	patch -s -p1 -o $@.patched design.json < eco/design_a1.patch || { rm -f $@.patched; exit 1; }
+	sed -i 's|"build/a1/|"$(A1_DIR)/|' $@.patched
+	tclsh scripts/grade_design.tcl $@.patched grades/$(GRADE).tcl $@ || { rm -f $@ $@.patched; exit 1; }
+	rm -f $@.patched
 
 # revision A1's changes mapped to spare cells on the routed base and timed on placement parasitics
-ECO_DIR = build/eco
+ECO_DIR = $(BUILD_DIR)/eco
 eco-estimate: THREADS = $(CHECK_THREADS)
 eco-estimate:
 	@mkdir -p $(ECO_DIR)
@@ -295,7 +319,7 @@ eco-estimate:
 	@grep -h '^change' $(ECO_DIR)/eco.log
 
 # a grade other than the base draws its pictures under its own name
-PICTURE_SUFFIX = $(if $(filter 900mhz,$(GRADE)),,_$(GRADE))
+PICTURE_SUFFIX = $(GRADE_SUFFIX)
 
 routed-picture: runs/routed$(PICTURE_SUFFIX).png
 
@@ -366,7 +390,7 @@ FORCE:
 # planted fault, where it must fail
 include tools/scan_sim.mk
 
-.PHONY: a1 a1-rtl eco-estimate path-record checks check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
+.PHONY: a1 a1-rtl eco-estimate path-record checks cell-shim check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
 	check-layout-figures-bad check-layout-figures-large check-focus check-focus-bad check-equivalence-final check-equivalence-final-bad \
 	equivalence-run
 
@@ -384,6 +408,8 @@ CELL_SHIM = $(CHECKS_DIR)/cell_shim.v
 CHECK_MODELS = $(CELL_SHIM) $(KIT_CELL_MODELS) $(wildcard rtl/models/*.sv)
 
 checks: check-scan check-reset-x check-layout-figures
+
+cell-shim: $(CELL_SHIM)
 
 $(CELL_SHIM): scripts/cell_shim.py
 	@mkdir -p $(@D)
@@ -445,11 +471,11 @@ define layout_figures
 	@scripts/check_verdict.sh check-layout-figures "$(1)=$(2)/figures.log" "=$(2)/spares.log"
 endef
 
-# setup slack of the focus paths (flow configuration) on the routed layout at the slow corner, against
-# their floors: $(call focus_run,SDC,FOLDER)
+# setup slack of the focus paths on a routed layout at the slow corner, against their floors; revision
+# A1 adds Change 1's path, found from the ECO's log: $(call focus_run,SDC,FOLDER,RESULTS,ECO_LOG)
 define focus_run
 	@mkdir -p $(2)
-	@RESULTS=$(LAYOUT_RESULTS) REPORTS=$(2) INPUT_DB=$(LAYOUT_RESULTS)/6_final.odb VIEW_CORNER=slow \
+	@RESULTS=$(3) REPORTS=$(2) INPUT_DB=$(3)/6_final.odb VIEW_CORNER=slow ECO_LOG=$(4) \
 		VIEW_SDC=$(1) FOCUS_REPORT=$(2)/focus.txt $(LAYOUT_RUN) flow/focus.tcl > $(2)/focus.log 2>&1; \
 		echo "exit status $$?" >> $(2)/focus.log
 	@scripts/check_verdict.sh check-focus "=$(2)/focus.log"
@@ -458,14 +484,14 @@ endef
 check-focus check-focus-bad: THREADS = $(CHECK_THREADS)
 
 check-focus:
-	$(call focus_run,constraints/func.sdc,$(CHECKS_DIR)/focus)
+	$(call focus_run,constraints/func.sdc,$(CHECKS_DIR)/focus,$(LAYOUT_RESULTS),)
 
 # core_clk 400 ps faster
 check-focus-bad:
 	@mkdir -p $(CHECKS_DIR)/focus_bad
 	@patch -s -p1 -o - constraints/func.sdc < tests/faults/core_clk_faster.patch \
 		> $(CHECKS_DIR)/focus_bad/func.sdc
-	$(call focus_run,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad)
+	$(call focus_run,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad,$(LAYOUT_RESULTS),)
 
 check-layout-figures check-layout-figures-bad check-layout-figures-large: THREADS = $(CHECK_THREADS)
 

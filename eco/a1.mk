@@ -7,7 +7,8 @@ A1_VIEWS = $(A1_LAYOUT_DIR)/views
 
 .PHONY: a1-layout a1-gds a1-views a1-synth signoff-a1 signoff-a1-power a1-checks check-eco-gates \
 	check-eco-gates-bad check-base-layers check-base-layers-bad check-equivalence-a1 check-equivalence-a1-bad \
-	check-scan-a1 check-scan-a1-bad check-eco-hooks check-eco-hooks-bad
+	check-scan-a1 check-scan-a1-bad check-eco-hooks check-eco-hooks-bad check-focus-a1 check-focus-a1-bad \
+	check-reset-x-a1 check-reset-x-a1-bad check-pins-a1 check-pins-a1-bad
 
 a1-layout: $(A1_VIEWS)/$(TOP).lef
 a1-gds: $(A1_RESULTS)/6_final.gds
@@ -68,9 +69,9 @@ $(A1_FILES): $(A1_DIR)/rtl.stamp rtl/files.f
 a1-synth: $(A1_FILES)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(A1_SYNTH_DIR) SYNTH_FILES=$(A1_FILES)
 
-# sign-off of revision A1 on the existing base layout, then its own checks
+# sign-off of revision A1 on the existing base layout of the grade, then its own checks
 # its feed points are the base's, since the outline is the same
-SIGNOFF_A1_CONFIG = signoff/carnelian_mot_a1.toml
+SIGNOFF_A1_CONFIG = signoff/carnelian_mot$(GRADE_SUFFIX)_a1.toml
 SIGNOFF_JOBS ?= 8
 
 signoff-a1-power: $(LAYOUT_RESULTS)/2_power.odb
@@ -87,7 +88,8 @@ A1_CHECKS = $(A1_DIR)/checks
 
 a1-checks:
 	@status=0; \
-	for check in check-eco-hooks check-eco-gates check-base-layers check-equivalence-a1 check-scan-a1; do \
+	for check in check-eco-hooks check-eco-gates check-base-layers check-equivalence-a1 check-scan-a1 \
+			check-focus-a1 check-reset-x-a1 check-pins-a1; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	grep -h ': worst path' $(A1_REPORTS)/eco.log || status=1; \
@@ -140,8 +142,10 @@ define base_layers
 	@scripts/check_verdict.sh check-base-layers "$(1)=$(2)/xor.log"
 endef
 
+# the report joins the hand-off views
 check-base-layers:
 	$(call base_layers,$(A1_RESULTS)/6_final.gds,$(A1_CHECKS)/base_layers)
+	@mkdir -p $(A1_VIEWS) && cp $(A1_CHECKS)/base_layers/xor.txt $(A1_VIEWS)/$(TOP)_base_layers.txt
 
 # one NAND2 moved by a gate pitch
 check-base-layers-bad:
@@ -186,3 +190,43 @@ check-scan-a1-bad: $(CELL_SHIM)
 	@mkdir -p $(A1_CHECKS)/scan_bad
 	@tests/faults/open_scan_input.sh $(A1_RESULTS)/6_final.v $(A1_CHECKS)/scan_bad/netlist.v
 	$(call scan_shift,$(A1_CHECKS)/scan_bad/netlist.v,$(A1_CHECKS)/scan_bad)
+
+# focus paths of revision A1's routed layout, Change 1's path among them
+check-focus-a1 check-focus-a1-bad: THREADS = $(CHECK_THREADS)
+
+check-focus-a1:
+	$(call focus_run,constraints/func.sdc,$(A1_CHECKS)/focus,$(A1_RESULTS),$(A1_REPORTS)/eco.log)
+
+# core_clk 400 ps faster
+check-focus-a1-bad:
+	@mkdir -p $(A1_CHECKS)/focus_bad
+	@patch -s -p1 -o - constraints/func.sdc < tests/faults/core_clk_faster.patch > $(A1_CHECKS)/focus_bad/func.sdc
+	$(call focus_run,$(A1_CHECKS)/focus_bad/func.sdc,$(A1_CHECKS)/focus_bad,$(A1_RESULTS),$(A1_REPORTS)/eco.log)
+
+# four-state reset on revision A1's RTL and routed netlist
+check-reset-x-a1: $(CELL_SHIM)
+	$(call reset_x_run,$(A1_CHECKS)/reset_x/rtl,$(CHECK_MODELS) -f $(A1_FILES) tests/gate/reset_x_tb.sv)
+	$(call reset_x_run,$(A1_CHECKS)/reset_x/netlist,$(CHECK_MODELS) $(A1_RESULTS)/6_final.v tests/gate/reset_x_tb.sv)
+	@scripts/check_verdict.sh check-reset-x "revision A1's RTL=$(A1_CHECKS)/reset_x/rtl/sim.log" \
+		"$(A1_RESULTS)/6_final.v=$(A1_CHECKS)/reset_x/netlist/sim.log"
+
+# revision A1's RTL with the track egress's output valid flop left without its reset
+check-reset-x-a1-bad: $(CELL_SHIM)
+	@mkdir -p $(A1_CHECKS)/reset_x_bad
+	@patch -s -p1 -o - $(A1_DIR)/rtl/trk_egress.sv < tests/faults/trk_egress_no_reset.patch \
+		> $(A1_CHECKS)/reset_x_bad/trk_egress.sv
+	@sed 's|^$(A1_DIR)/rtl/trk_egress.sv$$|$(A1_CHECKS)/reset_x_bad/trk_egress.sv|' $(A1_FILES) \
+		> $(A1_CHECKS)/reset_x_bad/rtl.f
+	$(call reset_x_run,$(A1_CHECKS)/reset_x_bad,$(CHECK_MODELS) -f $(A1_CHECKS)/reset_x_bad/rtl.f \
+		tests/gate/reset_x_tb.sv)
+	@scripts/check_verdict.sh check-reset-x "revision A1's RTL without the out_valid reset=$(A1_CHECKS)/reset_x_bad/sim.log"
+
+# pins and outline of revision A1's LEF against the 900 MHz grade's base
+check-pins-a1:
+	$(call compare_pins,$(A1_VIEWS)/$(TOP).lef,$(A1_CHECKS)/pins)
+
+# one pin moved along its edge
+check-pins-a1-bad:
+	@mkdir -p $(A1_CHECKS)/pins_bad
+	@tests/faults/move_pin.sh $(A1_VIEWS)/$(TOP).lef $(A1_CHECKS)/pins_bad/$(TOP).lef
+	$(call compare_pins,$(A1_CHECKS)/pins_bad/$(TOP).lef,$(A1_CHECKS)/pins_bad)

@@ -5,34 +5,72 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup_corners.tcl]
 
-# the slack (ps) that each focus path of the configuration keeps on the routed layout at the slow
-# corner: the planned non-assignment change adds about 275 ps behind end_at_dummy, so it keeps 400
+# floors in ps (Carnelian-MOT specification, Focus paths)
+# end_at_dummy keeps the cost that Change 1 adds behind the hook, as measured on revision A1 of the
+# 900 MHz grade, so that a base that could not take the change fails here; port paths keep 5% of
+# core_clk's period, as far as the sign-off lets a port register's clock lie from the mean
 set timing_focus_floor {
     "into the running minimum" 0
-    "from end_at_dummy" 400
+    "from end_at_dummy" 610
 }
+set change_focus_floor 0
 
 read_spef $results/6_final.spef
 set corner [lindex $corner_process 0]
 set scene func_$corner
-set out [open $::env(FOCUS_REPORT) w]
-set under {}
-set figures {}
+set port_focus_floor [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+
+proc must_match {command patterns} {
+    set objects [$command -quiet $patterns]
+    if {[llength $objects] == 0} {
+        error "focus: nothing matches $command $patterns"
+    }
+    return $objects
+}
+
+# focus paths of the flow configuration
+set focus_paths {}
 foreach {label selection} $timing_focus {
     set options {}
     foreach {option patterns} $selection {
-        set cells [get_cells -quiet $patterns]
-        if {[llength $cells] == 0} {
-            error "focus: nothing matches $patterns"
-        }
-        lappend options $option $cells
+        lappend options $option [must_match get_cells $patterns]
     }
+    lappend focus_paths $label $options [dict get $timing_focus_floor $label]
+}
+
+# port paths
+# trk_ready reaches the enable of egress's clock gate, whose clock runs about 130 ps ahead of the mean
+lappend focus_paths "from trk_ready into its clock gate" \
+    [list -from [must_match get_ports trk_ready] -to [must_match get_pins u_trk_egress/u_gate_*/u_icg/ENA]] \
+    $port_focus_floor
+lappend focus_paths "from the detection inputs" \
+    [list -from [must_match get_ports {det_valid det_last det_data[*]}]] $port_focus_floor
+
+# revision A1: Change 1's path, through the hook net that its last gate drives (the ECO's log names it)
+if {[info exists ::env(ECO_LOG)] && $::env(ECO_LOG) ne ""} {
+    set handle [open $::env(ECO_LOG)]
+    set eco_log [read $handle]
+    close $handle
+    if {![regexp -line {^change1 abandon\s+\S+\s+(\S+)} $eco_log -> abandon_gate]} {
+        error "focus: $::env(ECO_LOG) names no abandon gate of Change 1"
+    }
+    set abandon_inst [$block findInst $abandon_gate]
+    if {$abandon_inst eq "NULL" || [$abandon_inst findITerm Y] eq "NULL" || [[$abandon_inst findITerm Y] getNet] eq "NULL"} {
+        error "focus: Change 1's abandon gate $abandon_gate drives nothing"
+    }
+    set abandon_net [[[$abandon_inst findITerm Y] getNet] getName]
+    lappend focus_paths "through Change 1" [list -through [must_match get_nets $abandon_net]] $change_focus_floor
+}
+
+set out [open $::env(FOCUS_REPORT) w]
+set under {}
+set figures {}
+foreach {label options floor} $focus_paths {
     set paths [find_timing_paths -path_delay max {*}$options -group_path_count 1 -endpoint_path_count 1]
     if {[llength $paths] == 0} {
         error "focus: no path $label"
     }
     set slack [get_property [lindex $paths 0] slack]
-    set floor [dict get $timing_focus_floor $label]
     set figure [format "%s %+.1f ps (floor %+.1f)" $label $slack $floor]
     lappend figures $figure
     if {$slack < $floor} {

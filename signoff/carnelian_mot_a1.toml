@@ -133,6 +133,27 @@ command = "make check-scan-a1"
 says = "check-scan: FAIL"
 needs = ["build/a1/layout/results/6_final.v", "build/layout/reports/scan_chains.txt"]
 
+
+[[fault]]
+patch = "tests/faults/core_clk_faster.patch"
+command = "make check-focus-a1"
+says = "check-focus: FAIL"
+needs = ["build/a1/layout/results/6_final.odb", "build/a1/layout/results/6_final.spef", "build/a1/layout/reports/eco.log"]
+
+[[fault]]
+name = "trk_egress_no_reset"
+build = "patch -s build/a1/rtl/trk_egress.sv tests/faults/trk_egress_no_reset.patch"
+command = "make check-reset-x-a1"
+says = "check-reset-x: FAIL"
+needs = ["build/a1/rtl/*", "build/a1/files.f", "build/a1/layout/results/6_final.v", "build/checks/cell_shim.v"]
+
+[[fault]]
+name = "move_pin"
+build = "tests/faults/move_pin.sh build/a1/layout/views/carnelian_mot.lef build/a1/layout/views/carnelian_mot.lef"
+command = "make check-pins-a1"
+says = "check-pins: FAIL"
+needs = ["build/a1/layout/views/carnelian_mot.lef", "build/layout/views/carnelian_mot.lef"]
+
 [power.sources]
 VDD = [
     ["M9", 18.027, 19.060],
