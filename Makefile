@@ -303,7 +303,7 @@ $(A1_BENCH): tb/carnelian_mot_tb.sv eco/tb_a1.patch
 # the patch names the base's folder; a grade's description points at its own copy and takes its period
 $(A1_DESIGN): design.json eco/design_a1.patch grades/$(GRADE).tcl scripts/grade_design.tcl
 	mkdir -p $(@D)
-	patch -s -p1 -o $@.patched design.json < eco/design_a1.patch || { rm -f $@.patched; exit 1; }
+	patch -s -p1 -o - design.json < eco/design_a1.patch > $@.patched || { rm -f $@.patched; exit 1; }
 	sed -i 's|"build/a1/|"$(A1_DIR)/|' $@.patched
 	tclsh scripts/grade_design.tcl $@.patched grades/$(GRADE).tcl $@ || { rm -f $@ $@.patched; exit 1; }
 	rm -f $@.patched
