@@ -258,21 +258,21 @@ check-pins-bad:
 
 # worst paths and hold buffers of the routed layout for the run record, one corner and mode a session,
 # and the SLVT share by unit as synthesized and as routed:
-# $(call path_record,CORNER,SDC,max|min,NAME)
+# $(call path_record,CORNER,SDC,max|min,NAME,RESULTS,FOLDER)
 PATHS_DIR = $(CHECKS_DIR)/paths
 
 define path_record
-	@RESULTS=$(LAYOUT_RESULTS) REPORTS=$(PATHS_DIR) INPUT_DB=$(LAYOUT_RESULTS)/6_final.odb VIEW_CORNER=$(1) \
-		VIEW_SDC=$(2) PATH_DELAY=$(3) PATH_REPORT=$(PATHS_DIR)/$(4).txt $(LAYOUT_RUN) flow/path_record.tcl \
-		> $(PATHS_DIR)/$(4).log 2>&1 || { tail -n 20 $(PATHS_DIR)/$(4).log; exit 1; }
+	@RESULTS=$(5) REPORTS=$(6) INPUT_DB=$(5)/6_final.odb VIEW_CORNER=$(1) \
+		VIEW_SDC=$(2) PATH_DELAY=$(3) PATH_REPORT=$(6)/$(4).txt $(LAYOUT_RUN) flow/path_record.tcl \
+		> $(6)/$(4).log 2>&1 || { tail -n 20 $(6)/$(4).log; exit 1; }
 endef
 
 path-record: THREADS = $(CHECK_THREADS)
 path-record:
 	@mkdir -p $(PATHS_DIR)
-	$(call path_record,slow,constraints/func.sdc,max,setup_func_slow)
-	$(call path_record,fast,constraints/func.sdc,min,hold_func_fast)
-	$(call path_record,fast,constraints/shift.sdc,min,hold_shift_fast)
+	$(call path_record,slow,constraints/func.sdc,max,setup_func_slow,$(LAYOUT_RESULTS),$(PATHS_DIR))
+	$(call path_record,fast,constraints/func.sdc,min,hold_func_fast,$(LAYOUT_RESULTS),$(PATHS_DIR))
+	$(call path_record,fast,constraints/shift.sdc,min,hold_shift_fast,$(LAYOUT_RESULTS),$(PATHS_DIR))
 	@tclsh scripts/vt_by_unit.tcl $(LAYOUT_RESULTS)/1_floorplan.def $(LAYOUT_RESULTS)/6_final.def > $(PATHS_DIR)/slvt_by_unit.txt
 	@cat $(PATHS_DIR)/setup_func_slow.txt $(PATHS_DIR)/hold_func_fast.txt $(PATHS_DIR)/hold_shift_fast.txt \
 		$(PATHS_DIR)/slvt_by_unit.txt
@@ -472,26 +472,36 @@ define layout_figures
 endef
 
 # setup slack of the focus paths on a routed layout at the slow corner, against their floors; revision
-# A1 adds Change 1's path, found from the ECO's log: $(call focus_run,SDC,FOLDER,RESULTS,ECO_LOG)
+# A1 adds Change 1's path, found from the ECO's log: $(call focus_run,SDC,FOLDER,RESULTS,ECO_LOG,ESTIMATE_LOG)
 define focus_run
 	@mkdir -p $(2)
-	@RESULTS=$(3) REPORTS=$(2) INPUT_DB=$(3)/6_final.odb VIEW_CORNER=slow ECO_LOG=$(4) \
+	@RESULTS=$(3) REPORTS=$(2) INPUT_DB=$(3)/6_final.odb VIEW_CORNER=slow ECO_LOG=$(4) ESTIMATE_LOG=$(5) \
 		VIEW_SDC=$(1) FOCUS_REPORT=$(2)/focus.txt $(LAYOUT_RUN) flow/focus.tcl > $(2)/focus.log 2>&1; \
 		echo "exit status $$?" >> $(2)/focus.log
 	@scripts/check_verdict.sh check-focus "=$(2)/focus.log"
 endef
 
+# a base's focus check first maps Change 1 onto its spares by the ECO's estimate, in a folder of its own:
+# $(call focus_estimate,SDC,FOLDER)
+define focus_estimate
+	@mkdir -p $(2) && rm -f $(2)/eco.log
+	@RESULTS=$(LAYOUT_RESULTS) REPORTS=$(2) INPUT_DB=$(LAYOUT_RESULTS)/6_final.odb VIEW_CORNER=slow \
+		VIEW_SDC=$(1) ECO_STAGE=estimate $(LAYOUT_RUN) flow/eco.tcl > $(2)/estimate.log 2>&1 || true
+endef
+
 check-focus check-focus-bad: THREADS = $(CHECK_THREADS)
 
 check-focus:
-	$(call focus_run,constraints/func.sdc,$(CHECKS_DIR)/focus,$(LAYOUT_RESULTS),)
+	$(call focus_estimate,constraints/func.sdc,$(CHECKS_DIR)/focus/estimate)
+	$(call focus_run,constraints/func.sdc,$(CHECKS_DIR)/focus,$(LAYOUT_RESULTS),,$(CHECKS_DIR)/focus/estimate/eco.log)
 
 # core_clk 400 ps faster
 check-focus-bad:
 	@mkdir -p $(CHECKS_DIR)/focus_bad
 	@patch -s -p1 -o - constraints/func.sdc < tests/faults/core_clk_faster.patch \
 		> $(CHECKS_DIR)/focus_bad/func.sdc
-	$(call focus_run,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad,$(LAYOUT_RESULTS),)
+	$(call focus_estimate,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad/estimate)
+	$(call focus_run,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad,$(LAYOUT_RESULTS),,$(CHECKS_DIR)/focus_bad/estimate/eco.log)
 
 check-layout-figures check-layout-figures-bad check-layout-figures-large: THREADS = $(CHECK_THREADS)
 

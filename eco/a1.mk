@@ -5,7 +5,7 @@ A1_REPORTS = $(A1_LAYOUT_DIR)/reports
 A1_LOGS = $(A1_LAYOUT_DIR)/logs
 A1_VIEWS = $(A1_LAYOUT_DIR)/views
 
-.PHONY: a1-layout a1-gds a1-views a1-synth signoff-a1 signoff-a1-power a1-checks check-eco-gates \
+.PHONY: a1-layout a1-gds a1-views a1-synth a1-path-record signoff-a1 signoff-a1-power a1-checks check-eco-gates \
 	check-eco-gates-bad check-base-layers check-base-layers-bad check-equivalence-a1 check-equivalence-a1-bad \
 	check-scan-a1 check-scan-a1-bad check-eco-hooks check-eco-hooks-bad check-focus-a1 check-focus-a1-bad \
 	check-reset-x-a1 check-reset-x-a1-bad check-pins-a1 check-pins-a1-bad
@@ -80,7 +80,22 @@ signoff-a1-power: $(LAYOUT_RESULTS)/2_power.odb
 signoff-a1: a1 a1-layout a1-synth signoff-a1-power
 	status=0; signoff run $(SIGNOFF_A1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) a1-checks || status=1; \
+	$(MAKE) a1-path-record || status=1; \
 	exit $$status
+
+# worst paths of revision A1's routed layout for the run record, and Change 1's path from its focus check
+A1_PATHS = $(A1_CHECKS)/paths
+
+a1-path-record: THREADS = $(CHECK_THREADS)
+a1-path-record:
+	@mkdir -p $(A1_PATHS)
+	$(call path_record,slow,constraints/func.sdc,max,setup_func_slow,$(A1_RESULTS),$(A1_PATHS))
+	$(call path_record,fast,constraints/func.sdc,min,hold_func_fast,$(A1_RESULTS),$(A1_PATHS))
+	$(call path_record,fast,constraints/shift.sdc,min,hold_shift_fast,$(A1_RESULTS),$(A1_PATHS))
+	@cat $(A1_PATHS)/setup_func_slow.txt $(A1_PATHS)/hold_func_fast.txt $(A1_PATHS)/hold_shift_fast.txt
+	@awk '/^through Change 1/,/slack \(/' $(A1_CHECKS)/focus/focus.txt | tee $(A1_PATHS)/change1.txt | grep -q slack \
+		|| { echo "a1-path-record: no path through Change 1 in $(A1_CHECKS)/focus/focus.txt"; exit 1; }
+	@cat $(A1_PATHS)/change1.txt
 
 # the checks read built files and have no prerequisites, so that sign-off's faults run them on a copy
 # without building the layout again

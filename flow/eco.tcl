@@ -273,6 +273,42 @@ set net_of(clear_n) [inverted "u_status_sync/clear_now"]
 set net_of(reset) [inverted "u_core_reset/stage2"]
 set capture [flop_of "u_status_sync/word_reserved\[0\]"]
 
+# a grade may take the reset from the synchronizer's buffer tree instead, from the buffer nearest the
+# capture flop: later than the flop's own output, where that output's direct path would miss hold, and
+# without loading the flop that the whole reset tree hangs on
+proc buffered_copies {net} {
+    set copies {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set copy [[$inst findITerm Y] getNet]
+            lappend copies [list $copy $inst] {*}[buffered_copies $copy]
+        }
+    }
+    return $copies
+}
+
+if {[info exists eco_reset_from_tree] && $eco_reset_from_tree} {
+    lassign [centre $capture] capture_x capture_y
+    set best 1e18
+    foreach entry [buffered_copies $net_of(reset)] {
+        lassign $entry copy buffer
+        lassign [centre $buffer] x y
+        set distance [expr {hypot($x - $capture_x, $y - $capture_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set tap $entry
+        }
+    }
+    if {![info exists tap]} {
+        error "eco: the core reset has no buffered copy"
+    }
+    lassign $tap copy buffer
+    set net_of(reset) $copy
+    note [format "change2 reset from %s (%s), %.1f um from the capture flop" [$copy getName] [$buffer getName] \
+        [microns $best]]
+}
+
 # the nearest spare flop that still takes its cluster's tie on D
 lassign [centre $capture] capture_x capture_y
 set flag_flop ""
@@ -299,6 +335,7 @@ set net_of(flag_n) [[$flag_flop findITerm QN] getNet]
 set change2 {}
 lappend change2 [list flag INVx1 {A flag_n}]
 lappend change2 [list kept NAND2x1 {A flag B clear_n}]
+
 lappend change2 [list flag_next AOI21x1 {A1 drop_n A2 kept B reset}]
 lappend change2 [list bit24 AOI21x1 {A1 flag_n A2 drop_n B reset}]
 
@@ -400,5 +437,19 @@ foreach {label net} [list "change2: worst path into the flag" flag_next "change2
         error "eco: no path through $net"
     }
     note [format "%s %+.1f ps at %s, %s" $label [get_property [lindex $paths 0] slack] $scene $parasitics]
+}
+
+# hold of the changed paths over every corner loaded; a respin can add no hold buffer
+if {$stage eq "route"} {
+    foreach {label net} [list "change1: hold through abandon" abandon "change2: hold into the flag" flag_next \
+            "change2: hold into bit 24" bit24] {
+        set paths [find_timing_paths -path_delay min -through [get_nets [$net_of($net) getName]]]
+        if {[llength $paths] == 0} {
+            error "eco: no hold path through $net"
+        }
+        tee -variable detail [list report_checks -path_delay min -through [get_nets [$net_of($net) getName]] -digits 1]
+        puts $log $detail
+        note [format "%s %+.1f ps, worst corner, %s" $label [get_property [lindex $paths 0] slack] $parasitics]
+    }
 }
 close $log

@@ -7,18 +7,18 @@ source [file join [file dirname [info script]] setup_corners.tcl]
 
 # floors in ps (Carnelian-MOT specification, Focus paths)
 # end_at_dummy keeps the cost that Change 1 adds behind the hook, as measured on revision A1 of the
-# 900 MHz grade, so that a base that could not take the change fails here; port paths keep 5% of
-# core_clk's period, as far as the sign-off lets a port register's clock lie from the mean
+# 900 MHz grade, and the spread of that cost between layouts; port paths keep what a metal-only change
+# that loads a shared net took from them
 set timing_focus_floor {
     "into the running minimum" 0
-    "from end_at_dummy" 610
+    "from end_at_dummy" 630
 }
+set port_focus_floor 55
 set change_focus_floor 0
 
 read_spef $results/6_final.spef
 set corner [lindex $corner_process 0]
 set scene func_$corner
-set port_focus_floor [expr {0.05 * [get_property [get_clocks core_clk] period]}]
 
 proc must_match {command patterns} {
     set objects [$command -quiet $patterns]
@@ -45,6 +45,9 @@ lappend focus_paths "from trk_ready into its clock gate" \
     $port_focus_floor
 lappend focus_paths "from the detection inputs" \
     [list -from [must_match get_ports {det_valid det_last det_data[*]}]] $port_focus_floor
+lappend focus_paths "to det_ready" [list -to [must_match get_ports det_ready]] $port_focus_floor
+lappend focus_paths "to the track outputs" \
+    [list -to [must_match get_ports {trk_valid trk_last trk_data[*]}]] $port_focus_floor
 
 # revision A1: Change 1's path, through the hook net that its last gate drives (the ECO's log names it)
 if {[info exists ::env(ECO_LOG)] && $::env(ECO_LOG) ne ""} {
@@ -65,6 +68,23 @@ if {[info exists ::env(ECO_LOG)] && $::env(ECO_LOG) ne ""} {
 set out [open $::env(FOCUS_REPORT) w]
 set under {}
 set figures {}
+
+# a base: Change 1 mapped onto its spares and timed on placement parasitics by the ECO's estimate, which
+# read 28 to 30 ps below the routed figure on both grades
+if {[info exists ::env(ESTIMATE_LOG)] && $::env(ESTIMATE_LOG) ne ""} {
+    set handle [open $::env(ESTIMATE_LOG)]
+    set estimate_log [read $handle]
+    close $handle
+    if {![regexp -line {^change1: worst path through abandon ([-+][0-9.]+) ps} $estimate_log -> slack]} {
+        error "focus: $::env(ESTIMATE_LOG) gives no estimate of Change 1"
+    }
+    set figure [format "Change 1 estimated on this base %+.1f ps (floor %+.1f)" $slack $change_focus_floor]
+    lappend figures $figure
+    if {$slack < $change_focus_floor} {
+        lappend under "Change 1 estimated on this base"
+    }
+    puts $out $figure
+}
 foreach {label options floor} $focus_paths {
     set paths [find_timing_paths -path_delay max {*}$options -group_path_count 1 -endpoint_path_count 1]
     if {[llength $paths] == 0} {
