@@ -9,8 +9,11 @@ the reason for none), and the test or run that covers it.
 Rows DR-13 to DR-16 come from a second reading of the plan and its requirements.
 Rows R-01 to R-05 come from a reading of the signed-off base (run ``full-5``) against the requirements,
 rows R-06 and R-07 from a reading of release 1.0 for the 1 GHz speed grade, rows S-01 onwards from a
-review of that grade's plan (written after its exploratory layouts and before its signed-off run), and
-rows G-01 to G-10 from a review of the register clock-gating plan before its RTL was written.
+review of that grade's plan (written after its exploratory layouts and before its signed-off run), rows
+A1G-01 to A1G-05 from a review of the specification's section on revision A1 of the 1 GHz grade and of
+the focus paths (written from the ECO's estimate; the grade's first routed revision A1 was built while the
+review ran), and rows G-01 to G-10 from a review of the register clock-gating plan before its RTL was
+written.
 What each test or run has shown so far is recorded in the runs table (Carnelian-MOT runs).
 
 .. list-table::
@@ -401,21 +404,22 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        enable whose clock is about 130 ps early, and runs through 11 SLVT levels into ``remaining``, so it is
        the tightest port path (+60.8 ps in g1-pins, +44.4 ps into the gate in g1-vt).
      - medium
-     - The specification names the tightest port paths. Adding trk_ready and the detection inputs to the
-       focus paths with a floor is proposed and not done in release 1.1.
-     - the sign-off's slack check (every port path)
-     - g1-record-1: setup +43.4 ps over all paths
+     - The specification names the tightest port paths, and trk_ready into its clock gate, the detection
+       inputs, det_ready and the track outputs are focus paths of both grades and both revisions, with a
+       floor of 55 ps (specification, Focus paths).
+     - check-focus and check-focus-a1 in both grades; their faults with core_clk 400 ps faster
+     - focus-2 and g1a1-record-1: trk_ready into its gate +65.1 ps at 1 GHz and +163.8 ps at 900 MHz; the fault fails every floor
 
    * - S-04
      - Change 1 would keep about +50 ps at 1 GHz, but nothing in the grade checks it, and the focus floor on
        end_at_dummy (400 ps) assumes that the change costs 275 ps behind it, where release 1.0 shows about
        600 ps from the configuration shadow.
      - medium
-     - The specification states the estimate. A check on the hook's path (or a trial of the ECO on the
-       grade) is proposed and not done; applying revision A1 to the grade is outside release 1.1.
-     - none yet
-     - listed in the README's known weaknesses
-
+     - Revision A1 is applied to the grade. Each A1 revision's focus check holds Change 1's routed path to 0
+       ps, each base's focus check maps Change 1 by the ECO's estimate and holds it to 0 ps, and the floor on
+       end_at_dummy is 630 ps, from Change 1's measured cost (specification, Focus paths).
+     - check-focus and check-focus-a1 in both grades; their faults with core_clk 400 ps faster
+     - g1a1-record-1: Change 1 keeps +90.1 ps routed at 1 GHz; focus-2: the estimate on the bases reads +128.8 ps (900 MHz) and +59.4 ps (1 GHz)
    * - S-05
      - The plan's 35 mW scaled the SRAMs' fixed estimate (22 mW) with the clock; about 32 mW follows.
      - low
@@ -441,3 +445,56 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - Corrected in the specification.
      - make path-record (worst setup paths)
      - g1-record-1: the five worst setup paths end in the gate lane's quadratic form
+
+   * - A1G-01
+     - The floor on end_at_dummy (610 ps) stands for Change 1's cost, but the two paths share no cell or
+       endpoint, and the hook's loads are untimed in a base, since the hook is constant. The part of the cost
+       behind the hook moved by 28.1 ps between the two grades' layouts, so a base keeping 620 ps with the
+       grade's hook loads would pass the floor while Change 1 misses by about 9 ps.
+     - high
+     - Each base's focus check maps Change 1 onto its spares by the ECO's estimate and holds that path to 0
+       ps (the estimate reads 28 to 30 ps below the routed path). The end_at_dummy floor adds the 28.1 ps
+       spread: 630 ps (specification, Focus paths). No fault slows a hook load alone.
+     - check-focus in both grades; its fault with core_clk 400 ps faster
+     - focus-2: the estimate reads +128.8 ps (900 MHz) and +59.4 ps (1 GHz); end_at_dummy keeps +758.4 and +673.9 ps against 630 ps
+
+   * - A1G-02
+     - In the grade the reset synchronizer flop is SLVT (about 42 ps clock-to-output at FF), and the flag
+       flop's clock comes about 45 ps later, so Change 2's direct reset term misses hold. The ECO timed only
+       setup, and a respin can add no hold buffer.
+     - high
+     - The grade's file has Change 2 take the reset from the synchronizer's buffer tree, at the buffer
+       nearest the capture flop, found by query. The ECO's route stage reports the hold slack of every
+       changed path.
+     - the sign-off's hold check on the grade's revision A1; the ECO's hold lines
+     - g1a1-signoff-1: -4.0 ps at FF (FAIL); g1a1-record-1: the reset taken from rebuffer2005, hold +2.4 ps at FF, whose worst path is now Change 2's from clear_now into the flag flop
+
+   * - A1G-03
+     - Two more loads on the synchronizer flop delayed the core reset tree, and det_ready and the track
+       outputs lost 20.2 and 19.2 ps in the grade (54.4 and 49.2 ps in the 900 MHz grade's revision A1),
+       while the focus check held no output port.
+     - medium
+     - The grade's tap (A1G-02) leaves the flop's load as the base has it. det_ready and the track outputs
+       are focus paths. The 900 MHz grade's revision A1 keeps its mapping, since its layout is released.
+     - check-focus and check-focus-a1 in both grades
+     - g1a1-record-1: det_ready +101.7 ps and the track outputs +103.1 ps (the grade's base +101.8 and +105.1 ps); the 900 MHz grade's revision A1 keeps +123.9 and +194.8 ps
+
+   * - A1G-04
+     - The port floor of 5% of the period claimed to cover a port register's clock moving within the
+       sign-off's bound, but a register 17.9 ps late that keeps exactly the floor can move to 50 ps early and
+       miss by 17.9 ps; the clock gate on trk_ready's path is not bounded at all.
+     - medium
+     - The claim is dropped. The floor is the loss measured when a respin loads a net that port paths
+       share (54.4 ps in the 900 MHz grade's revision A1), rounded to 55 ps, and the specification says that
+       the sign-off does not bound the clock gate's clock.
+     - check-focus and check-focus-a1 in both grades
+     - focus-2: every port path of the four layouts keeps at least +65.1 ps (trk_ready into its gate at 1 GHz)
+
+   * - A1G-05
+     - The section's expected figures and path were wrong: Change 1's worst path at the grade starts at the
+       running minimum's bit 8, not at the configuration shadow, cluster 8 is about 28 um from the hook's
+       loads, and the speed grade's section still said that nothing checks Change 1.
+     - low
+     - Corrected in the specification from the routed revision A1 of the grade.
+     - check-focus-a1 in the grade's record
+     - g1a1-record-1: check-focus-a1 reads +90.1 ps through Change 1

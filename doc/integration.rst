@@ -91,8 +91,8 @@ Speed grade 1 GHz).
 under the same names as the 900 MHz grade's.
 Its LEF has the 900 MHz grade's outline and every pin on the same layer and at the same place, which
 ``make check-pins GRADE=1ghz`` compares; the obstructions differ, since the cells and wires do.
-It carries the spare clusters and the hook of Change 1 as the 900 MHz grade does, but revision A1 has not
-been applied to it.
+It carries the spare clusters and the hook of Change 1 as the 900 MHz grade does, and has a revision A1
+of its own.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +119,76 @@ been applied to it.
 
 The grade's timing views hold its own clock period, so a chip that uses the 1 GHz grade must time it with
 those views and the grade's SDC, not the 900 MHz grade's.
+
+Four sets of views
+~~~~~~~~~~~~~~~~~~
+
+Each grade has a base and a revision A1, and each of the four writes the same view names into its own
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - folder
+     - written by
+   * - 900 MHz grade, base
+     - build/layout/views
+     - make views
+   * - 900 MHz grade, revision A1
+     - build/a1/layout/views
+     - make a1-layout
+   * - 1 GHz grade, base
+     - build/1ghz/layout/views
+     - make views GRADE=1ghz
+   * - 1 GHz grade, revision A1
+     - build/1ghz/a1/layout/views
+     - make a1-layout GRADE=1ghz
+
+A revision A1 folder also holds the spare map of both revisions of its grade
+(carnelian_mot_spare_map.txt) and the comparison of the two revisions' base layers
+(carnelian_mot_base_layers.txt, written by make check-base-layers).
+All four have the same outline and the same pins on the same layers and places (make check-pins and
+check-pins-a1 compare the three others' LEF with the 900 MHz base's), and within a grade the same ports,
+clocks, resets, port budgets, power feed points and scan chains.
+They differ only as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 900 MHz, base
+     - 900 MHz, A1
+     - 1 GHz, base
+     - 1 GHz, A1
+   * - core_clk in the SDC and the timing views
+     - 1.111 ns
+     - 1.111 ns
+     - 1.000 ns
+     - 1.000 ns
+   * - function
+     - base
+     - Change 1 and Change 2
+     - base
+     - Change 1 and Change 2
+   * - cells, placement, base layers
+     - the 900 MHz layout
+     - as the 900 MHz base
+     - the 1 GHz layout
+     - as the 1 GHz base
+   * - Change 2's reset term
+     - none
+     - the reset synchronizer's output
+     - none
+     - the nearest buffered copy of that output
+   * - Change 1's path at SS
+     - not present
+     - +157.2 ps (run a1-record-1)
+     - not present
+     - +90.1 ps (run g1a1-record-1)
+
+A chip must take all its views from one folder: the netlist, SPEF and timing views of a revision A1
+describe its own wires, and the grades' timing views differ in core_clk's period.
 
 Clocks and resets
 -----------------

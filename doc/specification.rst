@@ -568,37 +568,58 @@ The gated banks are held there as well (Gated banks).
    * - path
      - floor
      - reason
+   * - Change 1 mapped onto the base's spares by the ECO's estimate (a base only)
+     - 0 ps
+     - the base can take Change 1
    * - into the running minimum (``column_minimum``)
      - 0 ps
      - the solver's loop, whose cycle 6 holds the last tree levels and the broadcast
    * - from end_at_dummy (``dummy_below``)
-     - 610 ps
+     - 630 ps
      - room for Change 1 behind the hook
    * - from trk_ready into the enable of track egress's clock gate
-     - 5% of core_clk's period
+     - 55 ps
      - the tightest port path, into a gate whose clock runs about 130 ps ahead of the mean
    * - from the detection inputs (det_valid, det_last, det_data)
-     - 5% of core_clk's period
-     - port paths of the adjacent fusion block
+     - 55 ps
+     - input paths from the adjacent fusion block
+   * - to det_ready, and to trk_valid, trk_last and trk_data
+     - 55 ps
+     - output paths, which follow the core reset's tree
    * - through Change 1 (revision A1 only)
      - 0 ps
      - the changed path on the solver's loop
 
-The floor on end_at_dummy is Change 1's cost, measured on revision A1 of the 900 MHz grade.
-There end_at_dummy keeps +758.4 ps in the base and Change 1's path through the hook keeps +157.2 ps
-(runs ``full-12``, ``a1-record-1``), so the change costs 601.2 ps.
-Both paths start at a register on the same clock edge and end in the solver's decision logic, and the
-difference is the compare of Change 1 (nine gate stages from the configuration shadow) with its wires to
-clusters 8 and 9.
-The floor rounds that cost up to 610 ps.
-A base whose end_at_dummy keeps less could not take Change 1 with the same spares, and fails.
+In a base the hook holds the abandon net constant, so no timed path runs through the hook's loads, and
+repair may leave them slow.
+The focus check of a base therefore runs the ECO's estimate first: Change 1 is connected to the base's
+spare cells as revision A1 would connect it and timed on placement parasitics, without routing.
+On both grades the estimate read 28 to 30 ps below the routed path of revision A1 (+128.8 against +157.2
+ps at 900 MHz, +59.4 against +89.4 ps at 1 GHz), so a floor of 0 ps on it keeps a margin.
 
-The port budgets count from the registers' mean clock arrival, and the sign-off holds every register on a
-port path within 5% of the period of that mean, so a later tree or a respin's rerouting may move a port
-register's clock that far without a failure of its own.
-A port focus path keeps that 5% (55.6 ps at 900 MHz, 50.0 ps at 1 GHz) so that such a move leaves it met.
-Track egress's clock gate is not a register, and the sign-off does not bound its clock, so its enable
-path gets the same allowance.
+The floor on end_at_dummy is a second, coarser guard that needs no mapping.
+Change 1 costs the difference between end_at_dummy's slack in the base and Change 1's slack in revision A1:
+601.2 ps at 900 MHz (+758.4 against +157.2 ps) and 584.5 ps at 1 GHz (+673.9 against +89.4 ps).
+The two paths share no cell and no endpoint.
+Both start at a register on the same clock edge, but end_at_dummy runs six gates into the solver's state,
+while Change 1 runs through nine AO22 stages of the compare and six gates behind the hook into the choice
+of the next column (``chosen_column``).
+Of the terms of that difference, the hook's tail less end_at_dummy's own logic moved most between the two
+grades' layouts, by 28.1 ps.
+The floor is the larger cost plus that spread, rounded up: 601.2 + 28.1 = 629.3, so 630 ps.
+A base whose end_at_dummy keeps less fails, and one that keeps more can still lack room where its hook
+loads are slower than either grade's, which the estimate above catches.
+
+A metal-only change that loads a net which port paths share takes slack from all of them.
+In the 900 MHz grade's revision A1, Change 2 takes the core reset from the reset synchronizer's own
+output, whose tree gates the outputs, and det_ready falls from +178.3 to +123.9 ps and the track outputs
+from +244.0 to +194.8 ps at the slow corner.
+The port paths of a base keep that loss of 54.4 ps, rounded up to 55 ps, so that such a change still
+leaves them met.
+The floor holds in revision A1 too, so that a further change would find the same room.
+The sign-off holds the clock of every register on a port path within 5% of the period of the mean, but
+not the clock of a clock gate, so trk_ready's path into egress's gate rests on the tree alone, and its
+floor is its only guard.
 
 Floorplan
 ---------
@@ -978,18 +999,21 @@ Revision A1 of the 1 GHz grade
 
 Revision A1 is applied to the 1 GHz grade by the same ECO script and the same patches, on the grade's own
 routed database.
-The grade selects the database, its spare cells and core_clk's period, and nothing else differs, so the
-grade's base layers, cells, pins and outline stay as the grade's base has them.
+The grade selects the database, its spare cells and core_clk's period, and its file holds the one
+difference in the mapping (below), so the grade's base layers, cells, pins and outline stay as the
+grade's base has them.
 The grade has the spare clusters of the 900 MHz grade, legalized a few sites apart, and the script picks
 spares by the same query: for Change 1 the free spares of the clusters nearest the centre of the
-running minimum's flops, which are also the clusters beside the hook's loads in the solver's decision
-logic, and for Change 2 those nearest the status word's capture flop.
-Change 1 then takes 27 gates from cluster 9 (the compare of bits 15 to 8 but its last stage, and both OR
+running minimum's flops, and for Change 2 those nearest the status word's capture flop.
+Change 1 then takes 27 gates from cluster 9 (seven stages of the compare of bits 15 to 8, and both OR
 trees) and 3 from cluster 8 (the last compare stage, the test of the cost against 0xFF and the abandon
 gate), and Change 2 takes its spare flop and 4 gates from cluster 11, as in the 900 MHz grade.
+Cluster 9 holds seven AO22 of the ten that Change 1 needs, so the last compare stage and the abandon gate
+stand in cluster 8, about 28 um south of the hook's loads, and those two stages take about 110 ps.
 
-The expected timing at 1.000 ns comes from the ECO's estimate on the grade's routed database, which times
-the connected changes on placement parasitics before any routing (make eco-estimate GRADE=1ghz).
+The expected timing at 1.000 ns comes from the ECO's estimate on the grade's routed database, which
+connects the changes and times them on placement parasitics before any routing (make eco-estimate
+GRADE=1ghz).
 
 .. list-table::
    :header-rows: 1
@@ -1003,7 +1027,7 @@ the connected changes on placement parasitics before any routing (make eco-estim
      - +128.8 ps
      - +157.2 ps
      - +59.4 ps
-     - +73 to +88 ps
+     - about +88 ps
    * - Change 2, into the flag
      - +805.0 ps
      - +827.3 ps
@@ -1015,12 +1039,22 @@ the connected changes on placement parasitics before any routing (make eco-estim
      - +712.6 ps
      - about +735 ps
 
-At 900 MHz the routed path kept 28.4 ps more than the estimate, which gives +88 ps for the grade.
-The focus paths give the lower figure: Change 1 costs 601.2 ps against end_at_dummy at 900 MHz (Focus
-paths), and the grade's end_at_dummy keeps +673.9 ps, so Change 1 should keep about +73 ps.
-Change 1's worst path starts at the configuration shadow's non-assignment bits, runs through the ripple
-compare (eight AO22 stages, seven in cluster 9 and one in cluster 8) and the abandon gate, and ends in
-the solver's choice of the next column (``chosen_column``).
+At 900 MHz the routed path kept 28.4 ps more than the estimate, which gives about +88 ps for the grade.
+Change 1's worst path at the grade starts at the running minimum's bit 8 (``column_minimum``), runs
+through an inverter of the base, the nine AO22 stages of the compare and the abandon gate, and through
+six gates behind the hook into the solver's choice of the next column (``chosen_column``).
+
+Hold is the grade's risk, since a respin can add no hold buffer.
+Change 2's reset term in the 900 MHz grade comes from the reset synchronizer's own output.
+In the grade that flop (``u_core_reset/stage2``) is SLVT, with about 42 ps of clock-to-output at FF, and
+the flag flop's clock arrives about 45 ps after it, so the direct path into the flag flop missed hold by
+4.0 ps at FF and the one into bit 24 kept 0.9 ps (runs ``g1a1-signoff-1``).
+The two extra loads on that flop also delayed the whole core reset tree, and det_ready and the track
+outputs lost about 20 ps.
+The grade's file therefore lets Change 2 take the reset from the synchronizer's buffer tree instead, at
+the buffer nearest the capture flop (found by query; ``rebuffer2005``, 23.7 um away), which has the same
+polarity, arrives later and does not load the synchronizer flop.
+The ECO's route stage reports the hold slack of the changed paths over both corners.
 
 Revision A1 of the grade differs from the 900 MHz grade's revision A1 as follows.
 
@@ -1040,6 +1074,9 @@ Revision A1 of the grade differs from the 900 MHz grade's revision A1 as follows
    * - spare cells used
      - clusters 8, 9 and 11
      - the same clusters and types, found by the same query on the grade's spare map
+   * - Change 2's reset term
+     - the reset synchronizer's output
+     - the nearest buffered copy of it
    * - sign-off
      - the 900 MHz limits, frozen against the 900 MHz base
      - the 1 GHz limits, frozen against the grade's base
@@ -1182,6 +1219,7 @@ The port budgets are absolute, so a port path has 111 ps less of the cycle insid
 900 MHz.
 The tightest is trk_ready, which enters the clock gate of egress's spare data register, whose clock
 arrives about 130 ps ahead of the registers' mean, and runs into ``remaining`` through 11 levels, in SLVT
-at the grade (+60.8 ps at the slow corner); detection inputs keep about +100 ps.
-Change 1 would keep about +50 ps at 1 GHz (+157.2 ps at 900 MHz) with the same spares and wires; the grade
-has no check of that path.
+at the grade (+65.1 ps into the gate at the slow corner); the detection inputs, det_ready and the track
+outputs keep about +100 ps.
+These paths are focus paths with a floor (Focus paths), and revision A1 of the grade is described under
+Planned metal-only changes.

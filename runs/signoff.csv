@@ -27,6 +27,20 @@ carnelian_mot_1ghz,setup_slack_ns,0.043444
 carnelian_mot_1ghz,synth_cells,53125
 carnelian_mot_1ghz,timed_endpoints,46465
 carnelian_mot_1ghz,wire_length_um,593028
+carnelian_mot_1ghz_a1,bench_frame_cycles,29299
+carnelian_mot_1ghz_a1,cell_area_um2,9069.49
+carnelian_mot_1ghz_a1,core_area_um2,34020.1
+carnelian_mot_1ghz_a1,die_area_um2,35676.6
+carnelian_mot_1ghz_a1,excepted_endpoints,2804
+carnelian_mot_1ghz_a1,exceptions,25
+carnelian_mot_1ghz_a1,hold_slack_ns,0.002435
+carnelian_mot_1ghz_a1,max_delays_ns,3.5
+carnelian_mot_1ghz_a1,period_ns,1
+carnelian_mot_1ghz_a1,power_mw,32.3282
+carnelian_mot_1ghz_a1,setup_slack_ns,0.043444
+carnelian_mot_1ghz_a1,synth_cells,53078
+carnelian_mot_1ghz_a1,timed_endpoints,46469
+carnelian_mot_1ghz_a1,wire_length_um,594078
 carnelian_mot_a1,bench_frame_cycles,29299
 carnelian_mot_a1,cell_area_um2,8982.45
 carnelian_mot_a1,core_area_um2,34020.1
