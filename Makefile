@@ -218,14 +218,14 @@ signoff-1ghz:
 	$(MAKE) views GRADE=900mhz
 	$(MAKE) signoff GRADE=1ghz
 
-# both grades with their revision A1: every layout and view first, then the four sign-offs side by side
-# at four threads each, each one's output in one piece
+# both grades with their revision A1: every layout and view first, then the four sign-offs, two side by
+# side, each one's output in one piece; four side by side ran out of memory (run full-13)
 GRADES = 900mhz 1ghz
 
 signoff-all:
 	$(MAKE) views GRADE=900mhz
 	$(MAKE) -j 2 $(addprefix part-prepare-,$(GRADES))
-	$(MAKE) -j 4 -O SIGNOFF_JOBS=4 $(addprefix part-level-,$(GRADES)) $(addprefix part-a1-,$(GRADES))
+	$(MAKE) -j 2 -O $(addprefix part-level-,$(GRADES)) $(addprefix part-a1-,$(GRADES))
 
 part-prepare-%:
 	$(MAKE) views a1 a1-layout a1-synth cell-shim GRADE=$*
