@@ -1040,6 +1040,8 @@ GRADE=1ghz).
      - about +735 ps
 
 At 900 MHz the routed path kept 28.4 ps more than the estimate, which gives about +88 ps for the grade.
+The routed revision A1 of the grade keeps +90.1 ps, and Change 2 +748.4 and +725.7 ps (Carnelian-MOT
+runs, ``g1a1-record-1`` and ``full-13``).
 Change 1's worst path at the grade starts at the running minimum's bit 8 (``column_minimum``), runs
 through an inverter of the base, the nine AO22 stages of the compare and the abandon gate, and through
 six gates behind the hook into the solver's choice of the next column (``chosen_column``).
