@@ -27,11 +27,15 @@ SYNTH_LEFS = \
 	$(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(KIT_LEF_DIR)/fakeram7_64x256.lef \
 	$(KIT_LEF_DIR)/fakeram_32x46.lef
+# a stepping after A recovers leakage with RVT cells, whose views the layout's outputs then need
+ifeq ($(STEPPING_A),)
+SYNTH_LEFS += $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+endif
 
 # synthesis
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
-SYNTH_FILES = rtl/files.f
+SYNTH_FILES = $(RTL_FILES)
 SYNTH_SDC = constraints/func.sdc
 SYNTH_REPORTS = $(SYNTH_DIR)/reports
 
@@ -45,6 +49,13 @@ define synthesize
 	tclsh scripts/cells_per_unit.tcl $(SYNTH_NETLIST) $(TOP) > $(SYNTH_REPORTS)/units.txt
 endef
 
+RVT_LIBS = \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
+
 # equivalence of a netlist with the rtl: $(call check_equivalence,NETLIST,FOLDER)
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below
@@ -55,6 +66,7 @@ space = $(empty) $(empty)
 # the SLVT flops as well
 EQUIV_LIBS = $(filter-out %fakeram7_64x256.lib %fakeram_32x46.lib,$(SYNTH_LIBS)) \
 	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	$(if $(STEPPING_A),,$(RVT_LIBS)) \
 	$(KIT_LIB_DIR)/fakeram7_64x256.lib \
 	$(KIT_LIB_DIR)/fakeram_32x46.lib
 EQUIV_LIBERTY = [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBS),'$(lib)')))]
