@@ -10,8 +10,23 @@ export GRADE
 ifeq ($(wildcard grades/$(GRADE).tcl),)
 $(error no speed grade $(GRADE): grades/$(GRADE).tcl is missing)
 endif
-BUILD_DIR = $(if $(filter 900mhz,$(GRADE)),build,build/$(GRADE))
+GRADE_DIR = $(if $(filter 900mhz,$(GRADE)),build,build/$(GRADE))
 GRADE_SUFFIX = $(if $(filter 900mhz,$(GRADE)),,_$(GRADE))
+
+# the stepping: steppings/$(STEPPING).tcl holds what differs between full-mask steppings of the same die
+# and pins, and the flow reads it after the grade's file; stepping A's RTL is rtl/, a later stepping's its
+# own tree, and each later stepping builds under its grade's folder
+STEPPING ?= a
+export STEPPING
+ifeq ($(wildcard steppings/$(STEPPING).tcl),)
+$(error no stepping $(STEPPING): steppings/$(STEPPING).tcl is missing)
+endif
+STEPPING_A = $(filter a,$(STEPPING))
+BUILD_DIR = $(GRADE_DIR)$(if $(STEPPING_A),,/$(STEPPING))
+STEPPING_SUFFIX = $(if $(STEPPING_A),,_$(STEPPING))
+RTL_FILES ?= $(if $(STEPPING_A),rtl/files.f,rtl_$(STEPPING)/files.f)
+# the level whose floorplan gives every other level its pins: the 900 MHz grade of stepping A
+PIN_LEVEL = $(and $(filter 900mhz,$(GRADE)),$(STEPPING_A))
 
 include tools/tools.mk
 
@@ -44,7 +59,7 @@ LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
-FLOW_SETUP = flow/config.tcl flow/setup.tcl tools/layout_settings.tcl grades/$(GRADE).tcl
+FLOW_SETUP = flow/config.tcl flow/setup.tcl tools/layout_settings.tcl grades/$(GRADE).tcl steppings/$(STEPPING).tcl
 
 $(LAYOUT_DIR)/%: THREADS = 8
 spare-map floorplan-check: THREADS = 8
@@ -65,12 +80,12 @@ floorplan: $(LAYOUT_RESULTS)/1_floorplan.odb
 power: $(LAYOUT_RESULTS)/2_power.odb
 place: $(LAYOUT_RESULTS)/3_placed.odb
 
-# a grade other than 900 MHz takes its pins from the 900 MHz grade's floorplan
-PINS_FROM = $(if $(filter 900mhz,$(GRADE)),,build/layout/results/1_floorplan.def)
+# every level but the 900 MHz grade of stepping A takes its pins from that level's floorplan
+PINS_FROM = $(if $(PIN_LEVEL),,build/layout/results/1_floorplan.def)
 
 ifneq ($(PINS_FROM),)
 $(PINS_FROM): FORCE
-	$(MAKE) floorplan GRADE=900mhz
+	$(MAKE) floorplan GRADE=900mhz STEPPING=a
 endif
 
 $(LAYOUT_STAMPS)/floorplan.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(FLOW_SETUP) flow/floorplan.tcl \
@@ -105,7 +120,7 @@ $(LAYOUT_RESULTS)/3_placed.odb: $(LAYOUT_STAMPS)/place_detail.sha
 # these stages time both modes at the slow and the fast corner
 LAYOUT_MODES = constraints/func.sdc constraints/shift.sdc
 ROUTE_SETUP = flow/config.tcl flow/setup_corners.tcl flow/trace.tcl flow/checks.tcl flow/reports.tcl \
-	grades/$(GRADE).tcl
+	grades/$(GRADE).tcl steppings/$(STEPPING).tcl
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 
@@ -141,7 +156,8 @@ $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_STAMPS)/final.sha
 # the GDS is merged from the DEF and the kit's cell layouts by the open layout viewer's module; the
 # SRAMs have no layout and stay empty cells
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
-KIT_CELL_GDS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_CELL_GDS = $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(if $(STEPPING_A),,$(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds)
 
 gds: $(LAYOUT_RESULTS)/6_final.gds
 
@@ -180,14 +196,26 @@ $(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final
 
 # sign-off
 # the grid's feed points follow the outline, so they are copied into the configuration first
-SIGNOFF_CONFIG = signoff/carnelian_mot$(GRADE_SUFFIX).toml
+SIGNOFF_CONFIG = signoff/carnelian_mot$(GRADE_SUFFIX)$(STEPPING_SUFFIX).toml
 
-# a grade's design description gives core_clk the grade's period
-GRADE_DESIGN = $(if $(filter 900mhz,$(GRADE)),design.json,$(BUILD_DIR)/design.json)
+# a grade's design description gives core_clk the grade's period; a later stepping's names its own RTL
+# and bench, in the folder of the 900 MHz grade, which the description of another grade points at its own
+GRADE_DESIGN = $(if $(PIN_LEVEL),design.json,$(BUILD_DIR)/design.json)
+STEPPING_DESIGN = $(if $(STEPPING_A),design.json,design_$(STEPPING).json)
+STEPPING_BENCH = $(if $(STEPPING_A),,$(BUILD_DIR)/tb/carnelian_mot_tb.sv)
 
-$(BUILD_DIR)/design.json: design.json grades/$(GRADE).tcl scripts/grade_design.tcl
+$(BUILD_DIR)/design.json: $(STEPPING_DESIGN) $(STEPPING_BENCH) grades/$(GRADE).tcl scripts/grade_design.tcl
 	@mkdir -p $(@D)
-	tclsh scripts/grade_design.tcl design.json grades/$(GRADE).tcl $@
+	sed 's|"build/$(STEPPING)/|"$(BUILD_DIR)/|' $(STEPPING_DESIGN) > $@.stepping
+	tclsh scripts/grade_design.tcl $@.stepping grades/$(GRADE).tcl $@ || { rm -f $@ $@.stepping; exit 1; }
+	rm -f $@.stepping
+
+# a later stepping's bench is the frozen bench with revision A1's patch, since its function is revision A1's
+ifneq ($(STEPPING_BENCH),)
+$(STEPPING_BENCH): tb/carnelian_mot_tb.sv eco/tb_a1.patch
+	mkdir -p $(@D)
+	patch -s -p1 -o - tb/carnelian_mot_tb.sv < eco/tb_a1.patch > $@ || { rm -f $@; exit 1; }
+endif
 
 signoff-power: $(LAYOUT_RESULTS)/2_power.odb
 	tclsh flow/power_sources.tcl $(SIGNOFF_CONFIG) $(LAYOUT_RESULTS)/power_sources.toml
@@ -202,7 +230,9 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
 signoff:
-	status=0; $(MAKE) signoff-level || status=1; $(MAKE) signoff-a1 || status=1; exit $$status
+	status=0; $(MAKE) signoff-level || status=1; \
+	$(if $(STEPPING_A),$(MAKE) signoff-a1 || status=1;) \
+	exit $$status
 
 signoff-level: final gds views signoff-power $(GRADE_DESIGN)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
@@ -210,7 +240,8 @@ signoff-level: final gds views signoff-power $(GRADE_DESIGN)
 	$(MAKE) check-focus || status=1; \
 	$(MAKE) check-equivalence-final || status=1; \
 	$(MAKE) path-record || status=1; \
-	$(if $(filter 900mhz,$(GRADE)),,$(MAKE) check-pins || status=1;) \
+	$(if $(PIN_LEVEL),,$(MAKE) check-pins || status=1;) \
+	$(if $(STEPPING_A),,$(MAKE) power-report || status=1;) \
 	exit $$status
 
 # the 1 GHz grade's whole sign-off, after the 900 MHz grade's views that its pins are compared with
@@ -491,17 +522,18 @@ endef
 
 check-focus check-focus-bad: THREADS = $(CHECK_THREADS)
 
+# a later stepping has Change 1 in its RTL, and its own focus paths time it
 check-focus:
-	$(call focus_estimate,constraints/func.sdc,$(CHECKS_DIR)/focus/estimate)
-	$(call focus_run,constraints/func.sdc,$(CHECKS_DIR)/focus,$(LAYOUT_RESULTS),,$(CHECKS_DIR)/focus/estimate/eco.log)
+	$(if $(STEPPING_A),$(call focus_estimate,constraints/func.sdc,$(CHECKS_DIR)/focus/estimate))
+	$(call focus_run,constraints/func.sdc,$(CHECKS_DIR)/focus,$(LAYOUT_RESULTS),,$(if $(STEPPING_A),$(CHECKS_DIR)/focus/estimate/eco.log))
 
 # core_clk 400 ps faster
 check-focus-bad:
 	@mkdir -p $(CHECKS_DIR)/focus_bad
 	@patch -s -p1 -o - constraints/func.sdc < tests/faults/core_clk_faster.patch \
 		> $(CHECKS_DIR)/focus_bad/func.sdc
-	$(call focus_estimate,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad/estimate)
-	$(call focus_run,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad,$(LAYOUT_RESULTS),,$(CHECKS_DIR)/focus_bad/estimate/eco.log)
+	$(if $(STEPPING_A),$(call focus_estimate,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad/estimate))
+	$(call focus_run,$(CHECKS_DIR)/focus_bad/func.sdc,$(CHECKS_DIR)/focus_bad,$(LAYOUT_RESULTS),,$(if $(STEPPING_A),$(CHECKS_DIR)/focus_bad/estimate/eco.log))
 
 check-layout-figures check-layout-figures-bad check-layout-figures-large: THREADS = $(CHECK_THREADS)
 
@@ -522,3 +554,35 @@ check-layout-figures-large:
 
 # revision A1: layout, hand-off views, sign-off and own checks
 include eco/a1.mk
+
+# power by group, unit and Vt: the workload's from the sign-off's own instance table, the idle power from
+# a simulation of the routed netlist with both clocks running and nothing in flight
+# $(call power_report,RESULTS,SIGNOFF_NAME,FOLDER)
+SIGNOFF_OUT = build/signoff
+SRAM_ESTIMATE_MW = 22
+CORE_PERIOD_NS = $(shell awk '/^set core_period/ {printf "%.3f", $$3 / 1000}' grades/$(GRADE).tcl)
+
+define power_report
+	@mkdir -p $(3)
+	@$(call file_list,$(3)/files.f,$(CHECK_MODELS) $(1)/6_final.v tests/power/idle_tb.sv)
+	@$(call power_sim,$(3)/files.f,idle_tb,$(3)/idle_sim.log,+vcd=$(3)/idle.vcd +core_period_ns=$(CORE_PERIOD_NS))
+	@grep -q '^IDLE window' $(3)/idle_sim.log && grep -q 'exit status 0' $(3)/idle_sim.log \
+		|| { tail -n 20 $(3)/idle_sim.log; exit 1; }
+	@grep -v '^set_driving_cell' $(1)/6_final_func.sdc > $(3)/func.sdc
+	@DEF=$(1)/6_final.def SPEF=$(1)/6_final.spef SDC=$(3)/func.sdc ACTIVITY_VCD=$(3)/idle.vcd \
+		ACTIVITY_SCOPE=idle_tb/dut POWER_TABLE=$(3)/idle.tsv $(LAYOUT_RUN) flow/power_table.tcl \
+		> $(3)/idle_power.log 2>&1 || { tail -n 20 $(3)/idle_power.log; exit 1; }
+	@rm -f $(3)/idle.vcd
+	python3 scripts/power_groups.py --netlist $(1)/6_final.v --table $(3)/idle.tsv \
+		--name "$(2), idle" > $(3)/idle.txt
+	python3 scripts/power_groups.py --netlist $(1)/6_final.v --table $(SIGNOFF_OUT)/$(2)/power/instances.tsv \
+		--sram-estimate-mw $(SRAM_ESTIMATE_MW) --name "$(2), workload" \
+		--figure power_mw=$$(python3 -c "import json; print(json.load(open('$(SIGNOFF_OUT)/$(2)/report.json'))['figures']['power_mw'])") \
+		> $(3)/workload.txt
+	@cat $(3)/workload.txt $(3)/idle.txt
+endef
+
+.PHONY: power-report
+power-report: THREADS = $(CHECK_THREADS)
+power-report: $(CELL_SHIM)
+	$(call power_report,$(LAYOUT_RESULTS),$(basename $(notdir $(SIGNOFF_CONFIG))),$(CHECKS_DIR)/power)

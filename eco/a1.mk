@@ -245,3 +245,9 @@ check-pins-a1-bad:
 	@mkdir -p $(A1_CHECKS)/pins_bad
 	@tests/faults/move_pin.sh $(A1_VIEWS)/$(TOP).lef $(A1_CHECKS)/pins_bad/$(TOP).lef
 	$(call compare_pins,$(A1_CHECKS)/pins_bad/$(TOP).lef,$(A1_CHECKS)/pins_bad)
+
+# revision A1's power by group, workload and idle
+.PHONY: a1-power-report
+a1-power-report: THREADS = $(CHECK_THREADS)
+a1-power-report: $(CELL_SHIM)
+	$(call power_report,$(A1_RESULTS),$(basename $(notdir $(SIGNOFF_A1_CONFIG))),$(A1_CHECKS)/power)

@@ -68,18 +68,8 @@ set spare_reach 25.0
 # clock gates the tree and hold buffers grow more, and a layout that grew 11.5% left 1.98% at 10%
 set post_place_growth 0.15
 
-# hooks of revision A1: tie cells that hold nets of the metal-only changes low in the base
-set eco_hooks {u_solver/u_abandon_tie/u_tie}
-
 # placement
 set place_density 0.62
-
-# timing reports after placement
-# end_at_dummy is the registered dummy_below, which steers only the solver's next state
-set timing_focus {
-    "into the running minimum" {-to u_solver/column_minimum*}
-    "from end_at_dummy" {-from u_solver/dummy_below*}
-}
 
 # corners and modes after placement
 # the macros have one typical view, which serves both corners under the constraints' derates
@@ -144,4 +134,11 @@ if {[info exists ::env(GRADE)]} {
     source [file join [file dirname [info script]] .. grades $::env(GRADE).tcl]
 } else {
     source [file join [file dirname [info script]] .. grades 900mhz.tcl]
+}
+
+# the stepping's file: what differs between full-mask steppings of the same die and pins
+if {[info exists ::env(STEPPING)]} {
+    source [file join [file dirname [info script]] .. steppings $::env(STEPPING).tcl]
+} else {
+    source [file join [file dirname [info script]] .. steppings a.tcl]
 }

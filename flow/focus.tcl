@@ -5,14 +5,8 @@
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup_corners.tcl]
 
-# floors in ps (Carnelian-MOT specification, Focus paths)
-# end_at_dummy keeps the cost that Change 1 adds behind the hook, as measured on revision A1 of the
-# 900 MHz grade, and the spread of that cost between layouts; port paths keep what a metal-only change
-# that loads a shared net took from them
-set timing_focus_floor {
-    "into the running minimum" 0
-    "from end_at_dummy" 630
-}
+# floors in ps (Carnelian-MOT specification, Focus paths); the stepping's file gives those of its own
+# focus paths, and port paths keep what a metal-only change that loads a shared net took from them
 set port_focus_floor 55
 set change_focus_floor 0
 
