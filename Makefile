@@ -586,3 +586,42 @@ endef
 power-report: THREADS = $(CHECK_THREADS)
 power-report: $(CELL_SHIM)
 	$(call power_report,$(LAYOUT_RESULTS),$(basename $(notdir $(SIGNOFF_CONFIG))),$(CHECKS_DIR)/power)
+
+# stepping A beside later steppings
+# release 1.2's DEFs of stepping A stand in tests/guard; check-stepping-a builds the four routed layouts
+# and compares them, CI compares the two placed ones, and the list of files that stepping A's layout
+# reads is held too, so that a change of the flow shows in CI before any layout is rebuilt. After such a
+# change, make check-stepping-a and then make stepping-a-inputs renews the list.
+.PHONY: check-stepping-a check-stepping-a-placed check-stepping-a-bad check-stepping-a-inputs stepping-a-inputs
+STEPPING_A_DEFS = tests/guard/stepping_a_defs.sha256
+STEPPING_A_INPUT_LIST = tests/guard/stepping_a_inputs.sha256
+STEPPING_A_INPUTS = $(sort rtl/files.f $(shell sed -e 's|//.*||' -e '/^ *$$/d' rtl/files.f) tools/synth.tcl \
+	tools/layout_settings.tcl tools/tools.mk constraints/func.sdc constraints/shift.sdc grades/900mhz.tcl \
+	grades/1ghz.tcl steppings/a.tcl eco/change1.patch eco/change2.patch flow/gds_merge.py \
+	$(filter-out flow/focus.tcl flow/path_record.tcl flow/power_table.tcl flow/picture.tcl,$(wildcard flow/*.tcl)))
+
+check-stepping-a:
+	$(MAKE) final a1-layout GRADE=900mhz STEPPING=a
+	$(MAKE) final a1-layout GRADE=1ghz STEPPING=a
+	@scripts/check_stepping_a.sh $(STEPPING_A_DEFS) '*6_final.def'
+
+check-stepping-a-placed:
+	@scripts/check_stepping_a.sh $(STEPPING_A_DEFS) '*3_placed.def'
+
+# the 900 MHz grade's placed DEF with one cell's placement changed
+check-stepping-a-bad:
+	@mkdir -p build/checks/stepping_a_bad
+	@sed '0,/ PLACED ( \([0-9]*\) / s// PLACED ( \1 1/' build/layout/results/3_placed.def \
+		> build/checks/stepping_a_bad/3_placed.def
+	@scripts/check_stepping_a.sh $(STEPPING_A_DEFS) '*3_placed.def' \
+		build/layout/results/3_placed.def=build/checks/stepping_a_bad/3_placed.def
+
+check-stepping-a-inputs:
+	@sha256sum $(STEPPING_A_INPUTS) | diff - $(STEPPING_A_INPUT_LIST) > build/stepping_a_inputs.diff \
+		&& echo "check-stepping-a-inputs: PASS, every file of stepping A's build as listed" \
+		|| { echo "check-stepping-a-inputs: FAIL, stepping A's build reads changed files (make check-stepping-a, then make stepping-a-inputs):"; \
+			cat build/stepping_a_inputs.diff; exit 1; }
+
+# generated list: the files that stepping A's layout reads, with their hashes
+stepping-a-inputs:
+	sha256sum $(STEPPING_A_INPUTS) > $(STEPPING_A_INPUT_LIST)

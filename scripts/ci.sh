@@ -32,6 +32,9 @@ step function signoff run signoff/carnelian_mot.toml --only lock,design,bench,co
     > build/ci/function.step 2>&1 &
 function_job=$!
 
+# stepping A's layout reads the files that release 1.2 was built from
+step stepping-a-inputs make check-stepping-a-inputs
+
 step flow make ci-flow
 step equivalence make ci-equivalence
 step early signoff run signoff/carnelian_mot.toml --early build/layout/ci/placed.def --out build/ci/early
@@ -41,6 +44,9 @@ step floorplan make ci-floorplan-check
 step flow-1ghz make ci-flow GRADE=1ghz
 step equivalence-1ghz make ci-equivalence GRADE=1ghz
 step early-1ghz signoff run signoff/carnelian_mot_1ghz.toml --early build/1ghz/layout/ci/placed.def --out build/ci/early_1ghz
+
+# both grades of stepping A placed as in release 1.2
+step stepping-a make check-stepping-a-placed
 
 wait $function_job
 function_status=$?

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# usage: check_stepping_a.sh LIST PATTERN [PATH=COPY...]
+# compares the sha256 of every file in LIST whose path matches PATTERN with the hash that LIST holds;
+# PATH=COPY reads COPY in place of PATH. Prints one PASS or FAIL line and exits 1 on FAIL.
+set -u
+list=$1
+pattern=$2
+shift 2
+declare -A copy
+for pair in "$@"; do
+    copy[${pair%%=*}]=${pair#*=}
+done
+
+checked=0
+failed=""
+while read -r hash path; do
+    case "$path" in
+        $pattern) ;;
+        *) continue ;;
+    esac
+    file=${copy[$path]:-$path}
+    if [ ! -f "$file" ]; then
+        failed="$failed $path (missing)"
+        continue
+    fi
+    actual=$(sha256sum "$file" | cut -d' ' -f1)
+    checked=$((checked + 1))
+    if [ "$actual" != "$hash" ]; then
+        failed="$failed $path"
+    fi
+done < "$list"
+
+if [ "$checked" -eq 0 ] && [ -z "$failed" ]; then
+    echo "check-stepping-a: FAIL, no file of $list matches $pattern"
+    exit 1
+fi
+if [ -n "$failed" ]; then
+    echo "check-stepping-a: FAIL, differs from $list:$failed"
+    exit 1
+fi
+echo "check-stepping-a: PASS, $checked files of $list matching $pattern equal"
