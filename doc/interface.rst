@@ -220,7 +220,7 @@ Bits not listed read 0 and ignore writes.
      - STATUS
      - read
      - 0
-     - 6:0 live tracks; 13:7 detections in the frame; 20:14 accepted pairs; 21 BIRTH_DROP (sticky); 22 S_SINGULAR (sticky); 23 CORE_IN_RESET; 24 EXCESS_DROP (sticky, revision A1; 0 in the base); 31:25 reserved, 0
+     - 6:0 live tracks; 13:7 detections in the frame; 20:14 accepted pairs; 21 BIRTH_DROP (sticky); 22 S_SINGULAR (sticky); 23 CORE_IN_RESET; 24 EXCESS_DROP (sticky, revision A1 and stepping B0; 0 in stepping A's base); 31:25 reserved, 0
    * - 0x034
      - R_YY
      - read, write
@@ -242,9 +242,12 @@ BIRTH_DROP is set by a frame that drops a birth.
 S_SINGULAR is set by a frame in which a track's innovation covariance (its predicted position covariance
 plus R) is not positive definite. That track is given no detection in the frame.
 Both flags stay set until a status clear, and either one raises the frame's error interrupt.
-In revision A1, EXCESS_DROP is set by a frame whose detection stream offered more than 64 detections, the
-extra beats being dropped; it stays set until a status clear as well, and raises no interrupt.
-In the base, bit 24 reads 0.
+In revision A1 and in stepping B0, EXCESS_DROP is set by a frame whose detection stream offered more than
+64 detections, the extra beats being dropped; it stays set until a status clear as well, and raises no
+interrupt.
+In stepping A's base, bit 24 reads 0.
+Stepping B0 has exactly revision A1's ports, registers and behaviour at them, including the early end of a
+search by the non-assignment cost (Carnelian-MOT specification, Planned metal-only changes, Change 1).
 irq is high while any bit of INT_STATUS AND INT_ENABLE is set.
 
 Every transfer completes with zero wait states and an OKAY response.

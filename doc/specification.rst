@@ -765,7 +765,8 @@ These rules decide what is gated:
   setup like any other.
 * Registers that load in every cycle have no load condition and run free. The gate lane's pipeline and the
   Kalman datapath's operand registers are of this kind. Gating them by their unit's busy state would stop
-  their clocks between frames as well, and is not done, to keep the number of large gated subtrees down.
+  their clocks between frames as well, and is not done in stepping A, to keep the number of large gated
+  subtrees down; stepping B0 gates them (Stepping B0).
 * Registers that a port's path starts or ends at run free, because the port budgets count from the
   registers' mean clock arrival. The same holds for the stages of every synchronizer and reset
   synchronizer, the toggle flops of the crossings and the link counters, so that no crossing depends on an
@@ -1225,3 +1226,310 @@ at the grade (+65.1 ps into the gate at the slow corner); the detection inputs, 
 outputs keep about +100 ps.
 These paths are focus paths with a floor (Focus paths), and revision A1 of the grade is described under
 Planned metal-only changes.
+
+Stepping B0
+-----------
+
+Stepping B0 is a full-mask stepping of the same die and pins as stepping A (releases 1.0 to 1.2), so that
+it drops into stepping A's slot in both speed grades.
+It carries revision A1's function in its RTL, gates the free pipelines, recovers leakage with the kit's
+RVT cells and places the clock gates so that every gated bank holds the bound of Gated banks by design.
+Its RTL is a tree of its own (``rtl_b0``), and stepping A's RTL, flow settings and layouts stay as they
+are, so that a further metal-only revision of A-silicon can still be built.
+All that differs between steppings stands in the stepping's own file, which the flow reads after the
+grade's file, as the grades' files do for the grades.
+
+Targets
+~~~~~~~
+
+Every target of the grade holds, with one more.
+The workload's power at the typical corner, with the SRAMs at their estimate, must be at most 29.9 mW at
+900 MHz and 31.1 mW at 1 GHz, at least 1.2 mW under revision A1 of the grade (31.15 and 32.33 mW).
+The die (237.654 by 150.120 um), the macro placement and every pin's layer and place are stepping A's, and
+the utilization stays within 54.5% to 56%.
+
+Power of revision A1
+~~~~~~~~~~~~~~~~~~~~
+
+The baseline is the sign-off's per-instance power of the released revision A1 of each grade (run
+``full-13``), split by ``make a1-power-report``, which also measures an idle run: both clocks running,
+both resets released and no frame in flight, simulated on the routed netlist.
+The sign-off adds the SRAMs' fixed estimate of 22 mW (six 64x256 macros at 3 mW and four 32x46 at 1 mW) to
+the power of the SRAM views, which have no state and depend on accesses only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, mW
+     - 900 MHz workload
+     - 900 MHz idle
+     - 1 GHz workload
+     - 1 GHz idle
+   * - SRAM estimate
+     - 22.000
+     - (22.000)
+     - 22.000
+     - (22.000)
+   * - SRAM views (1.289 of it leakage)
+     - 2.566
+     - 1.293
+     - 2.704
+     - 1.293
+   * - clock network
+     - 2.109
+     - 2.042
+     - 2.515
+     - 2.403
+   * - registers
+     - 3.505
+     - 3.311
+     - 3.848
+     - 3.637
+   * - combinational
+     - 0.971
+     - 0.092
+     - 1.261
+     - 0.211
+   * - total
+     - 31.152
+     - 6.739 + 22
+     - 32.328
+     - 7.544 + 22
+
+Standard cells leak little at the typical corner: 0.082 mW in LVT and 0.014 mW in SLVT at 900 MHz, and
+0.072 and 0.121 mW at 1 GHz, where 19% of the cells are SLVT.
+The leakage that the sign-off reports (1.39 and 1.48 mW) is mostly the SRAM views' 1.29 mW.
+An idle block draws almost what a busy one does outside the SRAMs, because 3,009 free registers and the
+leaves of their clock tree switch in every cycle.
+The free registers and their leaf buffers of three units draw most of it, while those units are busy in
+about 30% of the workload's 92,182 core cycles (measured in the RTL simulation of the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - free flops
+     - busy
+     - 900 MHz, mW
+     - 1 GHz, mW
+   * - gate lane, with the quadratic form
+     - 779
+     - 31.2%
+     - 1.231
+     - 1.378
+   * - Kalman datapath
+     - 503
+     - 30.1%
+     - 0.802
+     - 0.901
+   * - solver
+     - 765
+     - 29.8%
+     - 1.162
+     - 1.317
+   * - every other unit
+     - 962
+     - 
+     - 1.278
+     - 1.413
+
+The register trunk and the clock gates draw 0.83 mW at 900 MHz (0.99 mW at 1 GHz), which no gate of a
+bank saves.
+The SRAMs' estimate is fixed and the SRAM views' clocks are already gated by access, so they are not a
+lever.
+
+Revision A1's function in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Change 1 and Change 2 stand in B0's RTL as the Planned metal-only changes describe them, with the register
+map and the ports of revision A1 (Carnelian-MOT interface).
+The solver's compare of the running minimum with the non-assignment cost drives ``abandon`` directly, beside
+the other ending decisions, so B0 has no hook and no tie cell for it, and synthesis maps and places the
+compare with the rest of the solver's loop.
+The sticky EXCESS_DROP flag of the status crossing takes the core reset as its neighbours do.
+In a full-mask layout the flag flop's reset comes from the buffered reset tree, as in revision A1 of the
+1 GHz grade, and not from the reset synchronizer's own output, which in revision A1 of the 900 MHz grade
+took 54.4 ps from det_ready (Design review, A1G-03).
+The compare and the flag add about 40 cells, under 0.01 mW.
+B0 keeps spare cells for respins of its own, but no hook: a planned change of B0 would get its hook in a
+later stepping's RTL.
+
+Gating the free pipelines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+B0 gates the registers of three units that load in every cycle of their unit's work, and then hold
+between works, with the rules of Clock gating unchanged but for two.
+First, a unit's pipeline registers take one enable for the unit, its work term, which is high in every
+cycle in which any of them must load and in no cycle in which the unit is idle.
+Second, an array whose elements each keep their own load multiplexer may stand behind one coarse gate of
+its unit's work term, as the solver's distance registers do behind their column group's gate.
+Every other register of stepping A keeps its clocking.
+The enable of each gate is a flop, or one gate behind flops, so that it meets the gate's setup against
+the gate's early clock with hundreds of picoseconds to spare.
+Each enable has two assertions in the RTL, which the bench's runs check: no load missed (in every cycle in
+which a register of the bank must load, its enable is high) and closed when idle.
+None of these registers has a reset, except ``accepted``, whose synchronous reset can act while the solver
+is idle, so only its enable takes the reset.
+A gated register holds its last value in the cycles in which it does not load, where it took a value that
+nothing reads before; every reader samples it only under the valid bit of its stage, so the outputs of every
+unit stay cycle for cycle what they are in revision A1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - banks
+     - flops
+     - enable
+   * - gate lane
+     - ``held_x``, ``held_y``, ``offset_dx``, ``offset_dy``, ``cost_value``
+     - 94
+     - a flop loaded with the OR of the lane's stage valid bits from the read to stage 2
+   * - quadratic form
+     - ``square_x``, ``square_y``, ``product_xy``, ``low_xx``, ``low_xy``, ``low_yy``, ``high_xx``,
+       ``high_xy``, ``high_yy``, ``low_sum``, ``high_sum``, ``num``
+     - 497
+     - the gate lane's enable
+   * - Kalman multiply-accumulate
+     - ``op_a1``, ``op_b1``, ``op_a2``, ``op_b2``, ``op_c``
+     - 122
+     - a flop set a cycle ahead of each issue, from the microprogram's issue steps
+   * - Kalman multiply-accumulate
+     - ``high1``, ``middle1``, ``low1``, ``high2``, ``middle2``, ``low2``, ``product_addend``
+     - 251
+     - ``op_valid``
+   * - Kalman multiply-accumulate
+     - ``sum``
+     - 49
+     - ``product_valid``
+   * - solver
+     - ``stage_value`` of each tree output (``g_stage[0..1]``)
+     - 2 x 25
+     - a flop set in the cycle before a lane group reaches the tree's output
+   * - solver
+     - ``owner`` (64 x 6, one bank)
+     - 384
+     - ``place_valid``, the augmentation's write
+   * - solver
+     - ``visited``, ``reached``, ``owned``, ``accepted`` (64 x 1 each, one bank each)
+     - 4 x 64
+     - flops set a cycle ahead from the solver's state: the search's clear, scan and decisions
+       (``visited``), those and the lane cycles (``reached``), a solve's start and the augmentation
+       (``owned``), a solve's start and the results' read, or the reset (``accepted``)
+
+These are 37 gates over 1,703 flops, and the enables add 6 flops.
+Stepping B0 then has 265 register and macro clock gates, and 80 of the solver's 5,517 flops run free.
+Measured in the RTL simulation of the workload, the enables are high in 31.2% of the core cycles (gate lane),
+17.0% (the Kalman stages) and 0.6% to 14.4% (the solver's banks, 10.7% for ``stage_value``).
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+A gated flop saves, in the cycles in which its gate is closed, its clock pin's power and its share of its
+leaf buffer's, which the baseline gives per unit: 1.58 uW a flop in the gate lane, 1.59 uW in the Kalman
+datapath and 1.52 uW in the solver at 900 MHz (1.77, 1.79 and 1.72 uW at 1 GHz).
+Each new gate and enable flop costs about what a flop does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - 900 MHz, mW
+     - 1 GHz, mW
+   * - revision A1's function in the RTL
+     - 0.00
+     - 0.00
+   * - gate lane and quadratic form (591 flops, open 31.2%)
+     - -0.64
+     - -0.72
+   * - Kalman multiply-accumulate (422 flops, open 17.0%)
+     - -0.56
+     - -0.63
+   * - solver (690 flops, open 0.6% to 14.4%)
+     - -1.01
+     - -1.15
+   * - the 37 gates and 6 enable flops
+     - +0.03
+     - +0.03
+   * - leakage recovery with RVT
+     - -0.05
+     - -0.07
+   * - expected workload power
+     - 28.9
+     - 29.8
+   * - goal
+     - 29.9
+     - 31.1
+   * - expected idle power, beside the SRAM estimate
+     - 4.1
+     - 4.6
+
+The figures rest on the baseline's even split of leaf power over registers and on the RTL simulation's
+duty, and the gated banks' new subtrees replace leaf buffers of the free tree one for one in this
+estimate.
+The gate lane's enable stays open through every cycle of a walk, and the Kalman enables through each
+issue, so the pipelines' own switching of data is not saved.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+RVT joins the Vt plan of B0 in both grades, at a tenth of LVT's leakage (NAND2x1 0.10 nW against 0.98
+nW at TT) and about a quarter more delay at the slow corner (NAND2x1 1.24 times).
+Synthesis maps to LVT and SLVT as in stepping A, and placement and repair may not use RVT, so that RVT
+enters only through the recovery step, with a guard band.
+After the setup repair behind the clock tree and before the hold repair, each logic cell whose worst path
+keeps more than the guard band of setup slack at the slow corner goes to its RVT twin, and a cell whose
+path then falls under the band goes back.
+The guard band is 60 ps, about the largest difference between the flow's slack at the clock step and the
+sign-off's that stepping A's runs showed, so that no path that the swap slows is left for routing to
+break.
+The setup repair on the global routes may take a cell back to LVT, or to SLVT in the 1 GHz grade, where a
+path needs it.
+Clock buffers, clock gates, flops, port buffers and spare cells keep their Vt, so that the clock tree's
+balance, the scan chains and the spare map are stepping A's.
+The swap slows short paths too, so the hold repair that follows it needs fewer buffers than stepping A's
+(848 at 900 MHz, 1,126 at 1 GHz), and the SLVT share of the 1 GHz grade falls from 19%.
+The step is small: all standard cells of revision A1 leak 0.10 mW at 900 MHz and 0.19 mW at 1 GHz at TT.
+
+Gated banks' clock plan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder is given what stepping A gives it: a 25 ps skew target, BUFx12 alone, the data paths
+unseen, and every register clock gate (ICGx3) at its bank with a subtree of its own.
+In stepping A the gated banks came within 25 ps of the free registers by chance: 23.1 ps in the 1 GHz
+grade, and 26.5 ps on a trial with other pins.
+B0 adds 37 gates and, in the solver, leaves only 80 flops free, so the bound rests on fewer free
+registers and more subtrees.
+B0 therefore balances every gated bank after the tree is built and before timing repair: where a bank's
+mean arrival at the slow corner lies more than 12 ps from the free registers' mean, its gate's clock input
+is moved to the tree net, found by query among the nets near the gate, whose arrival brings the bank
+nearest to the mean, and a bank that is still early gets a delay buffer ahead of its gate.
+The 13 ps between that target and the bound take the drift from the clock step's estimate to the routed
+figure, which was -3.8 to +1.5 ps in stepping A.
+The plan holds in both grades, and on one trial layout of the 1 GHz grade with the pin placer's own pins,
+where stepping A's grade missed.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stay at 2% of cell area, on stepping A's grid and rules, so that every point of the core lies
+within 25 um of a spare flop, for B0's own respins.
+The spare map is rebuilt from B0's routed layout and handed over with its views.
+
+RTL freeze of B0
+~~~~~~~~~~~~~~~~
+
+B0's RTL is frozen at its first commit, with the changes from revision A1's RTL listed below; a later
+change needs a reason from a report, a review or a failing test, and is added to the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - Change 1 and Change 2 written into the RTL; the abandon hook and its tie cell removed.
+     - Revision A1's function in a full-mask stepping.
+   * - The gate lane's, the quadratic form's, the Kalman multiply-accumulate's and the solver's registers
+       above gated by their units' work terms, with their assertions.
+     - The free registers and their leaf buffers drew about half of the design's own power in the
+       workload and two thirds of it idle (Power of revision A1).
