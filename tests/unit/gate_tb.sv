@@ -55,6 +55,10 @@ module gate_tb;
   int    total_cycles;
   int    worst_overhead;
   logic  stream_started;
+  logic  idle;
+  string starts;
+  int    resets;
+  int    busy_resets;
   logic [5:0] last_row;
   logic [5:0] last_column;
 
@@ -87,6 +91,7 @@ module gate_tb;
   cost_packer #(.HALF(1'b0)) u_packer_a (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .cost_valid  (cost_valid),
     .cost_row    (cost_row),
     .cost_column (cost_column),
@@ -101,6 +106,7 @@ module gate_tb;
   cost_packer #(.HALF(1'b1)) u_packer_b (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .cost_valid  (cost_valid),
     .cost_row    (cost_row),
     .cost_column (cost_column),
@@ -113,7 +119,7 @@ module gate_tb;
   );
 
   // macro models with a registered read; a macro not read returns noise
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (mean_ce) begin
       mean_rdata <= mean_mem[mean_addr];
       mean_reads[mean_addr] <= mean_reads[mean_addr] + 1;
@@ -129,7 +135,7 @@ module gate_tb;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
       if (ce_a[q]) begin
         cost_mem[q][addr_a] <= wdata_a;
@@ -183,6 +189,28 @@ module gate_tb;
     end
   end
 
+  task automatic load_scenario();
+    row_live = config_file[scenario][91:28];
+    det_count = config_file[scenario][26:20];
+    det_bank = config_file[scenario][16];
+    gate_threshold = config_file[scenario][15:0];
+    for (int row = 0; row < 64; row++) begin
+      mean_mem[row] = mean_file[64 * scenario + row];
+      mean_reads[row] = 0;
+    end
+    for (int i = 0; i < 128; i++) begin
+      det_mem[2 * (i / 64) + (i % 64) / 32][i % 32] = det_file[128 * scenario + i][45:0];
+    end
+    for (int q = 0; q < 4; q++) begin
+      for (int row = 0; row < 64; row++) begin
+        cost_mem[q][row] = POISON;
+        cost_writes[q][row] = 0;
+      end
+    end
+    live_rows = $countones(row_live);
+    stream_started = 1'b0;
+  endtask
+
   initial begin
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "build/kalman";
@@ -194,6 +222,19 @@ module gate_tb;
     $readmemh({path, "/gate_mean.hex"}, mean_file);
     $readmemh({path, "/gate_det.hex"}, det_file);
     $readmemh({path, "/gate_cost.hex"}, cost_file);
+
+    // random: starts 0 to 3 cycles after done; after_done: in the cycle after done; back_to_back:
+    // start held high, so each scenario starts in its predecessor's done cycle; after_reset: each
+    // scenario is cut off by a reset in mid-work and started again in the first cycle after the reset
+    if (!$value$plusargs("starts=%s", starts)) begin
+      starts = "random";
+    end
+    if (starts != "random" && starts != "after_done" && starts != "back_to_back" && starts != "after_reset") begin
+      $display("BENCH FAIL unknown +starts=%s", starts);
+      $finish;
+    end
+    resets = 0;
+    busy_resets = 0;
     errors = 0;
     total_rows = 0;
     total_cycles = 0;
@@ -205,31 +246,38 @@ module gate_tb;
 
     while (config_file[scenario][27:20] != 8'hff) begin
 
-      // load the scenario
-      row_live = config_file[scenario][91:28];
-      det_count = config_file[scenario][26:20];
-      det_bank = config_file[scenario][16];
-      gate_threshold = config_file[scenario][15:0];
-      for (int row = 0; row < 64; row++) begin
-        mean_mem[row] = mean_file[64 * scenario + row];
-        mean_reads[row] = 0;
-      end
-      for (int i = 0; i < 128; i++) begin
-        det_mem[2 * (i / 64) + (i % 64) / 32][i % 32] = det_file[128 * scenario + i][45:0];
-      end
-      for (int q = 0; q < 4; q++) begin
-        for (int row = 0; row < 64; row++) begin
-          cost_mem[q][row] = POISON;
-          cost_writes[q][row] = 0;
+      // a first start cut off by a reset
+      if (starts == "after_reset") begin
+        load_scenario();
+        start = 1'b1;
+        @(negedge clk);
+        start = 1'b0;
+        repeat ($urandom_range(64 * live_rows)) begin
+          if (!done) begin
+            @(negedge clk);
+          end
         end
+        busy_resets += busy;
+        resets++;
+        rst_n = 1'b0;
+        repeat (1 + $urandom_range(2)) @(negedge clk);
+        if (busy || done || cost_valid) begin
+          $display("BENCH FAIL scenario %0d: not idle in reset", scenario);
+          errors++;
+        end
+        rst_n = 1'b1;
       end
-      live_rows = $countones(row_live);
-      stream_started = 1'b0;
 
       // run
+      load_scenario();
       start = 1'b1;
+      idle = !busy;
       @(negedge clk);
-      start = 1'b0;
+      if (!busy && idle) begin
+        $display("BENCH FAIL scenario %0d: start in an idle cycle not taken", scenario);
+        $finish;
+      end
+      start = (starts == "back_to_back");
       cycles = 1;
       while (!done) begin
         if (!busy) begin
@@ -276,10 +324,15 @@ module gate_tb;
       if (cycles - 64 * live_rows > worst_overhead) begin
         worst_overhead = cycles - 64 * live_rows;
       end
-      repeat ($urandom_range(3)) @(negedge clk);
+      repeat (starts == "random" ? $urandom_range(3) : starts == "back_to_back" ? 0 : 1) @(negedge clk);
       scenario++;
     end
+    start = 1'b0;
 
+    $display("starts %s", starts);
+    if (starts == "after_reset") begin
+      $display("resets %0d, %0d of them in mid-work", resets, busy_resets);
+    end
     $display("FIGURE gate_rows %0d", total_rows);
     $display("FIGURE gate_cycles %0d", total_cycles);
     $display("FIGURE gate_overhead_cycles %0d", worst_overhead);

@@ -37,6 +37,11 @@ module kalman_tb;
   int               predicts;
   int               updates;
   int               singular_predicts;
+  string            starts;
+  int               gap;
+  int               resets;
+  int               busy_resets;
+  logic             idle;
 
   always #0.5555 clk = ~clk;
 
@@ -63,6 +68,20 @@ module kalman_tb;
     .cov_out        (cov_out)
   );
 
+  task automatic present(input logic [WIDTH-1:0] vector);
+    mode = vector[1208];
+    mean_in = vector[1207:952];
+    cov_in = vector[951:696];
+    det_x = vector[694:672];
+    det_y = vector[670:648];
+    frame_interval = vector[647:632];
+    q_pos = vector[630:608];
+    q_vel = vector[606:584];
+    r_xx = vector[582:560];
+    r_yy = vector[558:536];
+    r_xy = vector[535:512];
+  endtask
+
   task automatic scramble_words();
     mean_in[173:0] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     cov_in = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
@@ -75,6 +94,19 @@ module kalman_tb;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "build/kalman/kalman_vectors.hex";
     end
+
+    // random: starts 1 to 4 cycles after done; after_done: in the cycle after done; back_to_back:
+    // start held high, so each vector starts in the first cycle the unit takes it; after_reset: each
+    // vector is cut off by a reset in mid-work and started again in the first cycle after the reset
+    if (!$value$plusargs("starts=%s", starts)) begin
+      starts = "random";
+    end
+    if (starts != "random" && starts != "after_done" && starts != "back_to_back" && starts != "after_reset") begin
+      $display("BENCH FAIL unknown +starts=%s", starts);
+      $finish;
+    end
+    resets = 0;
+    busy_resets = 0;
     for (int i = 0; i < DEPTH; i++) begin
       vectors[i] = '1;
     end
@@ -93,21 +125,43 @@ module kalman_tb;
     while (vectors[count][WIDTH-1 -: 4] != 4'hf) begin
       vector = vectors[count];
 
+      // a first start cut off by a reset
+      if (starts == "after_reset") begin
+        present(vector);
+        start = 1'b1;
+        @(negedge clk);
+        start = 1'b0;
+        scramble_words();
+        repeat ($urandom_range(25)) begin
+          if (!done) begin
+            @(negedge clk);
+          end
+        end
+        busy_resets += busy;
+        resets++;
+        rst_n = 1'b0;
+        repeat (1 + $urandom_range(2)) @(negedge clk);
+        if (busy || done || singular) begin
+          $display("BENCH FAIL vector %0d: not idle in reset", count);
+          errors++;
+        end
+        rst_n = 1'b1;
+      end
+
       // issue
-      mode = vector[1208];
-      mean_in = vector[1207:952];
-      cov_in = vector[951:696];
-      det_x = vector[694:672];
-      det_y = vector[670:648];
-      frame_interval = vector[647:632];
-      q_pos = vector[630:608];
-      q_vel = vector[606:584];
-      r_xx = vector[582:560];
-      r_yy = vector[558:536];
-      r_xy = vector[535:512];
+      present(vector);
       start = 1'b1;
+      idle = !busy;
       @(negedge clk);
-      start = 1'b0;
+      while (!busy) begin
+        if (idle) begin
+          $display("BENCH FAIL vector %0d: start in an idle cycle not taken", count);
+          $finish;
+        end
+        idle = 1'b1;
+        @(negedge clk);
+      end
+      start = (starts == "back_to_back");
       scramble_words();
       cycles = 1;
 
@@ -121,7 +175,7 @@ module kalman_tb;
           $display("BENCH FAIL vector %0d: singular before done", count);
           errors++;
         end
-        start = ($urandom_range(7) == 0);
+        start = (starts == "back_to_back") || ($urandom_range(7) == 0);
         @(negedge clk);
         cycles++;
         if (cycles > TIMEOUT) begin
@@ -129,7 +183,7 @@ module kalman_tb;
           $finish;
         end
       end
-      start = 1'b0;
+      start = (starts == "back_to_back");
 
       // check
       if (singular !== (!vector[1208] && vector[461])) begin
@@ -158,18 +212,22 @@ module kalman_tb;
       end
 
       // outputs hold until the next start
-      @(negedge clk);
-      repeat ($urandom_range(3)) begin
+      gap = (starts == "random") ? 1 + $urandom_range(3) : (starts == "back_to_back") ? 0 : 1;
+      repeat (gap) begin
+        @(negedge clk);
         if (busy || singular || mean_out !== vector[511:256] || cov_out !== vector[255:0]) begin
           $display("BENCH FAIL vector %0d: outputs not held after done", count);
           errors++;
         end
-        @(negedge clk);
       end
       count++;
     end
+    start = 1'b0;
 
-    $display("vectors %0d (predict %0d, of them not gated %0d, update %0d)", count, predicts, singular_predicts, updates);
+    $display("vectors %0d (predict %0d, of them not gated %0d, update %0d), starts %s", count, predicts, singular_predicts, updates, starts);
+    if (starts == "after_reset") begin
+      $display("resets %0d, %0d of them in mid-work", resets, busy_resets);
+    end
     $display("FIGURE predict_cycles %0d", predict_cycles);
     $display("FIGURE update_cycles %0d", update_cycles);
     if (singular_predicts == 0) begin

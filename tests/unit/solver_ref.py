@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Solver reference model, after the Carnelian-MOT specification (Assignment), and its test vectors."""
+"""Solver reference model, after the Carnelian-MOT specification (Assignment, and Change 1 of the
+planned metal-only changes), and its test vectors."""
 
 import argparse
 import random
 import sys
+from collections import Counter
 from pathlib import Path
 
 COLUMNS = 64
@@ -13,6 +15,8 @@ FORBIDDEN = 0xFFFF
 INFINITE = float("inf")
 WIDTH = 25
 MAX_CASES = 64
+INFINITE_MINIMUM = (1 << 24) - 1
+EARLY_END_FLAG = 1 << 16
 
 
 class SolverError(Exception):
@@ -26,14 +30,25 @@ def check_width(value, name):
         raise SolverError(f"{name} = {value} does not fit {WIDTH} bits")
 
 
-def solve(cost, row_live, fault=None):
-    """Return (row_column, steps, path_lengths) for live rows; row_column[r] is None when unassigned."""
+def early_end(minimum, nonassign):
+    value = INFINITE_MINIMUM if minimum == INFINITE else minimum
+    if value >> 16:
+        value = 0xFFFF
+    return (value >> 8) > nonassign, value
+
+
+def solve(cost, row_live, fault=None, nonassign=None, events=None):
+    """Return (row_column, steps, path_lengths, abandoned); row_column[r] is None when unassigned.
+
+    A nonassign of None models the base, whose abandon is held low.
+    """
     u = [0] * ROWS
     v = [0] * COLUMNS
     owner = [None] * COLUMNS
     row_column = [None] * ROWS
     steps = 0
     path_lengths = []
+    abandoned = []
 
     def allowed(i, j):
         if fault == "forbidden-finite":
@@ -51,9 +66,12 @@ def solve(cost, row_live, fault=None):
         i = r
         dist = 0
         row_dist = {r: 0}
+        search_steps = 0
+        abandon = False
 
         while True:
             steps += 1
+            search_steps += 1
             for j in range(COLUMNS):
                 if not visited[j] and allowed(i, j):
                     t = dist + cost[i][j] - u[i] - v[j]
@@ -71,6 +89,17 @@ def solve(cost, row_live, fault=None):
                 if not visited[j] and (j_star is None or d[j] < d[j_star]):
                     j_star = j
             no_finite = j_star is None or d[j_star] == INFINITE
+
+            # early end, ahead of both other endings
+            if nonassign is not None:
+                minimum = INFINITE if no_finite else d[j_star]
+                abandon, tested = early_end(minimum, nonassign)
+                if events is not None:
+                    tally(events, abandon, tested, minimum, nonassign, search_steps,
+                          no_finite or best_dummy < d[j_star], j_star is not None and owner[j_star] is None)
+                if abandon:
+                    break
+
             if no_finite or best_dummy < d[j_star]:
                 end_column = None
                 dmin = best_dummy
@@ -83,6 +112,11 @@ def solve(cost, row_live, fault=None):
             i = owner[j_star]
             dist = d[j_star]
             row_dist[i] = dist
+
+        if abandon:
+            abandoned.append(r)
+            path_lengths.append(0)
+            continue
 
         if dmin >= 2 * BIG + 0xFFFF:
             raise SolverError(f"row {r}: distance {dmin} out of the stated range")
@@ -125,7 +159,43 @@ def solve(cost, row_live, fault=None):
     for r in range(ROWS):
         if not 0 <= u[r] <= BIG:
             raise SolverError(f"row {r}: potential {u[r]} outside 0 to BIG")
-    return row_column, steps, path_lengths
+    return row_column, steps, path_lengths, abandoned
+
+
+EVENT_NAMES = [
+    ("first step", "ended at the first step"),
+    ("later step", "ended at a later step"),
+    ("below 0x10000", "ended, running minimum below 0x10000"),
+    ("0x10000 or more", "ended, running minimum 0x10000 or more and finite"),
+    ("infinite", "ended, running minimum infinite"),
+    ("instead of a dummy", "ended where the base ends at a dummy column"),
+    ("instead of a free column", "ended where the base ends at a free column"),
+    ("instead of an owned column", "ended where the base goes on through an owned column"),
+    ("equal", "went on with bits 15 to 8 of the minimum equal to the non-assignment cost"),
+    ("held by 0xff", "went on at a non-assignment cost of 0xFF with a minimum of 0xFFFF or more"),
+]
+
+
+def tally(events, abandon, tested, minimum, nonassign, search_steps, base_dummy, base_free):
+    if not abandon:
+        if (tested >> 8) == nonassign and nonassign < 0xFF:
+            events["equal"] += 1
+        if nonassign == 0xFF and tested == 0xFFFF:
+            events["held by 0xff"] += 1
+        return
+    events["first step" if search_steps == 1 else "later step"] += 1
+    if minimum == INFINITE:
+        events["infinite"] += 1
+    elif minimum >= 0x10000:
+        events["0x10000 or more"] += 1
+    else:
+        events["below 0x10000"] += 1
+    if base_dummy:
+        events["instead of a dummy"] += 1
+    elif base_free:
+        events["instead of a free column"] += 1
+    else:
+        events["instead of an owned column"] += 1
 
 
 def accept(cost, row_live, det_count, nonassign, row_column):
@@ -178,7 +248,7 @@ def check_against_brute_force(count, seed, fault):
     rng = random.Random(seed)
     for number in range(count):
         cost, row_live, rows, columns = small_case(rng)
-        row_column, _, _ = solve(cost, row_live, fault)
+        row_column, _, _, _ = solve(cost, row_live, fault)
         pairs = 0
         total = 0
         for r in rows:
@@ -199,6 +269,33 @@ def check_against_brute_force(count, seed, fault):
                 print(f"  row {r}: " + " ".join(f"{cost[r][j]:04x}" for j in columns))
             return False
     print(f"brute force: {count} small cases agree with the optimum")
+    return True
+
+
+def check_early_end(count, seed):
+    """A cost of 0xFF gives the base, and the rows that are not ended early are solved optimally among
+    themselves, since an ended search changes no owner and no potential."""
+    rng = random.Random(seed + 1)
+    ended = 0
+    for number in range(count):
+        cost, row_live, rows, columns = small_case(rng)
+        if solve(cost, row_live, nonassign=0xFF) != solve(cost, row_live):
+            print(f"early end: case {number}: a cost of 0xFF differs from the base")
+            return False
+        nonassign = rng.choice([0, 0x10, 0x28, rng.randint(0, 0xFE)])
+        row_column, _, _, abandoned = solve(cost, row_live, nonassign=nonassign)
+        if any(row_column[r] is not None for r in abandoned):
+            print(f"early end: case {number}: an ended row holds a column")
+            return False
+        kept = [r for r in rows if r not in abandoned]
+        pairs = sum(1 for r in kept if row_column[r] is not None)
+        total = sum(cost[r][row_column[r]] for r in kept if row_column[r] is not None)
+        if (pairs, total) != brute_force(cost, kept, columns):
+            print(f"early end: case {number}: rows {kept} not solved optimally at cost {nonassign:#04x}")
+            return False
+        ended += len(abandoned)
+    print(f"early end: {count} small cases agree with the base at 0xFF and with the optimum of the "
+          f"remaining rows ({ended} searches ended early)")
     return True
 
 
@@ -243,6 +340,55 @@ def named_cases():
     cases.append(("every cost forbidden", cost, (1 << 64) - 1, 0, 0xFF))
 
     cases.append(("no live row", worst_case_matrix(), 0, 64, 0xFF))
+    return cases
+
+
+def early_end_cases():
+    cases = []
+
+    cost = empty_matrix()
+    cost[0][3] = 0x2100
+    cost[1][4] = 0x20FF
+    cost[2][5] = 0x2000
+    cost[2][4] = 0x2001
+    cases.append(("early end at the first step, minimum just above the cost", cost, 0b111, 64, 0x20))
+
+    cost = empty_matrix()
+    cost[1][0] = 0
+    cost[3][1] = 0x00FF
+    cases.append(("early end with no column reached", cost, 0b1111, 64, 0x00))
+
+    cost = empty_matrix()
+    cost[0][0] = 0x0100
+    cost[0][1] = 0x4000
+    cost[1][0] = 0x0100
+    cost[1][1] = 0x5000
+    cost[2][0] = 0x0010
+    cost[2][1] = 0x0800
+    cases.append(("early end at the second step, then a search through the same column", cost, 0b111, 64, 0x20))
+
+    cost = empty_matrix()
+    cost[0][0] = 0
+    cost[0][1] = 0xFFFE
+    cost[1][0] = 0x0010
+    cost[2][2] = 0xFEFF
+    cases.append(("early end on a minimum above 0x10000", cost, 0b111, 64, 0xFE))
+
+    cost = empty_matrix()
+    cost[0][0] = 5
+    cost[1][0] = 3
+    cases.append(("early end where the base takes another row's column", cost, 0b11, 64, 0x10))
+
+    cost = empty_matrix()
+    for r in range(3):
+        cost[r][0] = 0x0040 * r
+    cases.append(("one column for three rows at 0xff", cost, 0b111, 64, 0xFF))
+    cases.append(("one column for three rows at 0xfe", cost, 0b111, 64, 0xFE))
+
+    cost = [[0xFFFE] * COLUMNS for _ in range(ROWS)]
+    cases.append(("every search ends at its first step", cost, (1 << 64) - 1, 64, 0x00))
+
+    cases.append(("worst case at a low cost", worst_case_matrix(), (1 << 64) - 1, 64, 0x03))
     return cases
 
 
@@ -293,6 +439,8 @@ def main():
     parser.add_argument("--small", type=int, default=3000, help="small cases checked by brute force")
     parser.add_argument("--random", type=int, default=40, help="random 64 by 64 cases written")
     parser.add_argument("--out", default="build/solver/solver_vectors.hex")
+    parser.add_argument("--solver", choices=["base", "a1"], default="base",
+                        help="base: abandon held low; a1: revision A1's early end of a search")
     parser.add_argument("--fault", choices=["forbidden-finite", "root-potential-only"],
                         help="run the brute-force check on a model with a known fault, which must fail")
     args = parser.parse_args()
@@ -300,40 +448,56 @@ def main():
     if not check_against_brute_force(args.small, args.seed, args.fault):
         print("REF FAIL")
         return 1
+    if not check_early_end(args.small, args.seed):
+        print("REF FAIL")
+        return 1
     if args.fault:
         print("REF FAIL: the faulty model was not caught")
         return 1
 
     rng = random.Random(args.seed)
+    early = args.solver == "a1"
     cases = named_cases()
+    if early:
+        cases += early_end_cases()
     for number in range(args.random):
         cases.append(random_case(rng, number))
     if len(cases) > MAX_CASES:
         print(f"REF FAIL: {len(cases)} cases, the testbench holds {MAX_CASES}")
         return 1
 
-    words = [len(cases)]
+    words = [len(cases) | (EARLY_END_FLAG if early else 0)]
     worst = 0
+    events = Counter()
     for title, cost, row_live_mask, det_count, nonassign in cases:
         row_live = [bool(row_live_mask >> r & 1) for r in range(ROWS)]
-        row_column, steps, path_lengths = solve(cost, row_live)
+        row_column, steps, path_lengths, abandoned = solve(cost, row_live, nonassign=nonassign if early else None,
+                                                           events=events)
         result = accept(cost, row_live, det_count, nonassign, row_column)
         pairs = sum(1 for j in row_column if j is not None)
         words += case_words(cost, row_live_mask, det_count, nonassign, result, steps, pairs)
         worst = max(worst, steps)
         accepted = sum(1 for j in result if j is not None)
         print(f"{title}: {sum(row_live)} live rows, {steps} steps, {sum(path_lengths)} path columns, "
-              f"{accepted} accepted")
+              f"{len(abandoned)} ended early, {accepted} accepted")
 
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     with out.open("w") as handle:
         for word in words:
             handle.write(f"{word:0256x}\n")
-    print(f"{len(cases)} cases written to {out}, most steps in a solve {worst}")
+    print(f"{len(cases)} cases for the {'revision A1' if early else 'base'} solver written to {out}, "
+          f"most steps in a solve {worst}")
     if worst != 2080:
         print("REF FAIL: no case reaches 2,080 steps")
         return 1
+    if early:
+        for key, text in EVENT_NAMES:
+            print(f"  {events[key]:5d} decisions {text}")
+        missing = [key for key, _ in EVENT_NAMES if events[key] == 0]
+        if missing:
+            print(f"REF FAIL: no decision {', '.join(missing)}")
+            return 1
     print("REF PASS")
     return 0
 

@@ -7,6 +7,7 @@ module solver_tb;
   localparam int WORDS_PER_CASE = 66;
   localparam int MAX_CASES = 64;
   localparam int WATCHDOG_CYCLES = 40000;
+  localparam realtime QUERY_STEP = 0.005;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -26,12 +27,17 @@ module solver_tb;
   logic [1023:0] vectors [1 + MAX_CASES * WORDS_PER_CASE];
   logic [1023:0] cost_memory [64];
   string vector_file;
+  string solver_name;
+  logic early_end;
   int errors = 0;
   int reads;
   int steps;
   int cycles;
   int worst_steps = 0;
   int worst_cycles = 0;
+  string starts;
+  int resets = 0;
+  int busy_resets = 0;
 
   always #0.5555 clk = !clk;
 
@@ -81,13 +87,19 @@ module solver_tb;
       want_accepted = expected[row];
       want_column = want_accepted ? expected[64 + 6*row +: 6] : 6'd0;
       query_row = 6'(row);
-      #0.1;
+      #(QUERY_STEP);
       if (query_accepted !== want_accepted || query_column !== want_column) begin
         $display("BENCH FAIL: case %0d row %0d gives %0b/%0d, expected %0b/%0d", number, row,
                  query_accepted, query_column, want_accepted, want_column);
         errors++;
       end
     end
+  endtask
+
+  task automatic scramble_inputs();
+    row_live = {$urandom, $urandom};
+    det_count = 7'($urandom);
+    nonassign_cost = 8'($urandom);
   endtask
 
   // a case is a header (live rows, detection count, non-assignment cost, steps,
@@ -98,6 +110,7 @@ module solver_tb;
     int expected_steps;
     int pairs;
     int waited;
+    logic idle;
     base = 1 + number * WORDS_PER_CASE;
     header = vectors[base];
     for (int row = 0; row < 64; row++) begin
@@ -106,15 +119,55 @@ module solver_tb;
     expected_steps = int'(header[95:80]);
     pairs = int'(header[102:96]);
 
-    @(negedge clk);
+    // a first start cut off by a reset
+    if (starts == "after_reset") begin
+      @(negedge clk);
+      row_live = header[63:0];
+      det_count = header[70:64];
+      nonassign_cost = header[79:72];
+      start = 1'b1;
+      @(negedge clk);
+      start = 1'b0;
+      repeat ($urandom_range(5 * expected_steps)) begin
+        if (!done) begin
+          @(negedge clk);
+        end
+      end
+
+      // every fourth case runs to its end instead, so that the reset meets held results
+      if (number % 4 == 3) begin
+        while (!done) begin
+          @(negedge clk);
+        end
+        repeat (1 + $urandom % 3) @(negedge clk);
+      end
+      busy_resets += busy;
+      resets++;
+      rst_n = 1'b0;
+      repeat (1 + $urandom % 3) @(negedge clk);
+      if (busy || done || cost_ce) begin
+        $display("BENCH FAIL: case %0d not idle in reset", number);
+        errors++;
+      end
+      check_results(number, '0);
+      rst_n = 1'b1;
+    end else if (starts == "random") begin
+      @(negedge clk);
+    end
+
     row_live = header[63:0];
     det_count = header[70:64];
     nonassign_cost = header[79:72];
     reads = 0;
     cycles = 0;
     start = 1'b1;
+    idle = !busy;
     @(negedge clk);
-    start = 1'b0;
+    if (!busy && idle) begin
+      $display("BENCH FAIL: case %0d start in an idle cycle not taken", number);
+      $finish;
+    end
+    start = starts == "back_to_back";
     waited = 0;
     while (!done && waited < WATCHDOG_CYCLES) begin
       if (!busy) begin
@@ -123,11 +176,11 @@ module solver_tb;
       end
 
       // a start while busy is ignored
-      start = waited == 7;
+      start = starts == "back_to_back" || waited == 7;
       @(negedge clk);
       waited++;
     end
-    start = 1'b0;
+    start = starts == "back_to_back";
     if (!done) begin
       $display("BENCH FAIL: case %0d no done after %0d cycles", number, WATCHDOG_CYCLES);
       $finish;
@@ -142,11 +195,12 @@ module solver_tb;
     steps = reads - pairs;
 
     // results hold after done whatever the inputs do
-    row_live = {$urandom, $urandom};
-    det_count = 7'($urandom);
-    nonassign_cost = 8'($urandom);
-    repeat (1 + $urandom % 20) @(negedge clk);
-    check_results(number, vectors[base + 65]);
+    if (starts != "back_to_back") begin
+      start = 1'b0;
+      scramble_inputs();
+      repeat (starts == "random" ? 1 + $urandom % 20 : 1) @(negedge clk);
+      check_results(number, vectors[base + 65]);
+    end
 
     if (steps != expected_steps) begin
       $display("BENCH FAIL: case %0d took %0d steps, the model %0d", number, steps, expected_steps);
@@ -166,10 +220,29 @@ module solver_tb;
     if (!$value$plusargs("vectors=%s", vector_file)) begin
       vector_file = "build/solver/solver_vectors.hex";
     end
+
+    // random: starts 2 to 21 cycles after done; after_done: in the cycle after done; back_to_back:
+    // start held high, so each case starts in its predecessor's done cycle; after_reset: each case is
+    // cut off by a reset in mid-solve and started again in the first cycle after the reset
+    if (!$value$plusargs("starts=%s", starts)) begin
+      starts = "random";
+    end
+    if (starts != "random" && starts != "after_done" && starts != "back_to_back" && starts != "after_reset") begin
+      $display("BENCH FAIL: unknown +starts=%s", starts);
+      $finish;
+    end
     $readmemh(vector_file, vectors);
     cases = int'(vectors[0][15:0]);
     if (cases == 0 || cases > MAX_CASES) begin
       $display("BENCH FAIL: no vectors in %s", vector_file);
+      $finish;
+    end
+
+    // the first word says whether the vectors model revision A1's early end
+    early_end = vectors[0][16];
+    $display("vectors for the %s solver", early_end ? "revision A1" : "base");
+    if ($value$plusargs("solver=%s", solver_name) && solver_name != (early_end ? "a1" : "base")) begin
+      $display("BENCH FAIL: +solver=%s with vectors for the %s solver", solver_name, early_end ? "revision A1" : "base");
       $finish;
     end
 
@@ -184,6 +257,7 @@ module solver_tb;
     for (int number = 0; number < cases; number++) begin
       run_case(number);
     end
+    start = 1'b0;
 
     // a reset in mid-solve leaves the unit idle, and the next solve is whole
     @(negedge clk);
@@ -202,6 +276,10 @@ module solver_tb;
     end
     run_case(cases - 1);
 
+    $display("starts %s", starts);
+    if (starts == "after_reset") begin
+      $display("resets %0d, %0d of them in mid-solve", resets, busy_resets);
+    end
     $display("FIGURE solver_lanes %0d", LANES);
     $display("FIGURE solve_steps %0d", worst_steps);
     $display("FIGURE solve_cycles %0d", worst_cycles);
