@@ -22,7 +22,9 @@ ifeq ($(wildcard steppings/$(STEPPING).tcl),)
 $(error no stepping $(STEPPING): steppings/$(STEPPING).tcl is missing)
 endif
 STEPPING_A = $(filter a,$(STEPPING))
-BUILD_DIR = $(GRADE_DIR)$(if $(STEPPING_A),,/$(STEPPING))
+# PIN_TRIAL=1 builds the level again in a folder of its own, with the pin placer's own pins, as a trial of
+# what the layout owes to the pins that it is given
+BUILD_DIR = $(GRADE_DIR)$(if $(STEPPING_A),,/$(STEPPING))$(if $(PIN_TRIAL),/pin_trial)
 STEPPING_SUFFIX = $(if $(STEPPING_A),,_$(STEPPING))
 RTL_FILES ?= $(if $(STEPPING_A),rtl/files.f,rtl_$(STEPPING)/files.f)
 # the level whose floorplan gives every other level its pins: the 900 MHz grade of stepping A
@@ -80,8 +82,8 @@ floorplan: $(LAYOUT_RESULTS)/1_floorplan.odb
 power: $(LAYOUT_RESULTS)/2_power.odb
 place: $(LAYOUT_RESULTS)/3_placed.odb
 
-# every level but the 900 MHz grade of stepping A takes its pins from that level's floorplan
-PINS_FROM = $(if $(PIN_LEVEL),,build/layout/results/1_floorplan.def)
+# every level but the 900 MHz grade of stepping A and a pin trial takes its pins from that level's floorplan
+PINS_FROM = $(if $(or $(PIN_LEVEL),$(PIN_TRIAL)),,build/layout/results/1_floorplan.def)
 
 ifneq ($(PINS_FROM),)
 $(PINS_FROM): FORCE

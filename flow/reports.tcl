@@ -69,3 +69,73 @@ proc report_hold_ends {file} {
     }
     close $report
 }
+
+# the worst setup slack, in ps, of the paths through a cell
+proc cell_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+            continue
+        }
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# the share of each Vt among the cells, taps and fillers aside, and the hold buffers
+proc report_vt {file stage} {
+    set counts [dict create R 0 L 0 SL 0]
+    set cells 0
+    set hold 0
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} $master] || ![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+            continue
+        }
+        incr cells
+        dict incr counts $flavour
+        if {[string match hold* [$inst getName]]} {
+            incr hold
+        }
+    }
+    set line [format "%s: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%% of %d cells, %d hold buffers" $stage \
+        [expr {100.0 * [dict get $counts R] / $cells}] [expr {100.0 * [dict get $counts L] / $cells}] \
+        [expr {100.0 * [dict get $counts SL] / $cells}] $cells $hold]
+    set report [open $file a]
+    puts $report $line
+    close $report
+    puts $line
+}
+
+# every cell of the recovered Vt whose paths fell below the guard band goes back to LVT, worst first, and
+# on to SLVT where the grade allows it and LVT still misses; returns the number of cells
+proc restore_vt {flavour guard} {
+    set late {}
+    foreach inst [$::block getInsts] {
+        if {![string match *_ASAP7_75t_$flavour [[$inst getMaster] getName]]} {
+            continue
+        }
+        set slack [cell_slack $inst]
+        if {$slack < $guard} {
+            lappend late [list $inst $slack]
+        }
+    }
+    set count 0
+    foreach entry [lsort -real -index 1 $late] {
+        set inst [lindex $entry 0]
+        if {[cell_slack $inst] >= $guard} {
+            continue
+        }
+        regsub "_$flavour\$" [[$inst getMaster] getName] {} stem
+        $inst swapMaster [[ord::get_db] findMaster ${stem}_L]
+        incr count
+        set faster [get_lib_cells -quiet ${stem}_SL]
+        if {[cell_slack $inst] < 0 && [llength $faster] > 0 && ![get_property $faster dont_use]} {
+            $inst swapMaster [[ord::get_db] findMaster ${stem}_SL]
+        }
+    }
+    return $count
+}

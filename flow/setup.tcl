@@ -48,3 +48,8 @@ foreach command $estimate_commands {
     {*}$command
 }
 set_dont_use $dont_use
+# a stepping that recovers leakage keeps the recovery's Vt from placement and repair, which would spend it
+# without a guard band; the constraints source the grade's file again, so this is not part of dont_use
+if {[info exists leakage_flavour]} {
+    set_dont_use *_ASAP7_75t_$leakage_flavour
+}

@@ -165,3 +165,156 @@ proc report_gated_banks {file clock} {
     close $out
     return $worst
 }
+
+# the late arrival at a net's driver, or "" where the net has none
+proc driver_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set time [get_property $pin arrival_max_rise]
+            if {$time eq "" || $time eq "INF" || $time eq "-INF"} {
+                return ""
+            }
+            return $time
+        }
+    }
+    return ""
+}
+
+# the ungated nets of a clock's tree below its root buffer, {net places ...}, places being the centres of
+# the net's cells in database units; with gates_only, only the nets that drive register clock gates alone,
+# among which a gate can move and leave the free registers' clocks as they are
+proc tree_taps {clock gates_only} {
+    set root_nets {}
+    foreach iterm [[[$::block findBTerm $clock] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend root_nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    set taps {}
+    foreach inst [$::block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net in $root_nets || ![ungated $net] || [clock_root $net] ne $clock} {
+            continue
+        }
+        set places {}
+        set gates 1
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            lappend places {*}[centre $load]
+            if {$load eq $inst} {
+                continue
+            }
+            if {![string match ICG* [[$load getMaster] getName]]} {
+                set gates 0
+                continue
+            }
+            foreach gated [[[$load findITerm GCLK] getNet] getITerms] {
+                if {[[[$gated getInst] getMaster] isBlock]} {
+                    set gates 0
+                }
+            }
+        }
+        if {$gates || !$gates_only} {
+            lappend taps $net $places
+        }
+    }
+    return $taps
+}
+
+# the distance in um from a cell to the nearest of the places
+proc nearest {inst places} {
+    lassign [centre $inst] x0 y0
+    set distance 1e9
+    foreach {x y} $places {
+        set distance [expr {min($distance, (abs($x - $x0) + abs($y - $y0)) / double($::dbu))}]
+    }
+    return $distance
+}
+
+# how far, in ps summed over the banks, the gated banks lie beyond the target
+proc bank_excess {offsets target} {
+    set excess 0.0
+    foreach entry [lrange $offsets 1 end] {
+        set excess [expr {$excess + max(0.0, abs([lindex $entry 2]) - $target)}]
+    }
+    return $excess
+}
+
+# every cell that carries a clock, from the clock ports through buffers, inverters and clock gates to the
+# registers' and macros' clock pins, by name
+proc clock_cells {} {
+    set cells [dict create]
+    set nets {}
+    foreach clock {core_clk fab_clk} {
+        lappend nets [[$::block findBTerm $clock] getNet]
+    }
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock] || [dict exists $cells [$inst getName]]} {
+                continue
+            }
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                continue
+            }
+            dict set cells [$inst getName] 1
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# a clock's register clock pins, macros aside, each with the register clock gate that it hangs behind or
+# "" for a free register
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {![[$inst getMaster] isBlock]} {
+            lappend pins $pin [gate_of [[$inst findITerm CLK] getNet]]
+        }
+    }
+    return $pins
+}
+
+# the offsets of gated_bank_offsets over a list from register_clock_pins, which the clock step times
+# after every change it tries
+proc bank_offsets {pins} {
+    set free_sum 0.0
+    set free_count 0
+    set sums [dict create]
+    set counts [dict create]
+    foreach {pin gate} $pins {
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq "" || $time eq "INF" || $time eq "-INF"} {
+            continue
+        }
+        if {$gate eq ""} {
+            set free_sum [expr {$free_sum + $time}]
+            incr free_count
+        } else {
+            if {![dict exists $sums $gate]} {
+                dict set sums $gate 0.0
+            }
+            dict set sums $gate [expr {[dict get $sums $gate] + $time}]
+            dict incr counts $gate
+        }
+    }
+    set free_mean [expr {$free_sum / $free_count}]
+    set result [list $free_mean]
+    foreach gate [lsort [dict keys $sums]] {
+        set mean [expr {[dict get $sums $gate] / [dict get $counts $gate]}]
+        lappend result [list $gate $mean [expr {$mean - $free_mean}] [dict get $counts $gate]]
+    }
+    return $result
+}
