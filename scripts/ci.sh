@@ -27,10 +27,13 @@ step() {
 
 step model python3 -m unittest discover -s tests/model -v
 
-# the bench runs beside the layout steps, which leave it cores enough
+# the benches of both steppings run beside the layout steps, which leave them cores enough
 step function signoff run signoff/carnelian_mot.toml --only lock,design,bench,coverage,mutants --out build/ci/function \
     > build/ci/function.step 2>&1 &
 function_job=$!
+step function-b0 signoff run signoff/carnelian_mot_b0.toml --only design,bench,coverage,mutants \
+    --out build/ci/function_b0 > build/ci/function_b0.step 2>&1 &
+function_b0_job=$!
 
 # stepping A's layout reads the files that release 1.2 was built from
 step stepping-a-inputs make check-stepping-a-inputs
@@ -48,15 +51,28 @@ step early-1ghz signoff run signoff/carnelian_mot_1ghz.toml --early build/1ghz/l
 # both grades of stepping A placed as in release 1.2
 step stepping-a make check-stepping-a-placed
 
-wait $function_job
-function_status=$?
-cat build/ci/function.step
-if [ "$function_status" -ne 0 ]; then
-    failed=$((failed + 1))
-    failures="$failures function"
-else
-    passed=$((passed + 1))
-fi
+# stepping B0 of both grades through placement
+step flow-b0 make ci-flow STEPPING=b0
+step equivalence-b0 make ci-equivalence STEPPING=b0
+step early-b0 signoff run signoff/carnelian_mot_b0.toml --early build/b0/layout/ci/placed.def --out build/ci/early_b0
+step floorplan-b0 make ci-floorplan-check STEPPING=b0
+step flow-1ghz-b0 make ci-flow GRADE=1ghz STEPPING=b0
+step equivalence-1ghz-b0 make ci-equivalence GRADE=1ghz STEPPING=b0
+step early-1ghz-b0 signoff run signoff/carnelian_mot_1ghz_b0.toml --early build/1ghz/b0/layout/ci/placed.def \
+    --out build/ci/early_1ghz_b0
+
+for job in function:$function_job function-b0:$function_b0_job; do
+    name=${job%%:*}
+    wait "${job#*:}"
+    status=$?
+    cat "build/ci/${name//-/_}.step"
+    if [ "$status" -ne 0 ]; then
+        failed=$((failed + 1))
+        failures="$failures $name"
+    else
+        passed=$((passed + 1))
+    fi
+done
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
