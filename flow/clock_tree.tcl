@@ -247,6 +247,8 @@ proc best_tap {cell pin_name offset taps tried} {
 }
 
 if {[info exists gated_bank_target]} {
+    set offset [report_gated_banks $reports/4_cts_gated_banks_built.txt core_clk]
+    puts [format "clock tree: gated banks' mean arrival within %.1f ps of the free registers' as built" $offset]
     set bank_report [open $reports/4_cts_bank_changes.txt w]
 
     # a micron from the nearest pin of a tap net is priced like a quarter of a picosecond of arrival; the
@@ -493,6 +495,12 @@ if {[info exists leakage_flavour]} {
         }
         if {[[$inst getMaster] isSequential] || [$inst isDoNotTouch] || [string match spare_* $name] ||
                 [dict exists $kept $name]} {
+            continue
+        }
+        # a cell on no timed path, such as the scan enable's buffer tree under case analysis, keeps its Vt:
+        # the flow sees neither its slack nor its slew, and the sign-off found RVT inverters there 43 ps
+        # over the slew limit
+        if {[cell_slack $inst] >= 1e29} {
             continue
         }
         set twin [[ord::get_db] findMaster $stem$leakage_flavour]
