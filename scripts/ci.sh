@@ -31,6 +31,7 @@ step model python3 -m unittest discover -s tests/model -v
 step function signoff run signoff/carnelian_mot.toml --only lock,design,bench,coverage,mutants --out build/ci/function \
     > build/ci/function.step 2>&1 &
 function_job=$!
+step design-b0 make build/b0/design.json STEPPING=b0
 step function-b0 signoff run signoff/carnelian_mot_b0.toml --only design,bench,coverage,mutants \
     --out build/ci/function_b0 > build/ci/function_b0.step 2>&1 &
 function_b0_job=$!
