@@ -352,7 +352,7 @@ eco-estimate:
 	@grep -h '^change' $(ECO_DIR)/eco.log
 
 # a grade other than the base draws its pictures under its own name
-PICTURE_SUFFIX = $(GRADE_SUFFIX)
+PICTURE_SUFFIX = $(GRADE_SUFFIX)$(STEPPING_SUFFIX)
 
 routed-picture: runs/routed$(PICTURE_SUFFIX).png
 
