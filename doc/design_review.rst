@@ -12,7 +12,9 @@ rows R-06 and R-07 from a reading of release 1.0 for the 1 GHz speed grade, rows
 review of that grade's plan (written after its exploratory layouts and before its signed-off run), rows
 A1G-01 to A1G-05 from a review of the specification's section on revision A1 of the 1 GHz grade and of
 the focus paths (written from the ECO's estimate; the grade's first routed revision A1 was built while the
-review ran), and rows G-01 to G-10 from a review of the register clock-gating plan before its RTL was
+review ran), rows B0-01 to B0-04 from a review of the plan of stepping B0 against the requirements, its
+baseline and both grades' path records (written before B0's layouts had its gates, balancing or recovery),
+and rows G-01 to G-10 from a review of the register clock-gating plan before its RTL was
 written.
 What each test or run has shown so far is recorded in the runs table (Carnelian-MOT runs).
 
@@ -339,10 +341,11 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - "A gate would save nothing" is wrong for the free pipelines: the gate lane's and the Kalman datapath's
        registers clock every cycle, though those units work about 15% of a worst frame.
      - low
-     - The claim is dropped. Those registers have no load condition and stay free, to keep the number of
-       large gated subtrees down; their clock power between frames is not saved.
-     - none
-     - open, by decision
+     - The claim is dropped. In stepping A those registers have no load condition and stay free, to keep the
+       number of large gated subtrees down. Stepping B0 gates them and the solver's arrays by their units'
+       work terms (specification, Stepping B0).
+     - the power check and make power-report of B0 in both grades
+     - open in stepping A by decision; B0: see B0-01 to B0-04 and runs full-15
 
    * - G-07
      - 8 of 142 spare flops of ``full-4`` were on fab_clk, where no planned change is.
@@ -385,9 +388,11 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - high
      - Not fixed in release 1.1: the signed-off layout keeps 1.9 ps. Proposed: larger clock gates on the
        late solver banks, or gates placed at their banks' centroids, and a stop at the clock step above
-       about 21 ps. Listed as open in the README.
-     - check-focus of each whole run; g1-vt-focus
-     - g1-vt-focus fails at 26.5 ps; g1-record-1 passes at 23.1 ps
+       about 21 ps. Listed as open in the README. Stepping A's layouts stay as released; stepping B0 mends
+       the banks after the tree (B0-01).
+     - check-focus of each whole run; g1-vt-focus; B0's pin trial
+     - g1-vt-focus fails at 26.5 ps; g1-record-1 passes at 23.1 ps; b0-flow: B0 at 1 GHz 19.9 ps, its pin
+       trial 17.5 ps
 
    * - S-02
      - The plan said hold buffering stays near the 900 MHz grade's; it rises from 848 to 1,126 buffers,
@@ -498,3 +503,51 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - Corrected in the specification from the routed revision A1 of the grade.
      - check-focus-a1 in the grade's record
      - g1a1-record-1: check-focus-a1 reads +90.1 ps through Change 1
+
+   * - B0-01
+     - The plan balanced late gated banks by moving their gates to earlier taps in one pass, which
+       run ``full-8`` had tried and dropped (largest offset 21.7 ps against 18.2 ps without it). B0 layouts
+       without the step had 46 banks more than 12 ps off at 900 MHz and 119 at 1 GHz (largest +50.0 ps) and
+       routed at 32.3 and 43.6 ps, and a bank's own drift to the routed layout reached +11.6 ps, so a bank
+       left at +12 ps could route at +23.6 ps.
+     - high
+     - The step now makes three kinds of change (a net of gates fed from another net, a gate moved among
+       nets of gates, a small buffer ahead of a gate still off), times each one and keeps it only if the
+       banks' total excess over 12 ps falls (specification, Gated banks' clock plan). The routed bound is
+       held by the focus check in both grades and on a trial layout with the pin placer's own pins.
+     - check-focus in both grades of B0; the pin trial of the 1 GHz grade
+     - full-15: 14.9 ps (900 MHz) and 20.4 ps (1 GHz) routed, the 1 GHz grade above the step's 12 ps
+       target; b0-flow: the pin trial 17.5 ps
+
+   * - B0-02
+     - Port paths that follow the core reset are left to chance: a B0 layout of the 1 GHz grade kept +27.7 ps
+       to the track outputs against the 55 ps floor (+105.1 ps in the grade's base), with an LVT
+       synchronizer flop and one more buffer stage, and the recovery, swapping any cell with 60 ps at the
+       clock step, could only take more.
+     - medium
+     - The recovery keeps the Vt of the cells on the functional ports' paths. The focus check holds every
+       port path to its floor on the routed layout.
+     - check-focus in both grades of B0
+     - full-15: tightest port path +114.6 ps (900 MHz, det_ready) and +72.5 ps (1 GHz, the track
+       outputs); the repair still aims at 15 ps, not at the floor
+
+   * - B0-03
+     - The 1 GHz grade had no area left: a B0 layout without the new gates stood at 55.86% against the 56%
+       ceiling, the gates, enable flops and subtrees add about 0.065 points and delay buffers more; the hold
+       buffering of that layout was 2,487 cells against 1,294 in the grade's base, and the worst hold ends
+       are scan hops that the RVT swap cannot slow.
+     - medium
+     - The balancing prefers moving taps to adding buffers, the recovery runs before the hold repair, and
+       the layout figures check holds the utilization band on the routed layout.
+     - check-layout-figures in both grades of B0; the hold buffers of make path-record
+     - full-15: utilization 55.3% and 55.7%; hold buffers 1,040 (900 MHz, more than stepping A's 848) and 978
+       (1 GHz, fewer than 1,126)
+
+   * - B0-04
+     - The power table priced the 37 gates and their enable flops at +0.03 mW, where its own rule gives
+       +0.07 mW, counted 6 enable flops where the RTL has 7, and took -0.05 mW from RVT, about all that the
+       logic cells of the 900 MHz grade leak.
+     - low
+     - Corrected: +0.07 and +0.08 mW, 7 flops, -0.03 and -0.05 mW; expected 29.0 and 29.9 mW.
+     - the sign-off's power check and make power-report on B0
+     - full-15: 29.32 mW (900 MHz) and 30.16 mW (1 GHz), saving 1.83 and 2.17 mW

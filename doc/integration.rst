@@ -190,6 +190,45 @@ They differ only as follows.
 A chip must take all its views from one folder: the netlist, SPEF and timing views of a revision A1
 describe its own wires, and the grades' timing views differ in core_clk's period.
 
+Stepping B0
+~~~~~~~~~~~
+
+Stepping B0 is a full-mask stepping with the die, outline, macro placement, power grid and pins of
+stepping A, so it drops into stepping A's slot in either grade (make check-pins compares its LEF with the
+900 MHz base's).
+Its views are written by make views STEPPING=b0 into build/b0/layout/views, and by make views GRADE=1ghz
+STEPPING=b0 into build/1ghz/b0/layout/views, under the same names as stepping A's, with the spare map
+of its own layout.
+The two steppings differ as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - stepping A (revision A1), 900 MHz and 1 GHz
+     - stepping B0, 900 MHz and 1 GHz
+   * - function, ports and registers
+     - revision A1's, Change 1 and Change 2 by metal change
+     - revision A1's, in the RTL
+   * - power of the workload at TT (SRAMs at their estimate)
+     - 31.15 and 32.33 mW (full-13)
+     - 29.32 and 30.16 mW (full-15)
+   * - idle power beside the SRAM estimate
+     - 6.74 and 7.54 mW (b0-baseline)
+     - 4.23 and 4.68 mW (full-15)
+   * - flops behind register clock gates
+     - 7,627 of 10,636, behind 218 gates
+     - 9,330 of 10,644, behind 255 gates
+   * - Vt of the cells (RVT, LVT, SLVT)
+     - 0, 97.6%, 2.4% and 0, 81.0%, 19.0%
+     - 36.9%, 60.6%, 2.6% and 33.3%, 64.2%, 2.5%
+   * - mean clock arrival of core_clk's registers at SS, from which the port budgets count
+     - 0.277 and 0.298 ns
+     - 0.281 and 0.293 ns
+
+The port budgets are the same, and count from each layout's own mean clock arrival, so a chip's timing
+must take the views of the stepping that it carries.
+
 Clocks and resets
 -----------------
 

@@ -1417,7 +1417,7 @@ unit stay cycle for cycle what they are in revision A1.
        (``visited``), those and the lane cycles (``reached``), a solve's start and the augmentation
        (``owned``), a solve's start and the results' read, or the reset (``accepted``)
 
-These are 37 gates over 1,703 flops, and the enables add 6 flops.
+These are 37 gates over 1,703 flops, and the enables add 7 flops.
 Stepping B0 then has 265 register and macro clock gates, and 80 of the solver's 5,517 flops run free.
 Measured in the RTL simulation of the workload, the enables are high in 31.2% of the core cycles (gate lane),
 17.0% (the Kalman stages) and 0.6% to 14.4% (the solver's banks, 10.7% for ``stage_value``).
@@ -1428,7 +1428,7 @@ Expected saving
 A gated flop saves, in the cycles in which its gate is closed, its clock pin's power and its share of its
 leaf buffer's, which the baseline gives per unit: 1.58 uW a flop in the gate lane, 1.59 uW in the Kalman
 datapath and 1.52 uW in the solver at 900 MHz (1.77, 1.79 and 1.72 uW at 1 GHz).
-Each new gate and enable flop costs about what a flop does.
+Each new gate and enable flop costs about what a free flop does.
 
 .. list-table::
    :header-rows: 1
@@ -1448,20 +1448,20 @@ Each new gate and enable flop costs about what a flop does.
    * - solver (690 flops, open 0.6% to 14.4%)
      - -1.01
      - -1.15
-   * - the 37 gates and 6 enable flops
-     - +0.03
-     - +0.03
+   * - the 37 gates and 7 enable flops
+     - +0.07
+     - +0.08
    * - leakage recovery with RVT
+     - -0.03
      - -0.05
-     - -0.07
    * - expected workload power
-     - 28.9
-     - 29.8
+     - 29.0
+     - 29.9
    * - goal
      - 29.9
      - 31.1
    * - expected idle power, beside the SRAM estimate
-     - 4.1
+     - 4.2
      - 4.6
 
 The figures rest on the baseline's even split of leaf power over registers and on the RTL simulation's
@@ -1469,6 +1469,9 @@ duty, and the gated banks' new subtrees replace leaf buffers of the free tree on
 estimate.
 The gate lane's enable stays open through every cycle of a walk, and the Kalman enables through each
 issue, so the pipelines' own switching of data is not saved.
+Measured in run ``full-15``, the workload draws 29.32 mW at 900 MHz and 30.16 mW at 1 GHz, and 4.23 and
+4.68 mW idle; the gating levers saved somewhat less than estimated, and the clock trunk with the new gates
+and the balancing's buffers cost 0.17 and 0.22 mW more (Carnelian-MOT runs, Stepping B0 of both grades).
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
@@ -1477,18 +1480,22 @@ RVT joins the Vt plan of B0 in both grades, at a tenth of LVT's leakage (NAND2x1
 nW at TT) and about a quarter more delay at the slow corner (NAND2x1 1.24 times).
 Synthesis maps to LVT and SLVT as in stepping A, and placement and repair may not use RVT, so that RVT
 enters only through the recovery step, with a guard band.
-After the setup repair behind the clock tree and before the hold repair, each logic cell whose worst path
-keeps more than the guard band of setup slack at the slow corner goes to its RVT twin, and a cell whose
-path then falls under the band goes back.
+After the setup repair behind the clock tree and before the hold repair, logic cells go to their RVT twins
+in rounds, those with the most setup slack at the slow corner first, for as long as every path through them
+keeps the guard band; a round that takes a path below the band gives back half of that path's new cells at
+a time until the path is above it again.
 The guard band is 60 ps, about the largest difference between the flow's slack at the clock step and the
 sign-off's that stepping A's runs showed, so that no path that the swap slows is left for routing to
 break.
-The setup repair on the global routes may take a cell back to LVT, or to SLVT in the 1 GHz grade, where a
-path needs it.
+After the setup repair on the global routes, RVT cells on paths that fell under the band go back.
 Clock buffers, clock gates, flops, port buffers and spare cells keep their Vt, so that the clock tree's
-balance, the scan chains and the spare map are stepping A's.
-The swap slows short paths too, so the hold repair that follows it needs fewer buffers than stepping A's
-(848 at 900 MHz, 1,126 at 1 GHz), and the SLVT share of the 1 GHz grade falls from 19%.
+balance, the scan chains and the spare map are stepping A's, and so do the cells on the paths of the
+functional ports, whose floors (Focus paths) the swap would otherwise spend.
+The swap slows short paths too, but the tightest hold ends are scan hops with no logic between two flops,
+which keep their Vt, so the hold repair that follows needs only a few buffers fewer (594 against 587 at
+900 MHz and 543 against 519 at 1 GHz from the same database, runs ``b0-flow``).
+The SLVT share of the 1 GHz grade falls from 19% to about 3%, since placement and repair of B0 start from
+synthesis's cells with the recovery's guard band behind them.
 The step is small: all standard cells of revision A1 leak 0.10 mW at 900 MHz and 0.19 mW at 1 GHz at TT.
 
 Gated banks' clock plan
@@ -1500,14 +1507,29 @@ In stepping A the gated banks came within 25 ps of the free registers by chance:
 grade, and 26.5 ps on a trial with other pins.
 B0 adds 37 gates and, in the solver, leaves only 80 flops free, so the bound rests on fewer free
 registers and more subtrees.
-B0 therefore balances every gated bank after the tree is built and before timing repair: where a bank's
-mean arrival at the slow corner lies more than 12 ps from the free registers' mean, its gate's clock input
-is moved to the tree net, found by query among the nets near the gate, whose arrival brings the bank
-nearest to the mean, and a bank that is still early gets a delay buffer ahead of its gate.
-The 13 ps between that target and the bound take the drift from the clock step's estimate to the routed
-figure, which was -3.8 to +1.5 ps in stepping A.
-The plan holds in both grades, and on one trial layout of the 1 GHz grade with the pin placer's own pins,
-where stepping A's grade missed.
+B0 therefore mends every gated bank after the tree is built and before timing repair, towards 12 ps of
+the free registers' mean at the slow corner.
+The tree builder hangs the gates on nets that drive gates alone, and three changes move a bank: such a net
+whose banks all lie to one side is fed from another ungated net of the tree, a gate moves to another net of
+gates, and a gate that is still off gets a small buffer ahead of it, fed from a net of gates when its bank is
+early and from any ungated net when it is late.
+Each tap is chosen by query among the nets near the cell, by its driver's arrival.
+Every change is timed and kept only if it brings the banks' total excess over the target down, because a
+moved cell also loads its new net and unloads its old one, and with them the other banks on both; stepping
+A's one-pass move of late gates to earlier taps had made the largest offset worse (Design review, B0-01).
+A gate whose enable comes from an input port keeps its clock, because the port's budget and hold count from
+the registers' mean arrival.
+The 13 ps between the target and the bound take the drift from the clock step's estimate to the routed
+figure, which was up to +11.6 ps for one bank; the focus check holds every bank to 25 ps on the routed,
+extracted layout.
+The bound is a target of both grades and of one trial layout of the 1 GHz grade with the pin placer's own
+pins (``PIN_TRIAL=1``), where stepping A's grade missed at 26.5 ps.
+The step reaches its target in the 900 MHz grade (19.6 ps as built, 11.6 ps after the step, 13.8 ps routed)
+but not in the 1 GHz grade (34.0, 20.5 and 19.9 ps) or its pin trial (30.7, 17.1 and 17.5 ps), where the
+remaining late banks have no earlier net near them and a buffer moves a bank by 20 to 30 ps at once (runs
+``b0-flow``).
+On revision A1's RTL as a stand-in, B0's flow without the step routed the banks at 32.3 and 43.6 ps, and
+with it at 13.3 and 18.5 ps.
 
 Spare cells
 ~~~~~~~~~~~
