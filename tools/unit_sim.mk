@@ -1,0 +1,94 @@
+UNIT_DIR = build/unit
+UNIT_VECTORS = $(UNIT_DIR)/vectors
+UNIT_JOBS ?= 4
+UNIT_TIMEOUT_S = 300
+UNIT_STARTS = random after_done back_to_back after_reset
+UNIT_LANES = 16 32 64
+UNIT_SIM_OPTIONS = --threads 1 --build-threads 1 --seed 1
+
+# rtl trees and the solver model that each one follows
+UNIT_FILES_base = rtl/files.f
+UNIT_FILES_a1 = $(A1_FILES)
+UNIT_FILES_b0 = rtl_b0/files.f
+UNIT_FILES_b0_fault = $(UNIT_DIR)/b0_fault/rtl.f
+UNIT_MODEL_base = base
+UNIT_MODEL_a1 = a1
+UNIT_MODEL_b0 = a1
+UNIT_MODEL_b0_fault = a1
+
+# a run is TREE/BENCH-STARTS, or TREE/solver-LANES-STARTS, with its file list, log and verdict under
+# build/unit/TREE
+unit_runs = $(foreach starts,$(UNIT_STARTS),$(1)/gate-$(starts) $(1)/kalman-$(starts) \
+	$(foreach lanes,$(UNIT_LANES),$(1)/solver-$(lanes)-$(starts)))
+unit_tree = $(patsubst %/,%,$(dir $(1)))
+unit_bench = $(firstword $(subst -, ,$(notdir $(1))))
+unit_lanes = $(word 2,$(subst -, ,$(notdir $(1))))
+unit_starts = $(lastword $(subst -, ,$(notdir $(1))))
+unit_model = $(UNIT_MODEL_$(call unit_tree,$(1)))
+
+# simulator arguments of a run
+unit_arguments = $(call unit_$(call unit_bench,$(1))_arguments,$(1)) +starts=$(call unit_starts,$(1))
+unit_gate_arguments = +vectors=$(UNIT_VECTORS)/kalman
+unit_kalman_arguments = +vectors=$(UNIT_VECTORS)/kalman/kalman_vectors.hex
+unit_solver_arguments = -G LANES=$(call unit_lanes,$(1)) +vectors=$(UNIT_VECTORS)/solver_$(call unit_model,$(1)).hex \
+	+solver=$(call unit_model,$(1))
+
+# vectors from the reference models
+$(UNIT_VECTORS)/kalman/kalman_vectors.hex: tests/unit/kalman_ref.py
+	@mkdir -p $(@D)
+	@python3 tests/unit/kalman_ref.py --out $(@D) > $(@D)/reference.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(@D)/reference.log; exit 1; }
+
+$(UNIT_VECTORS)/solver_%.hex: tests/unit/solver_ref.py
+	@mkdir -p $(@D)
+	@python3 tests/unit/solver_ref.py --solver $* --out $@ > $(UNIT_VECTORS)/solver_$*.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(UNIT_VECTORS)/solver_$*.log; exit 1; }
+
+# one run
+# The benches exit 0 after a failure and some stop at their first fault without a closing verdict, so a
+# run passes only on exit status 0 with BENCH PASS as its last verdict and no BENCH FAIL line at all.
+$(UNIT_DIR)/%.log: FORCE
+	@$(call file_list,$(UNIT_DIR)/$*.f,$(CHECK_MODELS) -f $(UNIT_FILES_$(call unit_tree,$*)) \
+		tests/unit/$(call unit_bench,$*)_tb.sv)
+	@start=$$(date +%s); \
+	timeout $(UNIT_TIMEOUT_S) $(SIM_RUN) -f $(UNIT_DIR)/$*.f --top $(call unit_bench,$*)_tb $(UNIT_SIM_OPTIONS) \
+		$(call unit_arguments,$*) > $@ 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "exit status $$status" >> $@; \
+	failures=$$(grep -c '^BENCH FAIL' $@); \
+	closing=$$(grep -E '^BENCH (PASS|FAIL)' $@ | tail -n 1); \
+	if [ "$$status" = 0 ] && [ "$$failures" = 0 ] && [ "$$closing" = "BENCH PASS" ]; then \
+		echo "unit: PASS $* in $$seconds s"; \
+	elif [ "$$status" = 124 ]; then \
+		echo "unit: FAIL $*, no end within $(UNIT_TIMEOUT_S) s ($@)"; \
+	else \
+		echo "unit: FAIL $* in $$seconds s, exit status $$status, $$failures BENCH FAIL lines," \
+			"last verdict '$${closing:-none}' ($@)"; \
+	fi | tee $(UNIT_DIR)/$*.verdict
+
+# runs side by side, one line each as they end, then the count: $(call unit_batch,RUNS)
+define unit_batch
+	@rm -f $(foreach run,$(1),$(UNIT_DIR)/$(run).verdict)
+	@$(MAKE) --no-print-directory -j $(UNIT_JOBS) -O $(foreach run,$(1),$(UNIT_DIR)/$(run).log) || true
+	@passed=$$(cat $(foreach run,$(1),$(UNIT_DIR)/$(run).verdict) 2>/dev/null | grep -c '^unit: PASS'); \
+		echo "unit: $$passed passed, $$(( $(words $(1)) - passed )) failed"; \
+		[ "$$passed" -eq $(words $(1)) ]
+endef
+
+# CI runs every bench on stepping B0's RTL alone
+unit: cell-shim $(UNIT_VECTORS)/kalman/kalman_vectors.hex $(UNIT_VECTORS)/solver_a1.hex
+	$(call unit_batch,$(call unit_runs,b0))
+
+# stepping A's RTL, revision A1 and stepping B0
+unit-all: cell-shim $(UNIT_VECTORS)/kalman/kalman_vectors.hex $(UNIT_VECTORS)/solver_base.hex \
+		$(UNIT_VECTORS)/solver_a1.hex
+	@$(MAKE) --no-print-directory --silent $(A1_FILES)
+	$(call unit_batch,$(foreach tree,base a1 b0,$(call unit_runs,$(tree))))
+
+# the solver ends a search at a minimum whose top bits equal the non-assignment cost, where the run must fail
+unit-bad: cell-shim $(UNIT_VECTORS)/solver_a1.hex
+	@mkdir -p $(UNIT_DIR)/b0_fault
+	@patch -s -p1 -o - rtl_b0/solver.sv < tests/faults/solver_end_at_equal.patch > $(UNIT_DIR)/b0_fault/solver.sv
+	@sed 's|^rtl_b0/solver.sv$$|$(UNIT_DIR)/b0_fault/solver.sv|' rtl_b0/files.f > $(UNIT_DIR)/b0_fault/rtl.f
+	$(call unit_batch,b0_fault/solver-32-random)
