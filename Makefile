@@ -422,10 +422,11 @@ FORCE:
 # each prints one PASS or FAIL line, and each -bad target runs its check on a copy of the input with a
 # planted fault, where it must fail
 include tools/scan_sim.mk
+include tools/unit_sim.mk
 
 .PHONY: a1 a1-rtl eco-estimate path-record checks cell-shim check-scan check-scan-bad check-reset-x check-reset-x-bad check-layout-figures \
 	check-layout-figures-bad check-layout-figures-large check-focus check-focus-bad check-equivalence-final check-equivalence-final-bad \
-	equivalence-run
+	equivalence-run unit unit-all unit-bad
 
 CHECKS_DIR = $(BUILD_DIR)/checks
 CHECK_THREADS = 2

@@ -36,6 +36,10 @@ step function-b0 signoff run signoff/carnelian_mot_b0.toml --only design,bench,c
     --out build/ci/function_b0 > build/ci/function_b0.step 2>&1 &
 function_b0_job=$!
 
+# the unit benches on B0's RTL, four simulations at a time
+step unit make unit > build/ci/unit.step 2>&1 &
+unit_job=$!
+
 # stepping A's layout reads the files that release 1.2 was built from
 step stepping-a-inputs make check-stepping-a-inputs
 
@@ -62,7 +66,7 @@ step equivalence-1ghz-b0 make ci-equivalence GRADE=1ghz STEPPING=b0
 step early-1ghz-b0 signoff run signoff/carnelian_mot_1ghz_b0.toml --early build/1ghz/b0/layout/ci/placed.def \
     --out build/ci/early_1ghz_b0
 
-for job in function:$function_job function-b0:$function_b0_job; do
+for job in function:$function_job function-b0:$function_b0_job unit:$unit_job; do
     name=${job%%:*}
     wait "${job#*:}"
     status=$?
