@@ -33,7 +33,7 @@ PIN_LEVEL = $(and $(filter 900mhz,$(GRADE)),$(STEPPING_A))
 include tools/tools.mk
 
 .DEFAULT_GOAL := layout
-.PHONY: ci synth layout floorplan power place picture spare-map floorplan-check signoff-1ghz signoff-all check-pins check-pins-bad \
+.PHONY: ci synth layout floorplan power place picture spare-map floorplan-check signoff-1ghz signoff-all signoff-b0 check-pins check-pins-bad \
 	ci-flow ci-floorplan-check ci-equivalence layout-clean FORCE \
 	cts route final gds views signoff signoff-level signoff-quick signoff-power routed-picture
 
@@ -232,6 +232,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
 signoff:
+	$(if $(PIN_LEVEL),,$(MAKE) views GRADE=900mhz STEPPING=a)
 	status=0; $(MAKE) signoff-level || status=1; \
 	$(if $(STEPPING_A),$(MAKE) signoff-a1 || status=1;) \
 	exit $$status
@@ -246,7 +247,8 @@ signoff-level: final gds views signoff-power $(GRADE_DESIGN)
 	$(if $(STEPPING_A),,$(MAKE) power-report || status=1;) \
 	exit $$status
 
-# the 1 GHz grade's whole sign-off, after the 900 MHz grade's views that its pins are compared with
+# a level other than the 900 MHz grade of stepping A compares its pins with that level's views, which its
+# sign-off builds first
 signoff-1ghz:
 	$(MAKE) views GRADE=900mhz
 	$(MAKE) signoff GRADE=1ghz
@@ -259,6 +261,14 @@ signoff-all:
 	$(MAKE) views GRADE=900mhz
 	$(MAKE) -j 2 $(addprefix part-prepare-,$(GRADES))
 	$(MAKE) -j 2 -O $(addprefix part-level-,$(GRADES)) $(addprefix part-a1-,$(GRADES))
+
+# stepping B0 of both grades, two side by side, after stepping A's views whose pins both compare with
+signoff-b0:
+	$(MAKE) views GRADE=900mhz STEPPING=a
+	$(MAKE) -j 2 -O part-b0-900mhz part-b0-1ghz
+
+part-b0-%:
+	$(MAKE) signoff GRADE=$* STEPPING=b0
 
 part-prepare-%:
 	$(MAKE) views a1 a1-layout a1-synth cell-shim GRADE=$*

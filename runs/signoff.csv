@@ -41,6 +41,20 @@ carnelian_mot_1ghz_a1,setup_slack_ns,0.043444
 carnelian_mot_1ghz_a1,synth_cells,53078
 carnelian_mot_1ghz_a1,timed_endpoints,46469
 carnelian_mot_1ghz_a1,wire_length_um,594078
+carnelian_mot_1ghz_b0,bench_frame_cycles,29299
+carnelian_mot_1ghz_b0,cell_area_um2,9188.13
+carnelian_mot_1ghz_b0,core_area_um2,34020.1
+carnelian_mot_1ghz_b0,die_area_um2,35676.6
+carnelian_mot_1ghz_b0,excepted_endpoints,2804
+carnelian_mot_1ghz_b0,exceptions,25
+carnelian_mot_1ghz_b0,hold_slack_ns,0.008327
+carnelian_mot_1ghz_b0,max_delays_ns,3.5
+carnelian_mot_1ghz_b0,period_ns,1
+carnelian_mot_1ghz_b0,power_mw,30.1589
+carnelian_mot_1ghz_b0,setup_slack_ns,0.029481
+carnelian_mot_1ghz_b0,synth_cells,53636
+carnelian_mot_1ghz_b0,timed_endpoints,46573
+carnelian_mot_1ghz_b0,wire_length_um,606616
 carnelian_mot_a1,bench_frame_cycles,29299
 carnelian_mot_a1,cell_area_um2,8982.45
 carnelian_mot_a1,core_area_um2,34020.1
@@ -55,3 +69,17 @@ carnelian_mot_a1,setup_slack_ns,0.056487
 carnelian_mot_a1,synth_cells,51302
 carnelian_mot_a1,timed_endpoints,46469
 carnelian_mot_a1,wire_length_um,613076
+carnelian_mot_b0,bench_frame_cycles,29299
+carnelian_mot_b0,cell_area_um2,9054.72
+carnelian_mot_b0,core_area_um2,34020.1
+carnelian_mot_b0,die_area_um2,35676.6
+carnelian_mot_b0,excepted_endpoints,2804
+carnelian_mot_b0,exceptions,25
+carnelian_mot_b0,hold_slack_ns,0.007744
+carnelian_mot_b0,max_delays_ns,3.611
+carnelian_mot_b0,period_ns,1.111
+carnelian_mot_b0,power_mw,29.3172
+carnelian_mot_b0,setup_slack_ns,0.032297
+carnelian_mot_b0,synth_cells,51533
+carnelian_mot_b0,timed_endpoints,46573
+carnelian_mot_b0,wire_length_um,597143
