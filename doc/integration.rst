@@ -199,6 +199,8 @@ stepping A, so it drops into stepping A's slot in either grade (make check-pins 
 Its views are written by make views STEPPING=b0 into build/b0/layout/views, and by make views GRADE=1ghz
 STEPPING=b0 into build/1ghz/b0/layout/views, under the same names as stepping A's, with the spare map
 of its own layout.
+Release 1.3 signs B0 off in both grades (run ``full-18``); its views are those that make signoff-b0
+writes on a checkout of the release commit, since B0's layouts are rebuilt byte for byte from it.
 The two steppings differ as follows.
 
 .. list-table::
@@ -212,10 +214,10 @@ The two steppings differ as follows.
      - revision A1's, in the RTL
    * - power of the workload at TT (SRAMs at their estimate)
      - 31.15 and 32.33 mW (full-13)
-     - 29.32 and 30.16 mW (full-15)
+     - 29.32 and 30.16 mW (full-15 and full-18)
    * - idle power beside the SRAM estimate
      - 6.74 and 7.54 mW (b0-baseline)
-     - 4.23 and 4.68 mW (full-15)
+     - 4.23 and 4.68 mW (full-15 and full-18)
    * - flops behind register clock gates
      - 7,627 of 10,636, behind 218 gates
      - 9,330 of 10,644, behind 255 gates

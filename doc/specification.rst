@@ -1472,6 +1472,8 @@ issue, so the pipelines' own switching of data is not saved.
 Measured in run ``full-15``, the workload draws 29.32 mW at 900 MHz and 30.16 mW at 1 GHz, and 4.23 and
 4.68 mW idle; the gating levers saved somewhat less than estimated, and the clock trunk with the new gates
 and the balancing's buffers cost 0.17 and 0.22 mW more (Carnelian-MOT runs, Stepping B0 of both grades).
+Release 1.3's run ``full-18`` built the same layouts byte for byte and measured the same figures
+(Carnelian-MOT runs, Release 1.3).
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~
