@@ -231,7 +231,7 @@ module gate_tb;
     end
     if (starts != "random" && starts != "after_done" && starts != "back_to_back" && starts != "after_reset") begin
       $display("BENCH FAIL unknown +starts=%s", starts);
-      $finish;
+      $fatal(1);
     end
     resets = 0;
     busy_resets = 0;
@@ -275,7 +275,7 @@ module gate_tb;
       @(negedge clk);
       if (!busy && idle) begin
         $display("BENCH FAIL scenario %0d: start in an idle cycle not taken", scenario);
-        $finish;
+        $fatal(1);
       end
       start = (starts == "back_to_back");
       cycles = 1;
@@ -288,7 +288,7 @@ module gate_tb;
         cycles++;
         if (cycles > TIMEOUT) begin
           $display("BENCH FAIL scenario %0d: no done", scenario);
-          $finish;
+          $fatal(1);
         end
       end
       if (packer_idle != 2'b11) begin
@@ -340,6 +340,7 @@ module gate_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end

@@ -103,7 +103,7 @@ module kalman_tb;
     end
     if (starts != "random" && starts != "after_done" && starts != "back_to_back" && starts != "after_reset") begin
       $display("BENCH FAIL unknown +starts=%s", starts);
-      $finish;
+      $fatal(1);
     end
     resets = 0;
     busy_resets = 0;
@@ -156,7 +156,7 @@ module kalman_tb;
       while (!busy) begin
         if (idle) begin
           $display("BENCH FAIL vector %0d: start in an idle cycle not taken", count);
-          $finish;
+          $fatal(1);
         end
         idle = 1'b1;
         @(negedge clk);
@@ -180,7 +180,7 @@ module kalman_tb;
         cycles++;
         if (cycles > TIMEOUT) begin
           $display("BENCH FAIL vector %0d: no done", count);
-          $finish;
+          $fatal(1);
         end
       end
       start = (starts == "back_to_back");
@@ -238,6 +238,7 @@ module kalman_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end

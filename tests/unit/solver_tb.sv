@@ -165,7 +165,7 @@ module solver_tb;
     @(negedge clk);
     if (!busy && idle) begin
       $display("BENCH FAIL: case %0d start in an idle cycle not taken", number);
-      $finish;
+      $fatal(1);
     end
     start = starts == "back_to_back";
     waited = 0;
@@ -183,7 +183,7 @@ module solver_tb;
     start = starts == "back_to_back";
     if (!done) begin
       $display("BENCH FAIL: case %0d no done after %0d cycles", number, WATCHDOG_CYCLES);
-      $finish;
+      $fatal(1);
     end
     if (busy) begin
       $display("BENCH FAIL: case %0d busy high with done", number);
@@ -229,13 +229,13 @@ module solver_tb;
     end
     if (starts != "random" && starts != "after_done" && starts != "back_to_back" && starts != "after_reset") begin
       $display("BENCH FAIL: unknown +starts=%s", starts);
-      $finish;
+      $fatal(1);
     end
     $readmemh(vector_file, vectors);
     cases = int'(vectors[0][15:0]);
     if (cases == 0 || cases > MAX_CASES) begin
       $display("BENCH FAIL: no vectors in %s", vector_file);
-      $finish;
+      $fatal(1);
     end
 
     // the first word says whether the vectors model revision A1's early end
@@ -243,7 +243,7 @@ module solver_tb;
     $display("vectors for the %s solver", early_end ? "revision A1" : "base");
     if ($value$plusargs("solver=%s", solver_name) && solver_name != (early_end ? "a1" : "base")) begin
       $display("BENCH FAIL: +solver=%s with vectors for the %s solver", solver_name, early_end ? "revision A1" : "base");
-      $finish;
+      $fatal(1);
     end
 
     repeat (4) @(negedge clk);
@@ -287,6 +287,7 @@ module solver_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1);
     end
     $finish;
   end
