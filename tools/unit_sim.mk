@@ -10,11 +10,13 @@ UNIT_SIM_OPTIONS = --threads 1 --build-threads 1 --seed 1
 UNIT_FILES_base = rtl/files.f
 UNIT_FILES_a1 = $(A1_FILES)
 UNIT_FILES_b0 = rtl_b0/files.f
-UNIT_FILES_b0_fault = $(UNIT_DIR)/b0_fault/rtl.f
+UNIT_FILES_b0_gate_fault = $(UNIT_DIR)/b0_gate_fault/rtl.f
+UNIT_FILES_b0_kalman_fault = $(UNIT_DIR)/b0_kalman_fault/rtl.f
+UNIT_FILES_b0_solver_fault = $(UNIT_DIR)/b0_solver_fault/rtl.f
 UNIT_MODEL_base = base
 UNIT_MODEL_a1 = a1
 UNIT_MODEL_b0 = a1
-UNIT_MODEL_b0_fault = a1
+UNIT_MODEL_b0_solver_fault = a1
 
 # a run is TREE/BENCH-STARTS, or TREE/solver-LANES-STARTS, with its file list, log and verdict under
 # build/unit/TREE
@@ -45,8 +47,8 @@ $(UNIT_VECTORS)/solver_%.hex: tests/unit/solver_ref.py
 		|| { rm -f $@; tail -n 20 $(UNIT_VECTORS)/solver_$*.log; exit 1; }
 
 # one run
-# The benches exit 0 after a failure and some stop at their first fault without a closing verdict, so a
-# run passes only on exit status 0 with BENCH PASS as its last verdict and no BENCH FAIL line at all.
+# the exit status decides first, and a run that exits 0 still fails on any BENCH FAIL line or without
+# BENCH PASS as its last verdict
 $(UNIT_DIR)/%.log: FORCE
 	@$(call file_list,$(UNIT_DIR)/$*.f,$(CHECK_MODELS) -f $(UNIT_FILES_$(call unit_tree,$*)) \
 		tests/unit/$(call unit_bench,$*)_tb.sv)
@@ -58,13 +60,15 @@ $(UNIT_DIR)/%.log: FORCE
 	echo "exit status $$status" >> $@; \
 	failures=$$(grep -c '^BENCH FAIL' $@); \
 	closing=$$(grep -E '^BENCH (PASS|FAIL)' $@ | tail -n 1); \
-	if [ "$$status" = 0 ] && [ "$$failures" = 0 ] && [ "$$closing" = "BENCH PASS" ]; then \
-		echo "unit: PASS $* in $$seconds s"; \
-	elif [ "$$status" = 124 ]; then \
+	if [ "$$status" = 124 ]; then \
 		echo "unit: FAIL $*, no end within $(UNIT_TIMEOUT_S) s ($@)"; \
-	else \
-		echo "unit: FAIL $* in $$seconds s, exit status $$status, $$failures BENCH FAIL lines," \
+	elif [ "$$status" != 0 ]; then \
+		echo "unit: FAIL $* in $$seconds s, exit status $$status, $$failures BENCH FAIL lines ($@)"; \
+	elif [ "$$failures" != 0 ] || [ "$$closing" != "BENCH PASS" ]; then \
+		echo "unit: FAIL $* in $$seconds s, exit status 0 but $$failures BENCH FAIL lines," \
 			"last verdict '$${closing:-none}' ($@)"; \
+	else \
+		echo "unit: PASS $* in $$seconds s"; \
 	fi | tee $(UNIT_DIR)/$*.verdict
 
 # runs side by side, one line each as they end, then the count: $(call unit_batch,RUNS)
@@ -86,9 +90,38 @@ unit-all: cell-shim $(UNIT_VECTORS)/kalman/kalman_vectors.hex $(UNIT_VECTORS)/so
 	@$(MAKE) --no-print-directory --silent $(A1_FILES)
 	$(call unit_batch,$(foreach tree,base a1 b0,$(call unit_runs,$(tree))))
 
-# the solver ends a search at a minimum whose top bits equal the non-assignment cost, where the run must fail
-unit-bad: cell-shim $(UNIT_VECTORS)/solver_a1.hex
-	@mkdir -p $(UNIT_DIR)/b0_fault
-	@patch -s -p1 -o - rtl_b0/solver.sv < tests/faults/solver_end_at_equal.patch > $(UNIT_DIR)/b0_fault/solver.sv
-	@sed 's|^rtl_b0/solver.sv$$|$(UNIT_DIR)/b0_fault/solver.sv|' rtl_b0/files.f > $(UNIT_DIR)/b0_fault/rtl.f
-	$(call unit_batch,b0_fault/solver-32-random)
+# a copy of B0's RTL with one planted fault: $(call unit_fault,TREE,FILE,PATCH)
+define unit_fault
+	@mkdir -p $(UNIT_DIR)/$(1)
+	@patch -s -p1 -o - rtl_b0/$(2) < tests/faults/$(3) > $(UNIT_DIR)/$(1)/$(2)
+	@sed 's|^rtl_b0/$(2)$$|$(UNIT_DIR)/$(1)/$(2)|' rtl_b0/files.f > $(UNIT_DIR)/$(1)/rtl.f
+endef
+
+# faulted runs side by side, each of which must end with a failing exit status of the simulator and a
+# BENCH FAIL line, so that neither a timeout nor a build error counts: $(call unit_bad_batch,RUNS)
+define unit_bad_batch
+	@rm -f $(foreach run,$(1),$(UNIT_DIR)/$(run).log $(UNIT_DIR)/$(run).verdict)
+	@$(MAKE) --no-print-directory -j $(UNIT_JOBS) -O $(foreach run,$(1),$(UNIT_DIR)/$(run).log) || true
+	@caught=0; \
+	for run in $(1); do \
+		status=$$(sed -n 's/^exit status //p' $(UNIT_DIR)/$$run.log 2>/dev/null | tail -n 1); \
+		failures=$$(grep -c '^BENCH FAIL' $(UNIT_DIR)/$$run.log 2>/dev/null); \
+		if [ -n "$$status" ] && [ "$$status" != 0 ] && [ "$$status" != 124 ] && [ "$$failures" -gt 0 ]; then \
+			caught=$$(( caught + 1 )); \
+			echo "unit-bad: $$run fails as it must, exit status $$status"; \
+		else \
+			echo "unit-bad: $$run is not caught, exit status $${status:-none}, $${failures:-0} BENCH FAIL lines"; \
+		fi; \
+	done; \
+	echo "unit-bad: $$caught of $(words $(1)) planted faults caught"; \
+	[ "$$caught" -eq $(words $(1)) ]
+endef
+
+# the gate lane takes an x offset of exactly 32767 as out of range, the Kalman unit's adder wraps below
+# the 24-bit range, and the solver ends a search at a minimum whose top bits equal the non-assignment
+# cost
+unit-bad: cell-shim $(UNIT_VECTORS)/kalman/kalman_vectors.hex $(UNIT_VECTORS)/solver_a1.hex
+	$(call unit_fault,b0_gate_fault,gate_lane.sv,gate_offset_edge.patch)
+	$(call unit_fault,b0_kalman_fault,kalman.sv,kalman_no_negative_saturation.patch)
+	$(call unit_fault,b0_solver_fault,solver.sv,solver_end_at_equal.patch)
+	$(call unit_bad_batch,b0_gate_fault/gate-random b0_kalman_fault/kalman-random b0_solver_fault/solver-32-random)
