@@ -22,10 +22,27 @@ ifeq ($(wildcard steppings/$(STEPPING).tcl),)
 $(error no stepping $(STEPPING): steppings/$(STEPPING).tcl is missing)
 endif
 STEPPING_A = $(filter a,$(STEPPING))
+
+# the outline: outlines/$(OUTLINE).tcl holds its size, bands, macro places and pin edges; the wide outline
+# is stepping A's and B0's, and another outline is a derivative of stepping B0 at 900 MHz, a level of its
+# own (carnelian_mot_$(OUTLINE)) in a folder of its own
+OUTLINE ?= wide
+export OUTLINE
+ifeq ($(wildcard outlines/$(OUTLINE).tcl),)
+$(error no outline $(OUTLINE): outlines/$(OUTLINE).tcl is missing)
+endif
+OUTLINE_WIDE = $(filter wide,$(OUTLINE))
+ifeq ($(OUTLINE_WIDE),)
+ifneq ($(GRADE) $(STEPPING),900mhz b0)
+$(error the $(OUTLINE) outline is a derivative of stepping B0 at 900 MHz: give STEPPING=b0 and GRADE=900mhz)
+endif
+endif
 # PIN_TRIAL=1 builds the level again in a folder of its own, with the pin placer's own pins, as a trial of
 # what the layout owes to the pins that it is given
-BUILD_DIR = $(GRADE_DIR)$(if $(STEPPING_A),,/$(STEPPING))$(if $(PIN_TRIAL),/pin_trial)
+BUILD_DIR = $(GRADE_DIR)$(if $(STEPPING_A),,/$(STEPPING))$(if $(OUTLINE_WIDE),,/$(OUTLINE))$(if $(PIN_TRIAL),/pin_trial)
 STEPPING_SUFFIX = $(if $(STEPPING_A),,_$(STEPPING))
+# the name of the level: carnelian_mot, then the grade and stepping, or the derivative's outline
+LEVEL_SUFFIX = $(if $(OUTLINE_WIDE),$(GRADE_SUFFIX)$(STEPPING_SUFFIX),_$(OUTLINE))
 RTL_FILES ?= $(if $(STEPPING_A),rtl/files.f,rtl_$(STEPPING)/files.f)
 # the level whose floorplan gives every other level its pins: the 900 MHz grade of stepping A
 PIN_LEVEL = $(and $(filter 900mhz,$(GRADE)),$(STEPPING_A))
@@ -61,7 +78,8 @@ LAYOUT_LOGS = $(LAYOUT_DIR)/logs
 LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
-FLOW_SETUP = flow/config.tcl flow/setup.tcl tools/layout_settings.tcl grades/$(GRADE).tcl steppings/$(STEPPING).tcl
+FLOW_SETUP = flow/config.tcl flow/setup.tcl tools/layout_settings.tcl grades/$(GRADE).tcl steppings/$(STEPPING).tcl \
+	outlines/$(OUTLINE).tcl
 
 $(LAYOUT_DIR)/%: THREADS = 8
 spare-map floorplan-check: THREADS = 8
@@ -82,8 +100,9 @@ floorplan: $(LAYOUT_RESULTS)/1_floorplan.odb
 power: $(LAYOUT_RESULTS)/2_power.odb
 place: $(LAYOUT_RESULTS)/3_placed.odb
 
-# every level but the 900 MHz grade of stepping A and a pin trial takes its pins from that level's floorplan
-PINS_FROM = $(if $(or $(PIN_LEVEL),$(PIN_TRIAL)),,build/layout/results/1_floorplan.def)
+# every level of the wide outline but the 900 MHz grade of stepping A and a pin trial takes its pins from that
+# level's floorplan
+PINS_FROM = $(if $(or $(PIN_LEVEL),$(PIN_TRIAL),$(if $(OUTLINE_WIDE),,derivative)),,build/layout/results/1_floorplan.def)
 
 ifneq ($(PINS_FROM),)
 $(PINS_FROM): FORCE
@@ -122,7 +141,7 @@ $(LAYOUT_RESULTS)/3_placed.odb: $(LAYOUT_STAMPS)/place_detail.sha
 # these stages time both modes at the slow and the fast corner
 LAYOUT_MODES = constraints/func.sdc constraints/shift.sdc
 ROUTE_SETUP = flow/config.tcl flow/setup_corners.tcl flow/trace.tcl flow/checks.tcl flow/reports.tcl \
-	grades/$(GRADE).tcl steppings/$(STEPPING).tcl
+	grades/$(GRADE).tcl steppings/$(STEPPING).tcl outlines/$(OUTLINE).tcl
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 
@@ -198,7 +217,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final
 
 # sign-off
 # the grid's feed points follow the outline, so they are copied into the configuration first
-SIGNOFF_CONFIG = signoff/carnelian_mot$(GRADE_SUFFIX)$(STEPPING_SUFFIX).toml
+SIGNOFF_CONFIG = signoff/carnelian_mot$(LEVEL_SUFFIX).toml
 
 # a grade's design description gives core_clk the grade's period; a later stepping's names its own RTL
 # and bench, in the folder of the 900 MHz grade, which the description of another grade points at its own
@@ -232,7 +251,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
 
 signoff:
-	$(if $(PIN_LEVEL),,$(MAKE) views GRADE=900mhz STEPPING=a)
+	$(if $(or $(PIN_LEVEL),$(if $(OUTLINE_WIDE),,derivative)),,$(MAKE) views GRADE=900mhz STEPPING=a)
 	status=0; $(MAKE) signoff-level || status=1; \
 	$(if $(STEPPING_A),$(MAKE) signoff-a1 || status=1;) \
 	exit $$status
@@ -290,8 +309,17 @@ define compare_pins
 	@scripts/check_verdict.sh check-pins "$(1)=$(2)/pins.log"
 endef
 
+# a derivative's pins against its own outline's plan of edges and layers
+ifeq ($(OUTLINE_WIDE),)
+check-pins:
+	@mkdir -p $(CHECKS_DIR)/pins
+	@tclsh scripts/check_pin_sides.tcl $(GRADE_LEF) outlines/$(OUTLINE).tcl > $(CHECKS_DIR)/pins/pins.log 2>&1; \
+		echo "exit status $$?" >> $(CHECKS_DIR)/pins/pins.log
+	@scripts/check_verdict.sh check-pins "$(GRADE_LEF)=$(CHECKS_DIR)/pins/pins.log"
+else
 check-pins:
 	$(call compare_pins,$(GRADE_LEF),$(CHECKS_DIR)/pins)
+endif
 
 # one pin moved along its edge
 check-pins-bad:
@@ -319,6 +347,28 @@ path-record:
 	@tclsh scripts/vt_by_unit.tcl $(LAYOUT_RESULTS)/1_floorplan.def $(LAYOUT_RESULTS)/6_final.def > $(PATHS_DIR)/slvt_by_unit.txt
 	@cat $(PATHS_DIR)/setup_func_slow.txt $(PATHS_DIR)/hold_func_fast.txt $(PATHS_DIR)/hold_shift_fast.txt \
 		$(PATHS_DIR)/slvt_by_unit.txt
+
+# wire cost of the solver loop's worst paths on the placed layout: each path's slack with no wire
+# capacitance less its slack with the placement's estimate (specification, Solver loop)
+.PHONY: loop-wires
+LOOP_DIR = $(CHECKS_DIR)/loop
+
+loop-wires: THREADS = $(CHECK_THREADS)
+loop-wires: $(LAYOUT_RESULTS)/3_placed.odb
+	@mkdir -p $(LOOP_DIR)
+	@RESULTS=$(LOOP_DIR) REPORTS=$(LOOP_DIR) SDC=$(LAYOUT_SDC) INPUT_DB=$(LAYOUT_RESULTS)/3_placed.odb \
+		$(LAYOUT_RUN) scripts/loop_wires.tcl > $(LOOP_DIR)/placed.log 2>&1 || { tail -n 20 $(LOOP_DIR)/placed.log; exit 1; }
+	@ends=$$(awk '/^loop wires: placed/ {printf "%s %s %s ", $$4, $$5, $$6}' $(LOOP_DIR)/placed.log); \
+		RESULTS=$(LOOP_DIR) REPORTS=$(LOOP_DIR) SDC=$(LAYOUT_SDC) INPUT_DB=$(LAYOUT_RESULTS)/3_placed.odb \
+		LOOP_ENDS="$$ends" $(LAYOUT_RUN) scripts/loop_wires.tcl > $(LOOP_DIR)/unwired.log 2>&1 \
+		|| { tail -n 20 $(LOOP_DIR)/unwired.log; exit 1; }
+	@awk '/^loop wires: placed/ {placed[$$4] = $$7; order[++n] = $$4} /^loop wires: unwired/ {unwired[$$4] = $$5} \
+		END {printf "%-18s %10s %10s %10s\n", "loop path", "placed", "no wires", "wire cost"; \
+			for (i = 1; i <= n; i++) { label = order[i]; if (!(label in unwired)) exit 1; \
+				printf "%-18s %+10.1f %+10.1f %10.1f\n", label, placed[label], unwired[label], unwired[label] - placed[label] } \
+			if (n != 3) exit 1 }' $(LOOP_DIR)/placed.log $(LOOP_DIR)/unwired.log > $(LOOP_DIR)/loop_wires.txt \
+		|| { echo "loop-wires: the two sessions did not give the three loop paths"; exit 1; }
+	@cat $(LOOP_DIR)/loop_wires.txt
 
 # revision A1's RTL: a copy of the frozen RTL with the metal-only changes applied; each grade builds its
 # revision A1 under its own folder, from its own routed layout
@@ -362,7 +412,7 @@ eco-estimate:
 	@grep -h '^change' $(ECO_DIR)/eco.log
 
 # a grade other than the base draws its pictures under its own name
-PICTURE_SUFFIX = $(GRADE_SUFFIX)$(STEPPING_SUFFIX)
+PICTURE_SUFFIX = $(LEVEL_SUFFIX)
 
 routed-picture: runs/routed$(PICTURE_SUFFIX).png
 
@@ -599,6 +649,26 @@ endef
 power-report: THREADS = $(CHECK_THREADS)
 power-report: $(CELL_SHIM)
 	$(call power_report,$(LAYOUT_RESULTS),$(basename $(notdir $(SIGNOFF_CONFIG))),$(CHECKS_DIR)/power)
+	$(if $(OUTLINE_WIDE),,$(MAKE) power-compare)
+
+# a derivative against stepping B0's wide layout: power by group against B0's workload report of release
+# 1.3 (run full-15, which full-18 repeated), and the routed wire length of the clock nets and of the solver's
+# own nets in both layouts, B0's rebuilt here
+POWER_BASE = runs/records/full15_b0_workload.txt
+POWER_BASE_RESULTS = build/b0/layout/results
+
+.PHONY: power-compare
+power-compare:
+	$(MAKE) final GRADE=900mhz STEPPING=b0 OUTLINE=wide
+	@mkdir -p $(CHECKS_DIR)/power
+	@INPUT_DB=$(POWER_BASE_RESULTS)/6_final.odb $(LAYOUT_RUN) scripts/wire_lengths.tcl \
+		> $(CHECKS_DIR)/power/wires_b0.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/power/wires_b0.log; exit 1; }
+	@INPUT_DB=$(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RUN) scripts/wire_lengths.tcl \
+		> $(CHECKS_DIR)/power/wires.log 2>&1 || { tail -n 20 $(CHECKS_DIR)/power/wires.log; exit 1; }
+	python3 scripts/power_compare.py --base $(POWER_BASE) --derivative $(CHECKS_DIR)/power/workload.txt \
+		--base-wires $(CHECKS_DIR)/power/wires_b0.log --derivative-wires $(CHECKS_DIR)/power/wires.log \
+		--base-name "B0, wide" --derivative-name "$(OUTLINE)" > $(CHECKS_DIR)/power/compare.txt
+	@cat $(CHECKS_DIR)/power/compare.txt
 
 # stepping A beside later steppings
 # release 1.2's DEFs of stepping A stand in tests/guard; check-stepping-a builds the four routed layouts
@@ -610,7 +680,7 @@ STEPPING_A_DEFS = tests/guard/stepping_a_defs.sha256
 STEPPING_A_INPUT_LIST = tests/guard/stepping_a_inputs.sha256
 STEPPING_A_INPUTS = $(sort rtl/files.f $(shell sed -e 's|//.*||' -e '/^ *$$/d' rtl/files.f) tools/synth.tcl \
 	tools/layout_settings.tcl tools/tools.mk constraints/func.sdc constraints/shift.sdc grades/900mhz.tcl \
-	grades/1ghz.tcl steppings/a.tcl eco/change1.patch eco/change2.patch flow/gds_merge.py \
+	grades/1ghz.tcl steppings/a.tcl outlines/wide.tcl eco/change1.patch eco/change2.patch flow/gds_merge.py \
 	$(filter-out flow/focus.tcl flow/path_record.tcl flow/power_table.tcl flow/picture.tcl,$(wildcard flow/*.tcl)))
 
 check-stepping-a:
@@ -628,6 +698,27 @@ check-stepping-a-bad:
 		> build/checks/stepping_a_bad/3_placed.def
 	@scripts/check_stepping_a.sh $(STEPPING_A_DEFS) '*3_placed.def' \
 		build/layout/results/3_placed.def=build/checks/stepping_a_bad/3_placed.def
+
+# stepping B0 beside the derivative
+# release 1.3's DEFs of stepping B0 stand in tests/guard too, placed and routed, for both grades
+.PHONY: check-stepping-b0 check-stepping-b0-placed check-stepping-b0-bad
+STEPPING_B0_DEFS = tests/guard/stepping_b0_defs.sha256
+
+check-stepping-b0:
+	$(MAKE) final GRADE=900mhz STEPPING=b0
+	$(MAKE) final GRADE=1ghz STEPPING=b0
+	@CHECK_NAME=check-stepping-b0 scripts/check_stepping_a.sh $(STEPPING_B0_DEFS) '*6_final.def'
+
+check-stepping-b0-placed:
+	@CHECK_NAME=check-stepping-b0 scripts/check_stepping_a.sh $(STEPPING_B0_DEFS) '*3_placed.def'
+
+# the 900 MHz grade's placed DEF of B0 with one cell's placement changed
+check-stepping-b0-bad:
+	@mkdir -p build/checks/stepping_b0_bad
+	@sed '0,/ PLACED ( \([0-9]*\) / s// PLACED ( \1 1/' build/b0/layout/results/3_placed.def \
+		> build/checks/stepping_b0_bad/3_placed.def
+	@CHECK_NAME=check-stepping-b0 scripts/check_stepping_a.sh $(STEPPING_B0_DEFS) '*3_placed.def' \
+		build/b0/layout/results/3_placed.def=build/checks/stepping_b0_bad/3_placed.def
 
 check-stepping-a-inputs:
 	@sha256sum $(STEPPING_A_INPUTS) | diff - $(STEPPING_A_INPUT_LIST) > build/stepping_a_inputs.diff \

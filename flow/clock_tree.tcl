@@ -448,7 +448,7 @@ report_stage $reports/4_cts_before_repair.txt
 report_hold_ends $reports/4_cts_before_repair.txt
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $setup_repair_utilization
 
 # leakage recovery
 # logic cells go to the recovery's Vt in rounds, those with the most setup slack first, for as long as

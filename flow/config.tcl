@@ -8,49 +8,21 @@ set tie_low TIELOx1_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_SL}
 
 # floorplan
-# an empty core size derives the outline from the netlist; a width and height in um fix it, as they
-# are since RTL freeze, at the outline that the frozen RTL's netlist gave (specification, Sizes and
-# margins); the second freeze, with clock gating, gave this one
-set core_size {233.334 145.800}
 set utilization 0.56
 # the routed layout must not fall more than 1.5 points below the target, or the outline is too large
 set utilization_floor 0.545
 set layout_growth 0.15
-set aspect 1.6
 set core_margin 2.16
 set macro_halo 2.0
-set north_strip 15.0
-set cell_channel 10.0
-set band_widths {west 30.0 solver 55.0 east 29.0}
 set min_row_piece 14.0
 set tap_distance 25.0
 
-# macros: instance, column, row, orientation
-set macro_plan {
-    u_cost0    cost_a north MY
-    u_cost1    cost_a south MY
-    u_cost2    cost_b north R0
-    u_cost3    cost_b south R0
-    u_trk_mean track  north MY
-    u_trk_cov  track  south MY
-    u_det0     west   even_low  MY
-    u_det1     west   even_high MY
-    u_det2     west   odd_high  MY
-    u_det3     west   odd_low   MY
+# the outline's file: its size, bands, macro places and pin edges
+if {[info exists ::env(OUTLINE)]} {
+    source [file join [file dirname [info script]] .. outlines $::env(OUTLINE).tcl]
+} else {
+    source [file join [file dirname [info script]] .. outlines wide.tcl]
 }
-
-# pins: port prefix, edge, layers
-set pin_plan {
-    det_        left   {M4 M6}
-    trk_        right  {M4 M6}
-    ahb_        top    {M5 M7}
-    irq         top    {M5 M7}
-    core_clk    top    {M5 M7}
-    fab_clk     top    {M5 M7}
-    core_rst_n  top    {M5 M7}
-    scan_       bottom {M5 M7}
-}
-set north_units {u_ahb_regs u_cfg_sync u_status_sync}
 
 # routing
 # M1 carries the cells' pins and rails, so signal routes start on M2
@@ -102,6 +74,14 @@ set hold_margin 5
 set slew_margin 20
 set cap_margin 20
 set repair_utilization 70
+set setup_repair_utilization $repair_utilization
+# an outline with less room than the wide one holds setup repair to its own margin and ceiling
+if {[info exists outline_setup_margin]} {
+    set setup_margin $outline_setup_margin
+}
+if {[info exists outline_setup_repair_utilization]} {
+    set setup_repair_utilization $outline_setup_repair_utilization
+}
 
 # global route
 set route_adjustments {M2 0.3 M3 0.2 M4 0.15 M5 0.1 M6 0.1 M7 0.1}

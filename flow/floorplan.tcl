@@ -93,43 +93,89 @@ initialize_floorplan -site $site \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# bands, west to east
-# the macro columns and the cell channel keep their widths; the three cell bands share what is left
-# in the ratio of their planned widths
-set wide_master [[find_macro u_cost0] getMaster]
-set wide [microns [$wide_master getWidth]]
-set tall [microns [$wide_master getHeight]]
-set planned [expr {[dict get $band_widths west] + [dict get $band_widths solver] + [dict get $band_widths east]}]
-set stretch [expr {($core_width - 3 * $wide - $cell_channel) / $planned}]
-set west_band [expr {$stretch * [dict get $band_widths west]}]
-set solver_band [expr {$stretch * [dict get $band_widths solver]}]
-set east_band [expr {$stretch * [dict get $band_widths east]}]
+if {$outline_plan eq "west_east"} {
+    # bands, west to east
+    # the macro columns and the cell channel keep their widths; the three cell bands share what is left
+    # in the ratio of their planned widths
+    set wide_master [[find_macro u_cost0] getMaster]
+    set wide [microns [$wide_master getWidth]]
+    set tall [microns [$wide_master getHeight]]
+    set planned [expr {[dict get $band_widths west] + [dict get $band_widths solver] + [dict get $band_widths east]}]
+    set stretch [expr {($core_width - 3 * $wide - $cell_channel) / $planned}]
+    set west_band [expr {$stretch * [dict get $band_widths west]}]
+    set solver_band [expr {$stretch * [dict get $band_widths solver]}]
+    set east_band [expr {$stretch * [dict get $band_widths east]}]
 
-set column_x(west) 0.0
-set column_x(cost_a) $west_band
-set column_x(cost_b) [expr {$column_x(cost_a) + $wide + $solver_band}]
-set column_x(track) [expr {$column_x(cost_b) + $wide + $cell_channel}]
-set row_y(south) 0.0
-set row_y(north) [expr {$core_height - $north_strip - $tall}]
+    set column_x(west) 0.0
+    set column_x(cost_a) $west_band
+    set column_x(cost_b) [expr {$column_x(cost_a) + $wide + $solver_band}]
+    set column_x(track) [expr {$column_x(cost_b) + $wide + $cell_channel}]
+    set row_y(south) 0.0
+    set row_y(north) [expr {$core_height - $north_strip - $tall}]
 
-# the detection macros stand against the west edge, clear of the detection pins at mid-height
-set short_master [[find_macro u_det0] getMaster]
-set short [microns [$short_master getHeight]]
-set middle [expr {$core_height / 2}]
-set pin_clearance 15.0
-set row_y(even_low) [expr {$middle + $pin_clearance}]
-set row_y(even_high) [expr {$row_y(even_low) + $short + 2 * $macro_halo}]
-set row_y(odd_high) [expr {$middle - $pin_clearance - $short}]
-set row_y(odd_low) [expr {$row_y(odd_high) - $short - 2 * $macro_halo}]
+    # the detection macros stand against the west edge, clear of the detection pins at mid-height
+    set short_master [[find_macro u_det0] getMaster]
+    set short [microns [$short_master getHeight]]
+    set middle [expr {$core_height / 2}]
+    set pin_clearance 15.0
+    set row_y(even_low) [expr {$middle + $pin_clearance}]
+    set row_y(even_high) [expr {$row_y(even_low) + $short + 2 * $macro_halo}]
+    set row_y(odd_high) [expr {$middle - $pin_clearance - $short}]
+    set row_y(odd_low) [expr {$row_y(odd_high) - $short - 2 * $macro_halo}]
 
-set bands [open $reports/bands.txt w]
-foreach {name width} [list "west band" $west_band "cost column A" $wide "solver band" $solver_band \
-        "cost column B" $wide "cell channel" $cell_channel "track column" $wide "east band" $east_band \
-        "north strip" $north_strip "middle channel" [expr {$row_y(north) - $tall}]] {
-    puts [format "bands: %-15s %7.2f um" $name $width]
-    puts $bands [format "%-15s %7.2f um" $name $width]
+    set bands [open $reports/bands.txt w]
+    foreach {name width} [list "west band" $west_band "cost column A" $wide "solver band" $solver_band \
+            "cost column B" $wide "cell channel" $cell_channel "track column" $wide "east band" $east_band \
+            "north strip" $north_strip "middle channel" [expr {$row_y(north) - $tall}]] {
+        puts [format "bands: %-15s %7.2f um" $name $width]
+        puts $bands [format "%-15s %7.2f um" $name $width]
+    }
+    close $bands
+} else {
+    # sections, south to north
+    # the detection macros stand on the south edge beside the detection pins, the cost columns flank the
+    # solver, and the track-state macros stand on the north edge on either side of the track pins; the
+    # register slave's strip runs along the west edge and a cell channel along the east edge, so that every
+    # macro column has cells on both long sides
+    set wide_master [[find_macro u_cost0] getMaster]
+    set wide [microns [$wide_master getWidth]]
+    set tall [microns [$wide_master getHeight]]
+    set short_master [[find_macro u_det0] getMaster]
+    set short_width [microns [$short_master getWidth]]
+    set short [microns [$short_master getHeight]]
+    set solver_band [expr {$core_width - $west_strip - 2 * $wide - $east_channel}]
+    set planned 0.0
+    foreach {section height} $section_heights {
+        set planned [expr {$planned + $height}]
+    }
+    set stretch [expr {($core_height - 3 * $tall) / $planned}]
+    set south_band [expr {$stretch * [dict get $section_heights south]}]
+    set cost_channel [expr {$stretch * [dict get $section_heights cost_channel]}]
+    set middle_band [expr {$stretch * [dict get $section_heights middle]}]
+
+    set column_x(cost_a) $west_strip
+    set column_x(cost_b) [expr {$west_strip + $wide + $solver_band}]
+    set row_y(cost_south) $south_band
+    set row_y(cost_north) [expr {$south_band + $tall + $cost_channel}]
+    set row_y(track) [expr {$core_height - $tall}]
+
+    # the detection macros stand in two stacks on either side of the detection pins, their pins facing the
+    # ingress logic between them
+    set middle [expr {$core_width / 2}]
+    set column_x(det_west) [expr {$middle - $det_clearance - $short_width}]
+    set column_x(det_east) [expr {$middle + $det_clearance}]
+    set row_y(det_low) 0.0
+    set row_y(det_high) [expr {$short + 2 * $macro_halo}]
+
+    set bands [open $reports/bands.txt w]
+    foreach {name width} [list "west strip" $west_strip "cost column A" $wide "solver band" $solver_band \
+            "cost column B" $wide "east channel" $east_channel "south band" $south_band \
+            "cost channel" $cost_channel "middle band" $middle_band "track row" $tall] {
+        puts [format "bands: %-15s %7.2f um" $name $width]
+        puts $bands [format "%-15s %7.2f um" $name $width]
+    }
+    close $bands
 }
-close $bands
 
 # macros
 foreach {unit column row orientation} $macro_plan {
@@ -137,6 +183,14 @@ foreach {unit column row orientation} $macro_plan {
     set x [expr {$core_margin + $column_x($column)}]
     set y [expr {$core_margin + $row_y($row)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    # the placer puts the macro's pins on the tracks of their layer, which can lift a macro on the
+    # north edge of the core past it, so such a macro steps down by the track pitch
+    set pitch [[[[ord::get_db] getTech] findLayer M4] getPitchY]
+    while {[[$inst getBBox] yMax] > [[$block getCoreArea] yMax]} {
+        set y [expr {$y - $pitch / double($dbu)}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    }
     $inst setPlacementStatus FIRM
 }
 
@@ -176,13 +230,14 @@ puts "rows: [llength [$block getRows]] row pieces, $narrow of them under $min_ro
 puts $derivation "row pieces under $min_row_piece um: $narrow, each tapped"
 close $derivation
 
-# north strip for the register slave and the crossings
-# the units get a stretch of the strip centred under their pins, as wide as their cells need at the
-# placement density once their flops are scan flops
+# register slave's strip
+# the slave, the crossings and the configuration registers get a stretch of their strip centred on the
+# AHB-Lite pins, as long as their cells need at the placement density once their flops are scan flops
+set strip_units [expr {$outline_plan eq "west_east" ? $north_units : $west_units}]
 set north_cells {}
 set north_area 0.0
 foreach inst [$block getInsts] {
-    foreach unit $north_units {
+    foreach unit $strip_units {
         if {[string match "${unit}/*" [$inst getName]] || [string match "${unit}.*" [$inst getName]]} {
             lappend north_cells $inst
             set master [$inst getMaster]
@@ -190,28 +245,41 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set strip_rows [expr {$north_strip - $macro_halo}]
-set north_width [expr {min($core_width, max(60.0, 1.25 * $north_area / ($place_density * $strip_rows)))}]
-set north_left [expr {$core_margin + ($core_width - $north_width) / 2}]
-set region [odb::dbRegion_create $block north_strip]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {int($north_left * $dbu)}] \
-    [expr {int(($core_margin + $core_height - $strip_rows) * $dbu)}] \
-    [expr {int(($north_left + $north_width) * $dbu)}] \
-    [expr {int(($core_margin + $core_height) * $dbu)}]
-set group [odb::dbGroup_create $region north_strip]
+if {$outline_plan eq "west_east"} {
+    set strip_rows [expr {$north_strip - $macro_halo}]
+    set north_width [expr {min($core_width, max(60.0, 1.25 * $north_area / ($place_density * $strip_rows)))}]
+    set north_left [expr {$core_margin + ($core_width - $north_width) / 2}]
+    set region [odb::dbRegion_create $block north_strip]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {int($north_left * $dbu)}] \
+        [expr {int(($core_margin + $core_height - $strip_rows) * $dbu)}] \
+        [expr {int(($north_left + $north_width) * $dbu)}] \
+        [expr {int(($core_margin + $core_height) * $dbu)}]
+    set group [odb::dbGroup_create $region north_strip]
+} else {
+    set strip_depth [expr {$west_strip - $macro_halo}]
+    set strip_length [expr {min($core_height, max(60.0, 1.25 * $north_area / ($place_density * $strip_depth)))}]
+    set strip_centre [expr {$core_margin + $core_height / 2}]
+    set strip_bottom [expr {$strip_centre - $strip_length / 2}]
+    set region [odb::dbRegion_create $block west_strip]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {int($core_margin * $dbu)}] [expr {int($strip_bottom * $dbu)}] \
+        [expr {int(($core_margin + $strip_depth) * $dbu)}] [expr {int(($strip_bottom + $strip_length) * $dbu)}]
+    set group [odb::dbGroup_create $region west_strip]
+    set north_width $strip_length
+}
 foreach inst $north_cells {
     $group addInst $inst
 }
 set grouped [llength $north_cells]
-puts [format "regions: %d cells in %.1f um of the north strip" $grouped $north_width]
+puts [format "regions: %d cells in %.1f um of the register slave's strip" $grouped $north_width]
 
 # pins
 # each interface sits on its own edge, centred on the logic that serves it; a speed grade other than the
 # first takes every pin's layer and place from the first grade's floorplan (PINS_FROM), to fit its slot
 if {[info exists ::env(PINS_FROM)]} {
     source [file join [file dirname [info script]] pins_from.tcl]
-} else {
+} elseif {$outline_plan eq "west_east"} {
     set pin_span(left) [list [expr {$core_margin + $middle - 10}] [expr {$core_margin + $middle + 10}]]
     set pin_span(right) [list [expr {$core_margin + $middle - 20}] [expr {$core_margin + $middle + 20}]]
     set pin_span(top) [list [expr {$die_width / 2 - 30}] [expr {$die_width / 2 + 30}]]
@@ -232,6 +300,34 @@ if {[info exists ::env(PINS_FROM)]} {
     }
     set_io_pin_constraint -group -order -pin_names $scan_order
     place_pin -pin_name core_clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+} else {
+    # the detection pins sit between the two stacks of detection macros, the track pins between the
+    # track-state macros, and AHB-Lite, the interrupt, the clocks and the core reset at the middle of the
+    # west edge over the register slave's strip; the scan ports take the east edge, which no stream uses
+    set det_middle [expr {$core_margin + $middle}]
+    set track_middle [expr {$core_margin + $west_strip + $wide + $solver_band / 2}]
+    set pin_span(bottom) [list [expr {$det_middle - 10}] [expr {$det_middle + 10}]]
+    set pin_span(top) [list [expr {$track_middle - 20}] [expr {$track_middle + 20}]]
+    set pin_span(left) [list [expr {$strip_centre - 30}] [expr {$strip_centre + 30}]]
+    set pin_span(right) [list [expr {$strip_centre - 15}] [expr {$strip_centre + 15}]]
+    set edge_ports [dict create]
+    foreach {prefix edge layers} $pin_plan {
+        dict lappend edge_ports $edge {*}[ports_with_prefix $prefix]
+    }
+    dict for {edge names} $edge_ports {
+        lassign $pin_span($edge) low high
+        set_io_pin_constraint -pin_names $names -region [format "%s:%.3f-%.3f" $edge $low $high]
+    }
+    # scan ports run south to north in chain order, each scan_in beside its scan_out
+    set scan_order scan_en
+    for {set index 0} {$index < $scan_chains} {incr index} {
+        lappend scan_order "scan_in\[$index\]" "scan_out\[$index\]"
+    }
+    set_io_pin_constraint -group -order -pin_names $scan_order
+    # core_clk enters at the middle of the long west edge, about as far from the core's centre as the wide
+    # outline's root at the middle of its north edge
+    place_pin -pin_name core_clk -layer M4 -location [list 0 $strip_centre] -force_to_die_boundary
     place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 }
 

@@ -13,7 +13,7 @@ report_stage $reports/5_global_route_before_repair.txt
 
 # repair on the global routes, then route the changed nets again
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $setup_repair_utilization
 
 # leakage recovery
 # the global routes are longer than the placement's estimate on some paths, and the cells of the

@@ -19,8 +19,12 @@ foreach inst [$block getInsts] {
             lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
         }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set flop [odb::dbInst_create $block $scan_master $name]
+    if {[info exists scan_swap_keeps_groups] && $group ne "NULL"} {
+        $group addInst $flop
+    }
     foreach {pin net} $connections {
         [$flop findITerm $pin] connect $net
     }

@@ -44,6 +44,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# a region keeps its own cells, so a cluster sited in one would be pushed out of it by legalization
+if {[info exists spares_avoid_regions]} {
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend keepouts [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu) - 1.0}] \
+                [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMax] / double($dbu) + 1.0}]]
+        }
+    }
+}
+
 proc blocked {x y} {
     foreach box $::keepouts {
         lassign $box x0 y0 x1 y1
@@ -113,11 +123,18 @@ proc farthest {sites} {
     }
     return [list $worst {*}$worst_point]
 }
+set last_point {}
 while 1 {
     lassign [farthest $sites] worst x y
     if {$worst <= $spare_reach - 2.0} {
         break
     }
+    # a point that stays the farthest after a cluster was added for it has no free place near enough
+    if {[list $x $y] eq $last_point} {
+        error [format "spares: no free place brings (%.0f, %.0f) within %.0f um of a cluster" $x $y \
+            [expr {$spare_reach - 2.0}]]
+    }
+    set last_point [list $x $y]
     set best {}
     for {set radius 0.0} {$best eq ""} {set radius [expr {$radius + 1.0}]} {
         foreach {dx dy} {1 0 -1 0 0 1 0 -1 1 1 -1 1 1 -1 -1 -1} {

@@ -42,7 +42,7 @@ set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 judge [expr {$used <= $utilization}] [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), at most %.0f%%" \
     [expr {100 * $used}] $cell_area $macro_area [expr {100 * $utilization}]]
 judge [expr {abs($core_width / $core_height - $aspect) < 0.01}] \
-    [format "core %.2f x %.2f um, %.3f:1 against %.1f:1" $core_width $core_height [expr {$core_width / $core_height}] $aspect]
+    [format "core %.2f x %.2f um, %.3f:1 against %.3f:1" $core_width $core_height [expr {$core_width / $core_height}] $aspect]
 
 # macros
 set plan [dict create]
@@ -51,7 +51,7 @@ foreach {unit column row orientation} $macro_plan {
 }
 judge [expr {[llength $macros] == [dict size $plan]}] "[llength $macros] macros, [dict size $plan] planned"
 set halo_boxes {}
-set column_x [dict create]
+set lowest [dict create]
 foreach inst $macros {
     set unit [lindex [split [$inst getName] /.] 0]
     if {![dict exists $plan $unit]} {
@@ -63,22 +63,37 @@ foreach inst $macros {
     judge [expr {[$inst getOrient] eq $orientation}] "[$inst getName] [$inst getOrient], planned $orientation"
     judge [expr {[$inst getOrient] in {R0 MX MY R180}}] "[$inst getName] is not rotated"
     judge [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED}}] "[$inst getName] is fixed in place"
-    if {$row eq "south"} {
-        judge [expr {[$box yMin] == [$core yMin]}] "[$inst getName] stands on the south edge"
-    } elseif {$row eq "north"} {
-        set strip [microns [expr {[$core yMax] - [$box yMax]}]]
-        judge [expr {abs($strip - $north_strip) < 0.3}] [format "%s leaves a %.2f um north strip" [$inst getName] $strip]
+    foreach {kind name edge gap} $macro_edges {
+        if {($kind eq "row" && $name ne $row) || ($kind eq "column" && $name ne $column)} {
+            continue
+        }
+        set distance [microns [dict get [list \
+            south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}] \
+            west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}]] $edge]]
+        judge [expr {abs($distance - $gap) < 0.3}] \
+            [format "%s stands %.2f um from the %s edge, planned %.2f um" [$inst getName] $distance $edge $gap]
     }
-    dict lappend column_x $column [microns [$box xMin]]
+    lassign $macro_order axis names
+    if {$axis eq "x"} {
+        dict lappend lowest $column [microns [$box xMin]]
+    } else {
+        dict lappend lowest $row [microns [$box yMin]]
+    }
     set halo [expr {int($macro_halo * $dbu)}]
     lappend halo_boxes [list [$inst getName] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 set order {}
-foreach column {west cost_a cost_b track} {
-    lappend order [tcl::mathfunc::min {*}[dict get $column_x $column]]
+lassign $macro_order axis names
+foreach name $names {
+    if {[dict exists $lowest $name]} {
+        lappend order [tcl::mathfunc::min {*}[dict get $lowest $name]]
+    } else {
+        lappend order none
+    }
 }
-judge [expr {$order eq [lsort -real $order]}] "macro columns run west band, cost A, cost B, track state"
+judge [expr {"none" ni $order && $order eq [lsort -real $order]}] \
+    "macro [expr {$axis eq "x" ? "columns run from west to east" : "rows run from south to north"}]: [join $names {, }]"
 
 # keep-outs
 set intruders 0

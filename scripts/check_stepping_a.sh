@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # usage: check_stepping_a.sh LIST PATTERN [PATH=COPY...]
 # compares the sha256 of every file in LIST whose path matches PATTERN with the hash that LIST holds;
-# PATH=COPY reads COPY in place of PATH. Prints one PASS or FAIL line and exits 1 on FAIL.
+# PATH=COPY reads COPY in place of PATH. Prints one PASS or FAIL line, named by CHECK_NAME, and exits 1
+# on FAIL.
 set -u
+name=${CHECK_NAME:-check-stepping-a}
 list=$1
 pattern=$2
 shift 2
@@ -31,11 +33,11 @@ while read -r hash path; do
 done < "$list"
 
 if [ "$checked" -eq 0 ] && [ -z "$failed" ]; then
-    echo "check-stepping-a: FAIL, no file of $list matches $pattern"
+    echo "$name: FAIL, no file of $list matches $pattern"
     exit 1
 fi
 if [ -n "$failed" ]; then
-    echo "check-stepping-a: FAIL, differs from $list:$failed"
+    echo "$name: FAIL, differs from $list:$failed"
     exit 1
 fi
-echo "check-stepping-a: PASS, $checked files of $list matching $pattern equal"
+echo "$name: PASS, $checked files of $list matching $pattern equal"
