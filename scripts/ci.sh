@@ -76,7 +76,15 @@ lane_b0_1ghz() {
     step early-1ghz-b0 signoff run signoff/carnelian_mot_1ghz_b0.toml --early build/1ghz/b0/layout/ci/placed.def \
         --out build/ci/early_1ghz_b0
 }
-lanes="a_900 a_1ghz b0_900 b0_1ghz"
+# the tall derivative has pins of its own, so its lane needs nothing of the others
+lane_tall() {
+    step flow-tall make ci-flow OUTLINE=tall STEPPING=b0
+    step equivalence-tall make ci-equivalence OUTLINE=tall STEPPING=b0
+    step early-tall signoff run signoff/carnelian_mot_tall.toml --early build/b0/tall/layout/ci/placed.def \
+        --out build/ci/early_tall
+    step floorplan-tall make ci-floorplan-check OUTLINE=tall STEPPING=b0
+}
+lanes="a_900 a_1ghz b0_900 b0_1ghz tall"
 lane_jobs=""
 for name in $lanes; do
     lane "$name" "lane_$name" &
@@ -89,6 +97,9 @@ for name in $lanes; do
     cat "build/ci/lane_$name.step"
 done
 
+# both grades of stepping B0 placed as in release 1.3, once both lanes have placed them
+step stepping-b0 make check-stepping-b0-placed
+
 for job in function:$function_job function-b0:$function_b0_job unit:$unit_job; do
     wait "${job#*:}"
     cat "build/ci/$(echo "${job%%:*}" | tr - _).step"
@@ -96,8 +107,8 @@ done
 
 # every step of this script, in order
 steps="model design-b0 function function-b0 unit stepping-a-inputs flow equivalence early floorplan flow-1ghz
-    stepping-a equivalence-1ghz early-1ghz flow-b0 equivalence-b0 early-b0 floorplan-b0 flow-1ghz-b0
-    equivalence-1ghz-b0 early-1ghz-b0"
+    stepping-a equivalence-1ghz early-1ghz flow-b0 stepping-b0 equivalence-b0 early-b0 floorplan-b0 flow-1ghz-b0
+    equivalence-1ghz-b0 early-1ghz-b0 flow-tall equivalence-tall early-tall floorplan-tall"
 passed=0
 failed=0
 failures=""
