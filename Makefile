@@ -166,13 +166,23 @@ $(LAYOUT_STAMPS)/detailed_route.sha: $(LAYOUT_RESULTS)/5_global_route.odb $(LAYO
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_STAMPS)/detailed_route.sha
 	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/5_global_route.odb,flow/detailed_route.tcl)
 
+# a derivative mends slew and load on its extracted routes before the final stage, as an ECO on the
+# routed database that routes only the nets it touches
+ROUTED_DB = $(LAYOUT_RESULTS)/$(if $(OUTLINE_WIDE),5_route,5_repair).odb
+
+$(LAYOUT_STAMPS)/route_repair.sha: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_MODES) $(ROUTE_SETUP) flow/route_repair.tcl FORCE
+	@scripts/stamp.sh $@ "$(LAYOUT_RUN)" $(filter-out FORCE,$^)
+
+$(LAYOUT_RESULTS)/5_repair.odb: $(LAYOUT_STAMPS)/route_repair.sha
+	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/5_route.odb,flow/route_repair.tcl)
+
 final: $(LAYOUT_RESULTS)/6_final.odb
 
-$(LAYOUT_STAMPS)/final.sha: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_MODES) $(ROUTE_SETUP) flow/final.tcl FORCE
+$(LAYOUT_STAMPS)/final.sha: $(ROUTED_DB) $(LAYOUT_MODES) $(ROUTE_SETUP) flow/final.tcl FORCE
 	@scripts/stamp.sh $@ "$(LAYOUT_RUN)" $(filter-out FORCE,$^)
 
 $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_STAMPS)/final.sha
-	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/5_route.odb,flow/final.tcl)
+	$(call layout_stage,INPUT_DB=$(ROUTED_DB),flow/final.tcl)
 
 # the GDS is merged from the DEF and the kit's cell layouts by the open layout viewer's module; the
 # SRAMs have no layout and stay empty cells
