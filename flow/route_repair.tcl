@@ -20,8 +20,15 @@ foreach net [$block getNets] {
 
 # the fillers leave no room to legalize a new or larger cell, so they go out and come back after it
 remove_fillers
-# the limits less 5%: a net from the register slave's strip to the solver band runs over cost column A,
-# longer than its global route, and routed 8% over the slew limit (run tall-11)
+# scan_en is held by case analysis in both modes, so timing gives its tree no transition and repair
+# passes it by, while the sign-off holds every pin to the slew limit: the case is lifted here; the limits
+# less 5%, since one net of that tree from the register slave's strip ran over cost column A to the solver
+# band and routed 8% over the slew limit (run tall-11)
+foreach {mode file} $mode_constraints {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_mode [lindex $mode_constraints 0]
 repair_design -slew_margin 5 -cap_margin 5
 detailed_placement
 filler_placement $filler_cells
