@@ -14,8 +14,10 @@ A1G-01 to A1G-05 from a review of the specification's section on revision A1 of 
 the focus paths (written from the ECO's estimate; the grade's first routed revision A1 was built while the
 review ran), rows B0-01 to B0-04 from a review of the plan of stepping B0 against the requirements, its
 baseline and both grades' path records (written before B0's layouts had its gates, balancing or recovery),
-and rows G-01 to G-10 from a review of the register clock-gating plan before its RTL was
-written.
+rows G-01 to G-10 from a review of the register clock-gating plan before its RTL was
+written, and rows T-01 to T-05 from a review of the tall derivative's plan against the requirements and
+stepping B0's wide layouts and path records (written after the derivative's first exploratory placements,
+``tall-1`` and ``tall-2``, and before the layout that the review changed).
 What each test or run has shown so far is recorded in the runs table (Carnelian-MOT runs).
 
 .. list-table::
@@ -551,3 +553,53 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - Corrected: +0.07 and +0.08 mW, 7 flops, -0.03 and -0.05 mW; expected 29.0 and 29.9 mW.
      - the sign-off's power check and make power-report on B0
      - full-15: 29.32 mW (900 MHz) and 30.16 mW (1 GHz), saving 1.83 and 2.17 mW
+
+   * - T-01
+     - The solver band between the cost columns is 54.14 by 129.62 um, 6,627 um2 within the halos, where the
+       solver's cells and scan flops grown by 15% need 7,653 um2 at the placement density of 0.62, so about
+       1,026 um2 spill out of it (245 um2 in the wide outline); the plan's own premise that the band is
+       16.2 um shorter than the wide one is wrong (1.2 um).
+     - high
+     - The sections are shared 30 to 45 to 15, which makes the cost channel 46.31 um and the band 139.9 um
+       high (7,185 um2 within the halos); the specification's figures corrected.
+     - the placed layout's loop paths against their wire budgets, and the routed setup slack
+     - see runs ``tall-4`` and the release run
+
+   * - T-02
+     - The scan swap after the floorplan destroys every plain flop of the register slave's strip and
+       creates its scan twin outside the strip's group, so the strip's 995 flops (290 um2), the fab_clk
+       domain among them, are fenced out of it; full-18's wide log shows only 170 um2 movable in its strip.
+     - medium
+     - In the tall outline each scan twin joins its flop's group. The wide outline's released layouts keep
+       the old behaviour, since their DEFs are held equal to releases 1.2 and 1.3; the weakness is listed.
+     - the global placement's movable area of the strip's region (about 534 um2), and the floorplan check
+     - ``tall-4``: 533.0 um2 movable in the strip's region
+
+   * - T-03
+     - The spare clusters are sited with no regard to regions, so three of the 68 sites fall inside the
+       strip's fence; legalization pushes their cells out of it, as it did to two clusters of the wide
+       layout, and the farthest point of the core then lies 25.5 um from a spare flop.
+     - medium
+     - In the tall outline no cluster is sited within 1 um of a region.
+     - the spare reach of the layout figures check on the routed layout
+     - ``tall-4``: 68 clusters, farthest point 22.5 um from a site at placement
+
+   * - T-04
+     - The tall outline derived its core from each run's synthesis, and its 863 rows have 0.05 um to spare,
+       so 0.09% more synthesized area would add a row and move every pin, which neither the die goal nor
+       the pin check would see.
+     - medium
+     - The core is fixed at 145.638 by 233.010 um in the outline's file, and the pin check compares the
+       block's size in its LEF with that outline's die.
+     - check-pins on the derivative's views, and its planted fault
+     - see the release run
+
+   * - T-05
+     - The loop's wire budget of 20 ps more than the wide layout's would spend 19.5 of the 21.3 ps that the
+       worst loop path kept routed, while the expected figures asked for the wide layout's +18.8 ps after
+       the clock step, so a layout could pass one and miss the other.
+     - low
+     - One figure: 10 ps more wire on each loop path at placement, and at least +11 ps of setup after the
+       clock step.
+     - the placed layout's loop paths and the clock step's setup slack
+     - see runs ``tall-4``

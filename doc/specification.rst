@@ -1557,3 +1557,332 @@ change needs a reason from a report, a review or a failing test, and is added to
        above gated by their units' work terms, with their assertions.
      - The free registers and their leaf buffers drew about half of the design's own power in the
        workload and two thirds of it idle (Power of revision A1).
+
+Tall derivative
+---------------
+
+The tall derivative is stepping B0 of the 900 MHz grade, with rtl_b0/ unchanged, laid out for a second
+SoC's slot that is 1.6 times as tall as it is wide.
+The fusion block lies south of the slot, the planner's DMA north of it and the fabric west of it, so the
+detection stream enters on the south edge, the track stream leaves on the north edge, and AHB-Lite and
+the interrupt are on the west edge.
+Its level is ``carnelian_mot_tall``, with the limits of stepping B0 at 900 MHz and a die of at most
+36,455 um2.
+The outline, macro places, pins, grid and clock plan below are drawn for the new slot from the data flow.
+What stays as in stepping B0 is every netlist, constraint, Vt and clock-gating rule, and the spare grid.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of Sizes and margins, applied to stepping B0's synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized standard-cell area of B0
+     - 7,396.0 um2
+   * - scan flops over plain ones
+     - 765.5 um2
+   * - predicted placed cell area (+15%)
+     - 9,385.7 um2
+   * - macro area (10 SRAMs)
+     - 9,609.0 um2
+   * - core at 56%, asked
+     - 33,919.1 um2
+   * - core height, 1.6 times the width
+     - sqrt(33,919.1 x 1.6) = 232.96 um, 863 rows: 233.010 um
+   * - core width
+     - 233.010 / 1.6 = 145.63 um, 2,697 sites: 145.638 um
+   * - core, drawn
+     - 145.638 by 233.010 um (33,935.1 um2), 56.0% at the predicted area
+   * - die, with the 2.16 um margin
+     - 149.958 by 237.330 um (35,589.5 um2, against 36,455 um2)
+
+The core is fixed at this size, as the wide outline is since RTL freeze, so that a synthesis that gives a
+few square microns more cannot move the outline and every pin with it (0.09% more area would add a row).
+The pin check compares the block's size with it.
+The routed layout's utilization must lie between 54.5% and 56%, as in the wide outline.
+Stepping B0 routed at 55.3% on stepping A's core of 34,020.1 um2, so the same cells would give 55.4% on
+this one, which is 0.25% smaller.
+The tall core's 863 rows are cut by two macro columns each, so they carry about 5,600 taps against the
+wide layout's 4,737, and its solver places with less slack than the wide one, so setup repair rebuilds
+more of it.
+Setup repair therefore aims at 10 ps in hand here rather than the flow's 15 ps; at 15 ps the first
+layouts routed at 56.1% and 56.2% (Carnelian-MOT runs, tall-4 and tall-9).
+The register slave's strip stands beside cost column A, so a net from the strip to the solver band runs
+over the column.
+One such net, a branch of scan_en's buffer tree, routed 8% over the slew limit, where the flow's timing
+had seen nothing, since scan_en is held by case analysis in both modes and its tree gets no transition.
+After detailed routing the derivative therefore mends slew and load once more on the extracted routes,
+with scan_en's case lifted and to the limits less 5%, and routes again only the nets that this touches.
+
+Sections and macros
+~~~~~~~~~~~~~~~~~~~
+
+The data flow runs from south to north: detections are written into the detection buffers, the gate lane
+fills the cost matrix from the detections and the predicted tracks, the solver reads the matrix, and the
+update, track management and egress work on the track state at the north edge.
+The core holds these sections, from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - height
+     - contents
+   * - south band
+     - 30.87 um
+     - the four detection macros in two stacks on the south edge, detection ingress between them, the gate
+       lane
+   * - cost columns, south row
+     - 46.80 um
+     - u_cost1 (column A) and u_cost3 (column B), the solver's lanes 16 to 31 between them
+   * - cost channel
+     - 46.31 um
+     - the solver's minimum trees and broadcast, and the buses that cross the die
+   * - cost columns, north row
+     - 46.80 um
+     - u_cost0 (column A) and u_cost2 (column B), the solver's lanes 0 to 15 between them
+   * - middle band
+     - 15.44 um
+     - the Kalman datapath and track management
+   * - track row
+     - 46.80 um
+     - u_trk_mean and u_trk_cov on the north edge, and between them the Kalman datapath and egress under
+       the track pins
+
+From west to east the cost and track rows hold a 15 um strip along the west edge for the AHB-Lite slave,
+the crossings and the configuration registers, column A (33.25 um), the solver band (54.14 um), column B
+(33.25 um) and a 10 um channel of cells along the east edge.
+The south band, the cost channel and the middle band share what the macros leave in the ratio 30 to 45
+to 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation, pins facing
+   * - u_det1, u_det0 (even bank)
+     - a stack on the south edge west of the detection pins, u_det1 below
+     - MY, east
+   * - u_det2, u_det3 (odd bank)
+     - a stack on the south edge east of the detection pins, u_det2 below
+     - R0, west
+   * - u_cost1, u_cost0 (column A)
+     - 15 um from the west edge, south and north rows
+     - MY, east
+   * - u_cost3, u_cost2 (column B)
+     - 10 um from the east edge, south and north rows
+     - R0, west
+   * - u_trk_mean
+     - on the north edge over column A
+     - MY, east
+   * - u_trk_cov
+     - on the north edge over column B
+     - R0, west
+
+No macro is turned by 90 degrees, because every macro pin is on M4, which runs horizontally.
+Each pin edge faces the cells that the macro serves: the detection stacks face ingress between them, the
+cost columns face the solver band, and the track-state macros face the Kalman datapath and egress.
+A lane l works on columns l and l+32, which u_cost0 and u_cost2 hold for lanes 0 to 15 and u_cost1 and
+u_cost3 for lanes 16 to 31, so each half of the lanes sits between its own pair of macros.
+
+Each 64x256 macro has 521 signal pins on M4 along its 46.8 um pin edge, 0.09 um apart, which is about every
+second M4 track (0.048 um).
+Their wires leave the pin edge on M4 across the 2 um halo and turn onto M3 and M5 among the cells, so the
+solver band takes the pins of four macros from both sides and needs the width of the lanes and column
+slices, not of the wires.
+The 32x46 macros have 100 signal pins along 11.2 um.
+Every macro keeps a 2 um halo.
+The strip on the west edge and the channel on the east edge are there for the spare cells as much as for
+logic: a 33.25 um macro with cells on one side only would leave its far edge 35 um from the nearest cluster,
+against the 25 um of the spare rule.
+The pins of column A and of u_trk_mean face east, so no macro wire crosses the west strip.
+
+The cost channel does for the solver what stepping A's middle channel does, and is made higher than that
+channel's 37.2 um.
+The solver needs (3,723.7 + 402.2) um2 of cells and scan flops, grown by 15%, at the placement density of
+0.62: about 7,650 um2.
+Without a channel the two rows of cost macros would stand 4 um apart, and the band would offer
+54.14 by 97.6 um (5,284 um2), so the rest of the solver would spill south into the gate lane's band.
+A channel of 46.31 um makes the band 139.9 um high, 7,185 um2 within the halos, against 7,408 um2 in the
+wide outline, and the solver can also spread west and east along the channel.
+The middle band and the track row then hold about 5,000 um2 of free rows for the 3,644 um2 that the
+Kalman datapath, track management and egress need at the same density.
+
+The two detection stacks stand 15 um either side of the core's middle, with the 20 um span of the
+detection pins and its wires between their halos.
+
+Solver loop
+~~~~~~~~~~~
+
+The solver's loop runs from the row address through 1,024 bits of cost into 32 lanes, one 64-way
+minimum, and the broadcast of the chosen distance back to every column register (Solver step schedule).
+Its wire budget is set at placement, where the wire cost of a path is its slack with no wire
+capacitance less its slack with the placement's wire estimate.
+In stepping B0's wide layout (run ``full-18``, placed) the three paths of the loop cost this much wire,
+and the derivative may spend at most 10 ps more on each, about half of the 21.3 ps that the worst of them
+kept routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path of the loop
+     - wire cost, wide layout
+     - budget, tall layout
+     - routed slack, wide layout
+   * - into the running minimum (``column_minimum``)
+     - 129.1 ps
+     - 140 ps
+     - +75.1 ps
+   * - into the lanes' stage values (``stage_value``)
+     - 170.5 ps
+     - 180 ps
+     - +21.3 ps, 17.2 ps of it wire delay
+   * - into the broadcast (``broadcast``)
+     - 160.2 ps
+     - 170 ps
+     - above +21.3 ps
+
+A loop within budget keeps at least +11 ps on the routed layout before repair does more than in the wide
+layout, which is the figure expected after the clock step below.
+The band is 5.5 um narrower than the wide outline's and 9.1 um taller (139.9 against 130.8 um below the
+north strip), so the columns' registers are about as far from the centre of the band as there.
+
+Pins and port paths
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span
+   * - south
+     - det_valid, det_ready, det_last, det_data[63:0]
+     - 67
+     - M5, M7
+     - 20 um centred on the core's middle, between the detection stacks
+   * - north
+     - trk_valid, trk_ready, trk_last, trk_data[127:0]
+     - 131
+     - M5, M7
+     - 40 um centred on the band between the track-state macros
+   * - west
+     - the AHB-Lite ports, irq, core_clk, fab_clk and core_rst_n
+     - 91
+     - M4, M6
+     - 60 um centred on the core's mid-height, over the register slave's strip
+   * - east
+     - scan_en, scan_in[15:0], scan_out[15:0]
+     - 33
+     - M4, M6
+     - 30 um centred on the core's mid-height, in chain order from south to north
+
+Pins on the north and south edges are on the vertical layers and pins on the west and east edges on the
+horizontal ones, as in the wide outline.
+core_clk enters at the middle of the west edge, 72.8 um from the core's centre, about as far as the wide
+outline's root at the middle of its north edge (75 um); at the middle of the north edge it would be 116.5
+um away.
+fab_clk and core_rst_n enter beside it, since fab_clk drives only the register slave's strip and the reset
+synchronizers sit near the core's centre.
+The scan ports take the east edge, which no stream uses, because their 2.5 ns budgets in shift allow any
+edge.
+The register slave's strip is 13 um of rows beyond the halo and as long as its 3,075 cells need at the
+placement density (71.5 um), centred on the AHB-Lite pins.
+Its scan flops, which replace the plain flops after the floorplan, stay in its group, and no spare cluster
+is placed inside it, since legalization would push a cluster's cells out; the wide outline's released
+layouts were built without either rule, so their strip holds its logic but not its flops.
+
+Every port path is held to the focus floor of 55 ps on the routed layout (Focus paths).
+Each stream's logic stands at its own edge, so each path's wire is set by the span of its pins and the
+section that serves it, not by the tree or the core's size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port path
+     - budget inside the block at SS
+     - placement that meets the floor
+     - wide layout, routed
+   * - detection inputs into ingress
+     - 1,111 - 440 - 33 = 638 ps, less setup, for the input buffer and five levels of ingress
+     - ingress between the detection stacks under the pins, its write data to both banks within 25 um
+     - +158.9 ps
+   * - to det_ready
+     - 1,111 - 440 - 33 = 638 ps from the core reset's synchronizer
+     - the ready register and its gate at the south edge; the synchronizer near the core's centre, 117 um
+       from each stream edge, as from the wide outline's
+     - +114.6 ps
+   * - to the track outputs
+     - 1,111 - 500 - 33 = 578 ps
+     - egress between the track-state macros under the track pins
+     - +183.4 ps
+   * - from trk_ready into egress's clock gate
+     - 578 ps less the gate's early clock (about 130 ps)
+     - the gate beside the trk_ready pin
+     - +213.4 ps
+   * - AHB-Lite and irq
+     - 2,500 - 1,250 - 33 = 1,217 ps each way on fab_clk
+     - the slave's strip against the AHB-Lite pins
+     - above +800 ps
+
+Power grid
+~~~~~~~~~~
+
+The grid is drawn by the same rules as the wide outline's, from the die by query: M1 and M2 rails,
+vertical M5 straps at 5.4 um, horizontal M6 straps at 5.4 um, vertical M7 straps at 12.5 um, and the M8
+(horizontal) and M9 (vertical) mesh of 1.6 um straps every 12.5 um, one strap of each net every 12.5 um
+and the nets alternating.
+Both supplies' bump arrays keep their 50 um pitch and 16 um pads, the VDD array centred on the die and
+the VSS array offset by 25 um in both directions.
+The tall die holds as many pads of each net as the wide one (three columns of five rows against five
+columns of three), and the feed points are the places where M9 straps of the pad's net run under it:
+45 for VDD on 3 straps and 60 for VSS on 5 (the wide die has 45 and 64).
+The static IR budget is 3% of each rail; the wide layout of B0 dropped 1.56% on its worse rail, and the
+tall die, with the same pads and power, is expected within 2%.
+The register slave's strip, now on the west edge, lies under the same mesh as every other cell.
+
+Clock plan
+~~~~~~~~~~
+
+The tree is built as in stepping B0: BUFx12 alone, a 25 ps skew target, every register clock gate at its
+bank with a subtree of its own, and the gated banks brought within 12 ps of the free registers' mean at
+the clock step (Gated banks' clock plan), which leaves 13 ps for the drift to the routed layout.
+The trunk runs from core_clk at the middle of the west edge to the centre of the registers, which lies in
+the cost channel, and the tree fans out north and south from there, so that the registers at both stream
+edges are at the same depth.
+The port registers at the south and north edges are then about as far from the centre as the wide
+outline's west and east port registers were, and the sign-off holds each within 5% of the period of the
+mean arrival.
+fab_clk drives only the west strip and needs no trunk.
+
+Expected figures at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first layout is judged against these figures, from stepping B0's wide layout and the sections above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - expected
+   * - wire cost of the loop's paths at placement
+     - within the budgets of Solver loop
+   * - setup after the clock step's repair, SS
+     - at least +11 ps (the wide layout's +18.8 ps less the loop's extra wire)
+   * - port paths on the routed layout
+     - at or above the floor of 55 ps, within 30 ps of the wide layout's
+   * - gated banks after the clock step
+     - within 12 ps of the free registers' mean
+   * - congestion at global route
+     - no overflow; the hot spots, if any, in the solver band where the cost macros' M4 wires meet the
+       lanes, and in the cost channel where the buses from the gate lane to the Kalman datapath cross the
+       solver
+   * - utilization at placement
+     - about 54%, as the wide layout's 54% at the same stage
