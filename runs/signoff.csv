@@ -83,3 +83,17 @@ carnelian_mot_b0,setup_slack_ns,0.032297
 carnelian_mot_b0,synth_cells,51533
 carnelian_mot_b0,timed_endpoints,46573
 carnelian_mot_b0,wire_length_um,597143
+carnelian_mot_tall,bench_frame_cycles,29299
+carnelian_mot_tall,cell_area_um2,9211.8
+carnelian_mot_tall,core_area_um2,33935.1
+carnelian_mot_tall,die_area_um2,35589.5
+carnelian_mot_tall,excepted_endpoints,2804
+carnelian_mot_tall,exceptions,25
+carnelian_mot_tall,hold_slack_ns,0.007921
+carnelian_mot_tall,max_delays_ns,3.611
+carnelian_mot_tall,period_ns,1.111
+carnelian_mot_tall,power_mw,29.2466
+carnelian_mot_tall,setup_slack_ns,0.032502
+carnelian_mot_tall,synth_cells,51533
+carnelian_mot_tall,timed_endpoints,46569
+carnelian_mot_tall,wire_length_um,631599
