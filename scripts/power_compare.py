@@ -33,7 +33,7 @@ def wires(path):
     found = {}
     for line in open(path):
         for kind in WIRES:
-            match = re.match(r"wire lengths: " + re.escape(kind) + r"(?: \d+)?, ([0-9]+) um", line)
+            match = re.match(r"wire lengths: " + re.escape(kind) + r"(?: \d+,)? ([0-9]+) um", line)
             if match:
                 found[kind] = float(match.group(1))
     missing = [kind for kind in WIRES if kind not in found]
