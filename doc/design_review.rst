@@ -563,7 +563,9 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - The sections are shared 30 to 45 to 15, which makes the cost channel 46.31 um and the band 139.9 um
        high (7,185 um2 within the halos); the specification's figures corrected.
      - the placed layout's loop paths against their wire budgets, and the routed setup slack
-     - see runs ``tall-4`` and the release run
+     - tall-4: placed at -45.3 ps (-58.1 ps before), loop wire cost 113.6, 126.7 and 183.9 ps against budgets
+       of 140, 180 and 170 ps (the broadcast over by 13.9 ps), but setup repair rebuilt more of the solver
+       and the layout routed at 56.1%; with repair at 10 ps (tall-6, full-19) 55.9% and +32.5 ps at sign-off
 
    * - T-02
      - The scan swap after the floorplan destroys every plain flop of the register slave's strip and
@@ -573,16 +575,18 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - In the tall outline each scan twin joins its flop's group. The wide outline's released layouts keep
        the old behaviour, since their DEFs are held equal to releases 1.2 and 1.3; the weakness is listed.
      - the global placement's movable area of the strip's region (about 534 um2), and the floorplan check
-     - ``tall-4``: 533.0 um2 movable in the strip's region
+     - tall-4: 533.0 um2 movable in the strip's region; the floorplan check passes in CI
 
    * - T-03
      - The spare clusters are sited with no regard to regions, so three of the 68 sites fall inside the
        strip's fence; legalization pushes their cells out of it, as it did to two clusters of the wide
        layout, and the farthest point of the core then lies 25.5 um from a spare flop.
      - medium
-     - In the tall outline no cluster is sited within 1 um of a region.
+     - In the tall outline no cluster is sited within 1 um of a region, and the reach loop stops with an
+       error where no free place helps, which it did not before (tall-8 ran 7 minutes without end).
      - the spare reach of the layout figures check on the routed layout
-     - ``tall-4``: 68 clusters, farthest point 22.5 um from a site at placement
+     - full-19: spares 2.11% of cell area, every point within 22.4 um of a spare flop; joining the clusters
+       to the region instead (tall-9) routed at 56.2%
 
    * - T-04
      - The tall outline derived its core from each run's synthesis, and its 863 rows have 0.05 um to spare,
@@ -592,7 +596,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - The core is fixed at 145.638 by 233.010 um in the outline's file, and the pin check compares the
        block's size in its LEF with that outline's die.
      - check-pins on the derivative's views, and its planted fault
-     - see the release run
+     - full-19: check-pins passes (322 pins, 149.958 by 237.33 um); the sign-off's faults check saw it
+       fail on a pin moved to another layer; a pin moved along its edge is not caught
 
    * - T-05
      - The loop's wire budget of 20 ps more than the wide layout's would spend 19.5 of the 21.3 ps that the
@@ -602,4 +607,5 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - One figure: 10 ps more wire on each loop path at placement, and at least +11 ps of setup after the
        clock step.
      - the placed layout's loop paths and the clock step's setup slack
-     - see runs ``tall-4``
+     - full-19: +27.1 ps after the clock step, against at least +11 ps; the broadcast's wire cost stays
+       13.9 ps over its budget

@@ -231,6 +231,63 @@ The two steppings differ as follows.
 The port budgets are the same, and count from each layout's own mean clock arrival, so a chip's timing
 must take the views of the stepping that it carries.
 
+Tall derivative
+~~~~~~~~~~~~~~~
+
+The tall derivative, ``carnelian_mot_tall``, is stepping B0 of the 900 MHz grade in an outline of its own
+for a slot that is 1.6 times as tall as it is wide (Carnelian-MOT specification, Tall derivative).
+Its views are written by make views OUTLINE=tall STEPPING=b0 into build/b0/tall/layout/views, under the
+same names as the other levels' views.
+The die is 149.958 by 237.330 um (35,589.5 um2), with the core 2.16 um inside it on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+     - place
+   * - south
+     - det_valid, det_ready, det_last, det_data[63:0]
+     - M5, M7
+     - within 10 um either side of the core's middle
+   * - north
+     - trk_valid, trk_ready, trk_last, trk_data[127:0]
+     - M5, M7
+     - within 20 um either side of the middle of the band between the track-state macros
+   * - west
+     - the AHB-Lite ports, irq, core_clk, fab_clk, core_rst_n
+     - M4, M6
+     - within 30 um either side of the core's mid-height, core_clk at the middle
+   * - east
+     - scan_en, scan_in[15:0], scan_out[15:0]
+     - M4, M6
+     - within 15 um either side of the core's mid-height
+
+The derivative differs from stepping B0 as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - stepping B0, 900 MHz
+     - tall derivative
+   * - outline
+     - 237.654 by 150.120 um, stepping A's
+     - 149.958 by 237.330 um
+   * - pins
+     - detection west, track east, AHB-Lite and clocks north, scan south
+     - detection south, track north, AHB-Lite and clocks west, scan east
+   * - function, registers, port budgets, netlist before layout
+     - rtl_b0/
+     - the same
+   * - clock arrival at the port registers
+     - mean 0.281 ns at SS, port registers within 14.2 ps of it (run full-18)
+     - mean 0.277 ns at SS, port registers within 9.2 ps of it (run full-19)
+   * - sign-off
+     - run ``full-18``, release 1.3
+     - run ``full-19``, release 1.4
+
 Clocks and resets
 -----------------
 
@@ -291,6 +348,8 @@ The sign-off feeds the grid at the bumps' points on the M9 straps, 45 for VDD an
 With them the static drop of the workload at TT is 1.06% on VDD and 1.56% on VSS in both revisions (runs
 full-10 and a1-record-1), its worst points at the west detection SRAMs; the SRAMs are taken at the
 limits' estimated power, so these figures are estimates.
+The tall derivative's grid follows the same rules from its own die: 45 feed points for VDD and 60 for
+VSS, and a static drop of 1.42% on its worse rail (run full-19).
 M8 and M9 carry only power, and signals use M1 to M7.
 
 Scan
@@ -306,3 +365,97 @@ test enable is held at 1 no rising edge, so a chip-level OpenSTA run on that SDC
 into a gated bank untimed.
 Leave scan_en free there, or put the case analysis on the scan flops' SE pins only.
 The block's own sign-off times these hops in the shift mode.
+
+Build targets
+-------------
+
+``make ci`` is the test command that CI runs on every landing.
+It runs the reference model's tests, ``signoff run signoff/carnelian_mot.toml --only
+lock,design,bench,coverage,mutants`` and the same for stepping B0, and the unit benches on B0's RTL in the
+background; the comparison of the files that stepping A's layout reads with their list; the layout flow
+of the 900 MHz grade through placement, from whose floorplan the other levels take their pins; then four
+lanes side by side, one for each of stepping A and stepping B0 in each grade, each with the flow through
+placement (the 900 MHz grade's of stepping A already run), the equivalence check of the placed netlist
+against the RTL, ``signoff run --early`` on the placed layout and, in the 900 MHz lanes, the floorplan
+and scan check; the 1 GHz lane of stepping A also compares stepping A's placed layouts with release
+1.2's. Each step's verdict is kept, a step that leaves none counts as failed, and the run ends with a
+line ``N passed, N failed``.
+
+The main targets are ``make synth``, ``make layout`` (through detailed placement), ``make final`` and ``make gds``
+(the routed layout), ``make views`` (hand-off views), ``make signoff`` (the whole sign-off, then the
+project's own checks: scan shift, four-state reset, utilization, SLVT and spare figures, and the focus
+paths' slack, and the proof of the routed netlist against the RTL; ``SIGNOFF_FLAGS=--record`` renews
+runs/signoff.csv), ``make spare-map``, ``make picture`` and ``make routed-picture``.
+``make unit`` runs the unit testbenches of the gate lane, the Kalman unit and the solver (tests/unit) on
+B0's RTL in all four start modes, the solver at 16, 32 and 64 lanes, with vectors that the reference
+models write into build/unit; a run passes on exit status 0, a closing BENCH PASS and no BENCH FAIL line.
+``make unit-all`` adds stepping A's RTL and revision A1 (60 runs), and ``make unit-bad`` runs the solver's
+bench on B0's RTL with a planted fault and must fail.
+Each of the project's own checks has a ``-bad`` target that plants a fault (tests/faults) and must fail,
+and the sign-off configuration lists the same faults for the sign-off's faults check.
+
+Speed grade targets
+~~~~~~~~~~~~~~~~~~~
+
+``GRADE`` selects a speed grade (``900mhz``, the base, by default, or ``1ghz``), and grades/GRADE.tcl
+holds all that differs between them (core_clk's period, which the constraints read, and the Vt plan).
+A grade other than the base builds in build/GRADE, takes its pins from the base's floorplan and is signed
+off by signoff/carnelian_mot_GRADE.toml.
+``make signoff-1ghz`` builds the base's views and then signs the 1 GHz grade off with the same own checks
+and the comparison of its LEF with the base's (``check-pins``, with ``check-pins-bad``);
+``make signoff-all`` builds both grades' layouts, views and revision A1, then runs the four sign-offs (each
+grade's base and its revision A1), two side by side, each one's output in one piece.
+
+Revision A1 targets
+~~~~~~~~~~~~~~~~~~~
+
+Revision A1 is built on the routed base of each grade.
+``make a1-layout`` runs the ECO script's route stage on the grade's routed database and writes revision
+A1's database, GDS, hand-off views, the spare-cell map of both revisions and the base-layer comparison
+under build/a1/layout (build/GRADE/a1/layout for another grade).
+``make signoff-a1`` runs ``signoff/carnelian_mot_a1.toml`` (``carnelian_mot_GRADE_a1.toml``) on it, then
+revision A1's own checks: the hook's loads on the routed base (``check-eco-hooks``), the gates that each
+change takes (``check-eco-gates``), the base layers of both GDS (``check-base-layers``), the proof of A1's
+routed netlist against the patched RTL (``check-equivalence-a1``), scan shift through A1's netlist
+(``check-scan-a1``), the focus paths with Change 1's (``check-focus-a1``), the four-state reset on A1's
+RTL and netlist (``check-reset-x-a1``) and the pin comparison (``check-pins-a1``), each with its ``-bad``
+target, and writes the worst paths and Change 1's path for the run record (``a1-path-record``).
+``make eco-estimate`` maps the changes onto a grade's routed base and times them without routing.
+``make signoff`` signs off the grade's base and then its revision A1; ``SIGNOFF_FLAGS=--release`` runs
+them under the release bars.
+
+Stepping targets
+~~~~~~~~~~~~~~~~
+
+``STEPPING`` selects a stepping (``a``, the default, or ``b0``), and steppings/STEPPING.tcl holds
+what differs between full-mask steppings of the same die and pins (revision A1's hooks and focus floors in
+stepping A; the Vt recovery, the gated-bank step and the focus floors in B0). Stepping B0's RTL is rtl_b0/,
+its design description design_b0.json (with revision A1's bench, patched by eco/tb_a1.patch), and it builds
+in build/b0 (build/GRADE/b0) and is signed off by signoff/carnelian_mot_b0.toml
+(carnelian_mot_GRADE_b0.toml): ``make signoff STEPPING=b0`` builds stepping A's views of the 900 MHz grade
+if they are missing, then runs the sign-off, the base's own checks, the pin comparison with those views and
+``make power-report``, which splits the workload's power (the
+sign-off's instance table) and an idle simulation's by group, unit and Vt (``make a1-power-report`` does
+the same for a revision A1). ``make signoff-b0`` builds stepping A's views once and signs off B0 of both
+grades, two side by side. ``PIN_TRIAL=1`` builds a level again in a folder of its own with the pin
+placer's own pins.
+``make check-stepping-a`` rebuilds stepping A's four routed DEFs and compares them with release 1.2's
+(tests/guard); CI compares the placed ones and the list of files that stepping A's layout reads, which
+``make stepping-a-inputs`` renews after such a comparison.
+``make check-stepping-b0`` does the same for stepping B0's two routed DEFs against release 1.3's, CI
+compares the placed ones (``make check-stepping-b0-placed``), and ``make check-stepping-b0-bad`` shows a
+moved cell failing.
+
+Outline targets
+~~~~~~~~~~~~~~~
+
+``OUTLINE`` selects the outline (``wide``, the default, or ``tall``), and outlines/OUTLINE.tcl holds its
+size, sections, macro plan, pin plan and strip. The tall outline is a derivative of stepping B0 at 900 MHz
+(``OUTLINE=tall STEPPING=b0``), builds in build/b0/tall and is signed off by
+signoff/carnelian_mot_tall.toml: ``make signoff OUTLINE=tall STEPPING=b0`` runs the sign-off, stepping B0's
+own checks, check-pins against the tall outline's edges, layers and die, and ``make power-report``, which
+for the derivative also compares power by group with B0's wide layout and the routed wire length of the
+clock and of the solver's nets in both (``make power-compare``). ``make loop-wires`` gives the wire cost of
+the solver loop's worst paths on a placed layout (Carnelian-MOT specification, Solver loop). The
+derivative's layout has one stage more than the wide one's, 5_repair, which mends slew and load on the
+extracted routes and routes the touched nets again.
