@@ -43,15 +43,15 @@
    logic        sticky_singular;
    logic        frame_error;
    logic [23:0] word;
-@@ -106,6 +108,7 @@
-       word_error <= 1'b0;
+@@ -105,6 +107,7 @@
+     if (!core_rst_n) begin
        sticky_drop <= 1'b0;
        sticky_singular <= 1'b0;
 +      sticky_excess <= 1'b0;
        frame_error <= 1'b0;
        clear_pending <= 1'b0;
        clear_now <= 1'b0;
-@@ -121,6 +124,7 @@
+@@ -119,6 +122,7 @@
        end
        sticky_drop <= (sticky_drop & ~clear_now) | birth_drop;
        sticky_singular <= (sticky_singular & ~clear_now) | singular;
@@ -59,12 +59,12 @@
      end
    end
  
-@@ -140,7 +144,7 @@
-       word_reserved <= '0;
-     end else begin
-       word <= {1'b0, sticky_singular | singular, sticky_drop | birth_drop, accepted_count, det_count, live_count};
--      word_reserved <= 8'd0;
-+      word_reserved <= {7'd0, sticky_excess | excess_drop};
-     end
+@@ -136,7 +140,7 @@
+ 
+   always_ff @(posedge word_clk) begin
+     word <= {1'b0, sticky_singular | singular, sticky_drop | birth_drop, accepted_count, det_count, live_count};
+-    word_reserved <= 8'd0;
++    word_reserved <= {7'd0, sticky_excess | excess_drop};
+     word_error <= frame_error | birth_drop | singular;
    end
  

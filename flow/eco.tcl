@@ -267,7 +267,8 @@ note "change1: [llength $change1] gates in clusters [join $clusters1 {, }], [lle
 
 # Change 2: a sticky flag in a spare flop, set by ingress's drop pulse, cleared by the held status clear
 # and by core reset, and captured with the pulse of the capture cycle into the status word's reserved
-# bit 24; the flop holds the flag, so its QN is the inverted flag
+# bit 24, which like the rest of the word has no reset; the flop holds the flag, so its QN is the
+# inverted flag
 set net_of(drop_n) [inverted "u_det_ingress/drop"]
 set net_of(clear_n) [inverted "u_status_sync/clear_now"]
 set net_of(reset) [inverted "u_core_reset/stage2"]
@@ -288,10 +289,25 @@ proc buffered_copies {net} {
     return $copies
 }
 
+# where the synchronizer's output drives only the inverter of the released reset, the tree hangs on
+# that, and the flag's gate takes a copy of the released reset and ANDs it in instead
+set reset_released 0
 if {[info exists eco_reset_from_tree] && $eco_reset_from_tree} {
+    set copies [buffered_copies $net_of(reset)]
+    if {[llength $copies] == 0} {
+        foreach iterm [$net_of(reset) getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+                set released [[$inst findITerm Y] getNet]
+                set copies [list [list $released $inst] {*}[buffered_copies $released]]
+                set reset_released 1
+                break
+            }
+        }
+    }
     lassign [centre $capture] capture_x capture_y
     set best 1e18
-    foreach entry [buffered_copies $net_of(reset)] {
+    foreach entry $copies {
         lassign $entry copy buffer
         lassign [centre $buffer] x y
         set distance [expr {hypot($x - $capture_x, $y - $capture_y)}]
@@ -304,9 +320,15 @@ if {[info exists eco_reset_from_tree] && $eco_reset_from_tree} {
         error "eco: the core reset has no buffered copy"
     }
     lassign $tap copy buffer
-    set net_of(reset) $copy
-    note [format "change2 reset from %s (%s), %.1f um from the capture flop" [$copy getName] [$buffer getName] \
-        [microns $best]]
+    if {$reset_released} {
+        set net_of(reset_n) $copy
+        set polarity "released reset"
+    } else {
+        set net_of(reset) $copy
+        set polarity "reset"
+    }
+    note [format "change2 %s from %s (%s), %.1f um from the capture flop" $polarity [$copy getName] \
+        [$buffer getName] [microns $best]]
 }
 
 # the nearest spare flop that still takes its cluster's tie on D
@@ -336,8 +358,13 @@ set change2 {}
 lappend change2 [list flag INVx1 {A flag_n}]
 lappend change2 [list kept NAND2x1 {A flag B clear_n}]
 
-lappend change2 [list flag_next AOI21x1 {A1 drop_n A2 kept B reset}]
-lappend change2 [list bit24 AOI21x1 {A1 flag_n A2 drop_n B reset}]
+if {$reset_released} {
+    lappend change2 [list flag_set_n NAND2x1 {A drop_n B kept}]
+    lappend change2 [list flag_next AO22x1 {A1 reset_n A2 flag_set_n}]
+} else {
+    lappend change2 [list flag_next AOI21x1 {A1 drop_n A2 kept B reset}]
+}
+lappend change2 [list bit24 NAND2x1 {A flag_n B drop_n}]
 
 set chosen2 [take_spares $change2 [centre $capture]]
 set touched2 [connect_change change2 $change2 $chosen2]

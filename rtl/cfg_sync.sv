@@ -26,6 +26,7 @@ module cfg_sync #(
   logic [WIDTH-1:0] hold;
   logic [WIDTH-1:0] snapshot;
   logic             queued;
+  logic             hold_valid;
   logic             send_wanted;
   logic             request_toggle;
   logic             ack_sync;
@@ -91,15 +92,19 @@ module cfg_sync #(
     end
   end
 
+  // A core reset resends the hold register once it holds an applied set; a fab reset forgets that
+  // set, so that a later core reset leaves the core on its defaults.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       queued <= 1'b0;
+      hold_valid <= 1'b0;
       send_wanted <= 1'b0;
       request_toggle <= 1'b0;
     end else begin
       queued <= queued_next;
+      hold_valid <= hold_valid | load_staging | load_snapshot;
       if (!core_seen_rst_n) begin
-        send_wanted <= 1'b1;
+        send_wanted <= hold_valid | load_staging | load_snapshot;
         request_toggle <= 1'b0;
       end else if (load_staging || load_snapshot) begin
         send_wanted <= 1'b1;
@@ -111,10 +116,11 @@ module cfg_sync #(
   end
 
   // hold and snapshot registers
-  // The hold register loads only while no toggle is outstanding, so the core
-  // never samples a word that is changing.
-  assign hold_enable = load_staging || load_snapshot || !fab_rst_n;
-  assign snapshot_enable = take_snapshot || !fab_rst_n;
+  // Neither has a reset. The hold register loads only while no toggle is outstanding, and a fab reset
+  // leaves it as it is, so the core never samples a word that is changing, even when it takes a
+  // request at a core_clk edge after the fab reset's assertion.
+  assign hold_enable = load_staging || load_snapshot;
+  assign snapshot_enable = take_snapshot;
 
   clock_gate u_gate_hold (
     .clk         (fab_clk),
@@ -131,9 +137,7 @@ module cfg_sync #(
   );
 
   always_ff @(posedge hold_clk) begin
-    if (!fab_rst_n) begin
-      hold <= DEFAULTS;
-    end else if (load_staging) begin
+    if (load_staging) begin
       hold <= staging;
     end else begin
       hold <= snapshot;
@@ -141,14 +145,11 @@ module cfg_sync #(
   end
 
   always_ff @(posedge snapshot_clk) begin
-    if (!fab_rst_n) begin
-      snapshot <= DEFAULTS;
-    end else begin
-      snapshot <= staging;
-    end
+    snapshot <= staging;
   end
 
-  assign apply_pending = inflight | send_wanted | apply;
+  // a queued set stays pending in the cycle in which it moves into the hold register
+  assign apply_pending = inflight | send_wanted | apply | load_snapshot;
   assign apply_queued = queued_next;
 
   // core side: link after both resets

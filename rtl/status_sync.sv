@@ -103,7 +103,6 @@ module status_sync (
   // flag is reported once before it is cleared.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      word_error <= 1'b0;
       sticky_drop <= 1'b0;
       sticky_singular <= 1'b0;
       frame_error <= 1'b0;
@@ -112,7 +111,6 @@ module status_sync (
     end else begin
       clear_now <= capture & clear_pending;
       if (capture) begin
-        word_error <= frame_error | birth_drop | singular;
         clear_pending <= clear_event;
         frame_error <= 1'b0;
       end else begin
@@ -124,8 +122,10 @@ module status_sync (
     end
   end
 
-  // captured word, reserved bits included
-  assign word_enable = capture || !core_rst_n;
+  // captured word, reserved bits and error bit included
+  // None has a reset: a core reset leaves the last captured word as it is, so that the fab side, which
+  // sees the reset later, never takes a word that is changing or cleared.
+  assign word_enable = capture;
 
   clock_gate u_gate_word (
     .clk         (core_clk),
@@ -135,13 +135,9 @@ module status_sync (
   );
 
   always_ff @(posedge word_clk) begin
-    if (!core_rst_n) begin
-      word <= '0;
-      word_reserved <= '0;
-    end else begin
-      word <= {1'b0, sticky_singular | singular, sticky_drop | birth_drop, accepted_count, det_count, live_count};
-      word_reserved <= 8'd0;
-    end
+    word <= {1'b0, sticky_singular | singular, sticky_drop | birth_drop, accepted_count, det_count, live_count};
+    word_reserved <= 8'd0;
+    word_error <= frame_error | birth_drop | singular;
   end
 
   // fab side: link after both resets

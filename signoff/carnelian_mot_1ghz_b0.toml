@@ -71,12 +71,12 @@ reason = "toggle handshakes of the configuration transfer, the status transfer a
 scheme = "qualified"
 from = ["u_cfg_sync.hold"]
 to = ["u_cfg_sync.shadow"]
-reason = "the hold register changes only while no request is outstanding, and the shadow loads it only on the synchronized request toggle"
+reason = "the hold register has no reset and loads only while no request is outstanding, so it is stable whenever the shadow loads it, which the shadow does only on the synchronized request toggle, a fab reset included"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_status_sync.word", "u_status_sync.word_reserved", "u_status_sync.word_error"]
-reason = "the core holds the captured status word, EXCESS_DROP in bit 24 of its reserved part included, until the fab side acknowledges it, and the fab side takes it only on the synchronized request toggle"
+reason = "the captured status word, EXCESS_DROP in bit 24 of its reserved part included, has no reset and loads only at a capture, which waits for the fab side to acknowledge the last one, so it is stable whenever the fab side takes it, which the fab side does only on the synchronized request toggle, a core reset included"
 
 # the project's own checks, each with a fault that it must catch
 [[fault]]
