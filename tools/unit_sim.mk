@@ -13,15 +13,21 @@ UNIT_FILES_b0 = rtl_b0/files.f
 UNIT_FILES_b0_gate_fault = $(UNIT_DIR)/b0_gate_fault/rtl.f
 UNIT_FILES_b0_kalman_fault = $(UNIT_DIR)/b0_kalman_fault/rtl.f
 UNIT_FILES_b0_solver_fault = $(UNIT_DIR)/b0_solver_fault/rtl.f
+UNIT_FILES_b0_status_fault = $(UNIT_DIR)/b0_status_fault/rtl.f
+UNIT_FILES_b0_hold_fault = $(UNIT_DIR)/b0_hold_fault/rtl.f
+UNIT_FILES_b0_pending_fault = $(UNIT_DIR)/b0_pending_fault/rtl.f
 UNIT_MODEL_base = base
 UNIT_MODEL_a1 = a1
 UNIT_MODEL_b0 = a1
 UNIT_MODEL_b0_solver_fault = a1
 
+# stepping A's status crossing has no excess drop input
+UNIT_DEFINES_base = -D NO_EXCESS_DROP
+
 # a run is TREE/BENCH-STARTS, or TREE/solver-LANES-STARTS, with its file list, log and verdict under
-# build/unit/TREE
+# build/unit/TREE; the crossing bench sweeps its own reset timing, so it runs once a tree
 unit_runs = $(foreach starts,$(UNIT_STARTS),$(1)/gate-$(starts) $(1)/kalman-$(starts) \
-	$(foreach lanes,$(UNIT_LANES),$(1)/solver-$(lanes)-$(starts)))
+	$(foreach lanes,$(UNIT_LANES),$(1)/solver-$(lanes)-$(starts))) $(1)/crossing-sweep
 unit_tree = $(patsubst %/,%,$(dir $(1)))
 unit_bench = $(firstword $(subst -, ,$(notdir $(1))))
 unit_lanes = $(word 2,$(subst -, ,$(notdir $(1))))
@@ -34,6 +40,7 @@ unit_gate_arguments = +vectors=$(UNIT_VECTORS)/kalman
 unit_kalman_arguments = +vectors=$(UNIT_VECTORS)/kalman/kalman_vectors.hex
 unit_solver_arguments = -G LANES=$(call unit_lanes,$(1)) +vectors=$(UNIT_VECTORS)/solver_$(call unit_model,$(1)).hex \
 	+solver=$(call unit_model,$(1))
+unit_crossing_arguments = $(UNIT_DEFINES_$(call unit_tree,$(1)))
 
 # vectors from the reference models
 $(UNIT_VECTORS)/kalman/kalman_vectors.hex: tests/unit/kalman_ref.py
@@ -118,10 +125,15 @@ define unit_bad_batch
 endef
 
 # the gate lane takes an x offset of exactly 32767 as out of range, the Kalman unit's adder wraps below
-# the 24-bit range, and the solver ends a search at a minimum whose top bits equal the non-assignment
-# cost
+# the 24-bit range, the solver ends a search at a minimum whose top bits equal the non-assignment
+# cost, a core reset clears the captured status word, a fab reset loads the defaults into the hold
+# register, and APPLY_PENDING drops for a cycle when a queued set moves into the hold register
 unit-bad: cell-shim $(UNIT_VECTORS)/kalman/kalman_vectors.hex $(UNIT_VECTORS)/solver_a1.hex
 	$(call unit_fault,b0_gate_fault,gate_lane.sv,gate_offset_edge.patch)
 	$(call unit_fault,b0_kalman_fault,kalman.sv,kalman_no_negative_saturation.patch)
 	$(call unit_fault,b0_solver_fault,solver.sv,solver_end_at_equal.patch)
-	$(call unit_bad_batch,b0_gate_fault/gate-random b0_kalman_fault/kalman-random b0_solver_fault/solver-32-random)
+	$(call unit_fault,b0_status_fault,status_sync.sv,status_word_cleared_by_core_reset.patch)
+	$(call unit_fault,b0_hold_fault,cfg_sync.sv,hold_defaults_at_fab_reset.patch)
+	$(call unit_fault,b0_pending_fault,cfg_sync.sv,apply_pending_gap.patch)
+	$(call unit_bad_batch,b0_gate_fault/gate-random b0_kalman_fault/kalman-random b0_solver_fault/solver-32-random \
+		b0_status_fault/crossing-sweep b0_hold_fault/crossing-sweep b0_pending_fault/crossing-sweep)
