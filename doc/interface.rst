@@ -66,7 +66,8 @@ Ports
      - in
      - 1
      - fab_clk
-     - AHB-Lite reset, active low, released synchronously to fab_clk
+     - AHB-Lite reset, active low, asserted at any time for at least two rising edges of fab_clk, released
+       synchronously to fab_clk
    * - ahb_hsel, ahb_haddr[11:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready
      - in
      -
@@ -94,6 +95,8 @@ Ports
      - scan chains; scan_out is low until the chains are stitched
 
 A transfer takes place in a cycle in which valid and ready are both high.
+Once trk_valid is high, it stays high, with trk_data and trk_last unchanged, until the word is accepted
+or core_rst_n is asserted.
 Every output is driven by a register, and no input reaches an output in the same cycle.
 
 Detection word
@@ -237,7 +240,8 @@ changes nothing in the core until APPLY.
 The three measurement registers hold the covariance matrix R of a detection's position, with 4 fraction
 bits in position units squared.
 A read returns the staging value.
-STATUS, apart from CORE_IN_RESET, is the word that the core captured at the last frame end.
+STATUS, apart from CORE_IN_RESET, is the word that the core captured at the last frame end, or 0 after a
+fab reset until the next frame end.
 BIRTH_DROP is set by a frame that drops a birth.
 S_SINGULAR is set by a frame in which a track's innovation covariance (its predicted position covariance
 plus R) is not positive definite. That track is given no detection in the frame.
@@ -251,7 +255,8 @@ search by the non-assignment cost (Carnelian-MOT specification, Planned metal-on
 irq is high while any bit of INT_STATUS AND INT_ENABLE is set.
 
 Every transfer completes with zero wait states and an OKAY response.
-Transfers of other sizes than a word act as word transfers, and addresses past 0x038 read 0 and
+Transfers of other sizes than a word act as word transfers to the word that holds the address (address
+bits 1:0 are ignored, and a write takes all 32 bits of ahb_hwdata), and addresses past 0x038 read 0 and
 ignore writes.
 
 Requests that meet
@@ -268,22 +273,30 @@ Where two requests meet on one register or resource, the outcome is as follows.
      - the read returns the value just written
    * - a write of 1 to an INT_STATUS bit in the cycle in which its event arrives
      - the bit stays set
-   * - a read of STATUS or INT_STATUS in the cycle in which a frame's status arrives
+   * - a read of STATUS or INT_STATUS whose address phase is sampled at the fab_clk edge that loads a
+       frame's status
      - the read returns the new status
    * - APPLY while a transfer is pending, including two APPLY writes in consecutive cycles
      - the staging registers are copied into the snapshot and APPLY_QUEUED reads 1; the snapshot is sent
-       when the pending transfer is acknowledged, and a later APPLY replaces it
+       when the pending transfer is acknowledged, and a later APPLY replaces it; APPLY_PENDING stays 1
+       until the core has taken the last set
    * - a staging write after a queued APPLY
      - it does not reach the core until the next APPLY
    * - a configuration write or APPLY while a frame is in process
      - the frame keeps its configuration; the applied set is taken at the frame's end, before the next
        frame starts
    * - an AHB-Lite access while the core is in reset
-     - served normally; STATUS returns the last captured word with CORE_IN_RESET set, and APPLY_PENDING reads
-       1 until the core is out of reset and has taken the resent configuration
+     - served normally; STATUS returns the last captured word with CORE_IN_RESET set; when a set has been
+       applied since the last fab reset, APPLY_PENDING reads 1 until the core is out of reset and has taken
+       it again, and otherwise 0
+   * - APPLY while the core is in reset
+     - the staging registers are copied into the hold register, APPLY_QUEUED reads 0, and the resend after
+       the reset carries them; in the fab_clk cycle in which the reset is asserted they can pass through
+       the snapshot, with APPLY_QUEUED 1 for that cycle
    * - ahb_hresetn asserted while an apply is pending or queued
      - the pending and queued sets are lost, the registers return to their defaults, and the core keeps the
-       configuration it holds
+       configuration it holds; a pending set that the core is already waiting to take can still be taken,
+       whole, at the first core_clk edge after the assertion
    * - an AHB-Lite transfer in the first cycle after ahb_hresetn rises
      - served normally, with zero wait states and OKAY
    * - a detection beat while both banks are full

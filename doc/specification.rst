@@ -483,6 +483,7 @@ flag is set instead; a later apply replaces the snapshot.
 When the acknowledge returns, a queued snapshot is copied into the hold register and sent.
 The hold register changes only while no transfer is pending, so the core never sees a mix of two
 applies, and a staging write after an apply never reaches the core through that apply.
+The hold and snapshot registers have no reset, and a fab reset leaves them as they are.
 
 The core takes a request into its shadow registers only while no frame is in process, that is at
 once when idle, or when the frame in process ends, ahead of the next frame's start, and then toggles
@@ -491,6 +492,7 @@ A frame therefore runs its predict, gate, solve and update with one configuratio
 
 Status travels the other way.
 The core captures a 32-bit status word and an error bit at each frame end and toggles a request.
+The captured word and its error bit have no reset, so a core reset leaves them as they are.
 When the toggle arrives, the fab side copies the word into STATUS and, in the same cycle, sets the
 frame-done bit of INT_STATUS, and the error bit of INT_STATUS when the frame dropped a birth or had a
 track whose S was not positive definite.
@@ -514,15 +516,23 @@ and sticky flags are 0, and the shadow configuration takes its defaults.
 det_ready and trk_valid are low from the assertion of core_rst_n until the synchronizer releases the
 core.
 Once both domains are out of reset, the fab side sends the hold register again unprompted, as a single
-toggle from 0, so the applied configuration is in place before the first frame that starts after it
-arrives.
+toggle from 0, if it holds a set applied since the last fab reset.
+The core takes it like any request, so a frame that starts before it arrives runs on the defaults and
+the set applies from that frame's end, and a detection source that needs the applied set waits until
+APPLY_PENDING reads 0 after a core reset.
 While the core is in reset, STATUS reads return the last captured status with the CORE_IN_RESET bit
 set.
 
 A fab reset alone returns the AHB-Lite registers to their defaults and clears the interrupt status.
-The tracker keeps running on the shadow configuration it holds, and no request reaches the core.
-The hold and snapshot registers return to the defaults in the first cycle of the fab reset, so a core
-reset alone after it brings the defaults into the core, whatever was applied before.
+The tracker keeps running on the shadow configuration it holds, and no new request reaches the core.
+The core sees the reset only through its synchronizer, so a request that it is already waiting to take
+can still be taken at the first core_clk edge after the assertion, and brings that apply's set whole.
+The fab reset forgets that the hold register holds an applied set, so a core reset alone after it
+leaves the defaults in the core, whatever was applied before.
+
+The status of a frame that ends less than four fab_clk cycles before a reset of either domain, or
+before both domains have been out of reset for four fab_clk cycles, may be lost.
+A status that arrives is that frame's.
 
 Solver step schedule
 --------------------
@@ -552,7 +562,7 @@ The next row depends on that step's minimum, so steps are not pipelined.
 
 A compare-select level of the minimum tree (a 25-bit compare, the select fan-out and a multiplexer)
 takes about 225 ps at the slow corner in LVT, so no cycle holds more than three levels.
-SOLVER_LANES may be 16, 32 or 64; each halving adds two cycles a step.
+SOLVER_LANES may be 16, 32 or 64, for 9, 7 or 6 cycles a step, and the block is built with 16.
 
 Focus paths
 -----------
@@ -611,9 +621,9 @@ A base whose end_at_dummy keeps less fails, and one that keeps more can still la
 loads are slower than either grade's, which the estimate above catches.
 
 A metal-only change that loads a net which port paths share takes slack from all of them.
-In the 900 MHz grade's revision A1, Change 2 takes the core reset from the reset synchronizer's own
-output, whose tree gates the outputs, and det_ready falls from +178.3 to +123.9 ps and the track outputs
-from +244.0 to +194.8 ps at the slow corner.
+In the 900 MHz grade's revision A1 of release 1.2, Change 2 took the core reset from the reset
+synchronizer's own output into two flops, whose tree gates the outputs, and det_ready fell from +178.3
+to +123.9 ps and the track outputs from +244.0 to +194.8 ps at the slow corner.
 The port paths of a base keep that loss of 54.4 ps, rounded up to 55 ps, so that such a change still
 leaves them met.
 The floor holds in revision A1 too, so that a further change would find the same room.
@@ -970,8 +980,8 @@ A core reset clears it.
 At each frame end the flag ORed with a drop pulse of that cycle is captured into the reserved bit 24 of the
 status word, as BIRTH_DROP is, so a beat dropped in the capture cycle is reported before a held clear acts.
 The word crosses to STATUS by the existing handshake.
-The reserved bits belong to the capture bank, whose gate opens in reset too, so bit 24 takes that value
-ANDed with the released core reset.
+The reserved bits belong to the capture bank, which has no reset and loads only at a capture, so bit 24
+takes that value alone.
 Bits 31 to 25 stay reserved.
 
 Both changes are mapped to the cluster cell types on the routed base, using flop QN pins wherever they save
@@ -989,9 +999,9 @@ an inverter.
        of bits 23 to 16 and an OR of the inverted cost bits (NAND2 and NOR2 trees), and one AO22 that gives
        abandon = greater OR (high AND cost below 0xFF)
    * - 2
-     - one spare flop and 4 gates: INV, NAND2, 2 AOI21
+     - one spare flop and 4 gates: INV, 2 NAND2, AOI21
      - the flag flop's D is NOT(reset OR (NOT drop AND NOT(flag AND NOT clear))), from the QN pins of the
-       drop, clear and reset synchronizer flops; bit 24 takes NOT(reset OR (NOT flag AND NOT drop))
+       drop, clear and reset synchronizer flops; bit 24 takes NOT(NOT flag AND NOT drop)
 
 An AO22 with its two input pairs tied together is an OR, and one with a pair left on the tie cell is an AND.
 
@@ -1123,6 +1133,13 @@ RTL changes after the first freeze:
      - A review finding. With diagonal births, process noise and measurement noise, the x-y covariance
        terms and the gate's m_xy products were zero in every reachable state, so no input tested that logic
        and its mutants survived.
+   * - The hold, snapshot and captured status registers of the crossings have no reset, a fab reset
+       stops the resend of a set applied before it, and APPLY_PENDING stays 1 while a queued set moves
+       into the hold register (Configuration and status crossings, Resets of one domain).
+     - Failing tests of the crossing unit bench: a core reset just after a frame end gave frame-done with
+       an all-zero STATUS, a fab reset as a frame ended let the core take the defaults, and APPLY_PENDING
+       read 0 for a cycle between a pending and a queued apply. The change is in both steppings, and
+       stepping A's layouts and revision A1 are built again from it.
 
 Speed grade 1 GHz
 -----------------
@@ -1234,8 +1251,9 @@ Stepping B0 is a full-mask stepping of the same die and pins as stepping A (rele
 it drops into stepping A's slot in both speed grades.
 It carries revision A1's function in its RTL, gates the free pipelines, recovers leakage with the kit's
 RVT cells and places the clock gates so that every gated bank holds the bound of Gated banks by design.
-Its RTL is a tree of its own (``rtl_b0``), and stepping A's RTL, flow settings and layouts stay as they
-are, so that a further metal-only revision of A-silicon can still be built.
+Its RTL is a tree of its own (``rtl_b0``).
+Stepping A's RTL and flow settings change only for a fault that both steppings share, and stepping A's
+layouts and revision A1 are then built again from them (RTL freeze).
 All that differs between steppings stands in the stepping's own file, which the flow reads after the
 grade's file, as the grades' files do for the grades.
 
@@ -1557,6 +1575,8 @@ change needs a reason from a report, a review or a failing test, and is added to
        above gated by their units' work terms, with their assertions.
      - The free registers and their leaf buffers drew about half of the design's own power in the
        workload and two thirds of it idle (Power of revision A1).
+   * - The crossings' change of stepping A (RTL freeze).
+     - The same failing tests, on B0's RTL.
 
 Tall derivative
 ---------------
