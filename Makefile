@@ -166,15 +166,17 @@ $(LAYOUT_STAMPS)/detailed_route.sha: $(LAYOUT_RESULTS)/5_global_route.odb $(LAYO
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_STAMPS)/detailed_route.sha
 	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/5_global_route.odb,flow/detailed_route.tcl)
 
-# a derivative mends slew and load on its extracted routes before the final stage, as an ECO on the
-# routed database that routes only the nets it touches
-ROUTED_DB = $(LAYOUT_RESULTS)/$(if $(OUTLINE_WIDE),5_route,5_repair).odb
+# the routed database's ECO stage before the final stage, which routes only the nets it touches: the wide
+# outline mends the focus check's floors and the gated banks near the skew bound, and a derivative slew
+# and load on its extracted routes
+ROUTED_DB = $(LAYOUT_RESULTS)/5_repair.odb
+ROUTE_REPAIR = flow/$(if $(OUTLINE_WIDE),floor_repair,route_repair).tcl
 
-$(LAYOUT_STAMPS)/route_repair.sha: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_MODES) $(ROUTE_SETUP) flow/route_repair.tcl FORCE
+$(LAYOUT_STAMPS)/route_repair.sha: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_MODES) $(ROUTE_SETUP) $(ROUTE_REPAIR) FORCE
 	@scripts/stamp.sh $@ "$(LAYOUT_RUN)" $(filter-out FORCE,$^)
 
 $(LAYOUT_RESULTS)/5_repair.odb: $(LAYOUT_STAMPS)/route_repair.sha
-	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/5_route.odb,flow/route_repair.tcl)
+	$(call layout_stage,INPUT_DB=$(LAYOUT_RESULTS)/5_route.odb,$(ROUTE_REPAIR))
 
 final: $(LAYOUT_RESULTS)/6_final.odb
 

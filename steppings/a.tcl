@@ -3,6 +3,12 @@
 # hooks of revision A1: tie cells that hold nets of the metal-only changes low in the base
 set eco_hooks {u_solver/u_abandon_tie/u_tie}
 
+# clock tree
+# every gated bank is brought within this many ps of the free registers' mean clock arrival at the
+# clock step, as in stepping B0, since the tree builder alone left banks of the rebuilt layouts of release
+# 1.5 up to 30.7 ps off against the routed bound of 25 ps
+set gated_bank_target 12
+
 # timing reports after placement
 # end_at_dummy is the registered dummy_below, which steers only the solver's next state
 set timing_focus {
