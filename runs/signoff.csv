@@ -42,19 +42,19 @@ carnelian_mot_1ghz_a1,synth_cells,53078
 carnelian_mot_1ghz_a1,timed_endpoints,46469
 carnelian_mot_1ghz_a1,wire_length_um,594078
 carnelian_mot_1ghz_b0,bench_frame_cycles,29299
-carnelian_mot_1ghz_b0,cell_area_um2,9188.13
+carnelian_mot_1ghz_b0,cell_area_um2,9168.79
 carnelian_mot_1ghz_b0,core_area_um2,34020.1
 carnelian_mot_1ghz_b0,die_area_um2,35676.6
-carnelian_mot_1ghz_b0,excepted_endpoints,2804
+carnelian_mot_1ghz_b0,excepted_endpoints,2376
 carnelian_mot_1ghz_b0,exceptions,25
-carnelian_mot_1ghz_b0,hold_slack_ns,0.008327
+carnelian_mot_1ghz_b0,hold_slack_ns,0.007737
 carnelian_mot_1ghz_b0,max_delays_ns,3.5
 carnelian_mot_1ghz_b0,period_ns,1
-carnelian_mot_1ghz_b0,power_mw,30.1589
-carnelian_mot_1ghz_b0,setup_slack_ns,0.029481
-carnelian_mot_1ghz_b0,synth_cells,53636
-carnelian_mot_1ghz_b0,timed_endpoints,46573
-carnelian_mot_1ghz_b0,wire_length_um,606616
+carnelian_mot_1ghz_b0,power_mw,30.1169
+carnelian_mot_1ghz_b0,setup_slack_ns,0.027449
+carnelian_mot_1ghz_b0,synth_cells,53153
+carnelian_mot_1ghz_b0,timed_endpoints,46577
+carnelian_mot_1ghz_b0,wire_length_um,604444
 carnelian_mot_a1,bench_frame_cycles,29299
 carnelian_mot_a1,cell_area_um2,8982.45
 carnelian_mot_a1,core_area_um2,34020.1
@@ -70,30 +70,30 @@ carnelian_mot_a1,synth_cells,51302
 carnelian_mot_a1,timed_endpoints,46469
 carnelian_mot_a1,wire_length_um,613076
 carnelian_mot_b0,bench_frame_cycles,29299
-carnelian_mot_b0,cell_area_um2,9054.72
+carnelian_mot_b0,cell_area_um2,9092.64
 carnelian_mot_b0,core_area_um2,34020.1
 carnelian_mot_b0,die_area_um2,35676.6
-carnelian_mot_b0,excepted_endpoints,2804
+carnelian_mot_b0,excepted_endpoints,2376
 carnelian_mot_b0,exceptions,25
-carnelian_mot_b0,hold_slack_ns,0.007744
+carnelian_mot_b0,hold_slack_ns,0.007581
 carnelian_mot_b0,max_delays_ns,3.611
 carnelian_mot_b0,period_ns,1.111
-carnelian_mot_b0,power_mw,29.3172
-carnelian_mot_b0,setup_slack_ns,0.032297
-carnelian_mot_b0,synth_cells,51533
-carnelian_mot_b0,timed_endpoints,46573
-carnelian_mot_b0,wire_length_um,597143
+carnelian_mot_b0,power_mw,29.3231
+carnelian_mot_b0,setup_slack_ns,0.048885
+carnelian_mot_b0,synth_cells,51451
+carnelian_mot_b0,timed_endpoints,46577
+carnelian_mot_b0,wire_length_um,604256
 carnelian_mot_tall,bench_frame_cycles,29299
-carnelian_mot_tall,cell_area_um2,9211.8
+carnelian_mot_tall,cell_area_um2,9320.99
 carnelian_mot_tall,core_area_um2,33935.1
 carnelian_mot_tall,die_area_um2,35589.5
-carnelian_mot_tall,excepted_endpoints,2804
+carnelian_mot_tall,excepted_endpoints,2376
 carnelian_mot_tall,exceptions,25
-carnelian_mot_tall,hold_slack_ns,0.007921
+carnelian_mot_tall,hold_slack_ns,0.008861
 carnelian_mot_tall,max_delays_ns,3.611
 carnelian_mot_tall,period_ns,1.111
-carnelian_mot_tall,power_mw,29.2466
-carnelian_mot_tall,setup_slack_ns,0.032502
-carnelian_mot_tall,synth_cells,51533
+carnelian_mot_tall,power_mw,29.416
+carnelian_mot_tall,setup_slack_ns,0.046545
+carnelian_mot_tall,synth_cells,51451
 carnelian_mot_tall,timed_endpoints,46569
-carnelian_mot_tall,wire_length_um,631599
+carnelian_mot_tall,wire_length_um,620667
