@@ -17,7 +17,10 @@ baseline and both grades' path records (written before B0's layouts had its gate
 rows G-01 to G-10 from a review of the register clock-gating plan before its RTL was
 written, and rows T-01 to T-05 from a review of the tall derivative's plan against the requirements and
 stepping B0's wide layouts and path records (written after the derivative's first exploratory placements,
-``tall-1`` and ``tall-2``, and before the layout that the review changed).
+``tall-1`` and ``tall-2``, and before the layout that the review changed), and rows C-01 to C-06 from a
+review of the crossings' behaviour through a reset of either domain (Configuration and status crossings,
+Resets of one domain, and the interface's Requests that meet), written with the crossing change of
+release 1.5 and before its layouts were signed off.
 What each test or run has shown so far is recorded in the runs table (Carnelian-MOT runs).
 
 .. list-table::
@@ -572,8 +575,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        creates its scan twin outside the strip's group, so the strip's 995 flops (290 um2), the fab_clk
        domain among them, are fenced out of it; full-18's wide log shows only 170 um2 movable in its strip.
      - medium
-     - In the tall outline each scan twin joins its flop's group. The wide outline's released layouts keep
-       the old behaviour, since their DEFs are held equal to releases 1.2 and 1.3; the weakness is listed.
+     - In the tall outline each scan twin joins its flop's group. The wide outline keeps the old behaviour,
+       since its settings stay as releases 1.2 and 1.3 had them; the weakness is listed.
      - the global placement's movable area of the strip's region (about 534 um2), and the floorplan check
      - tall-4: 533.0 um2 movable in the strip's region; the floorplan check passes in CI
 
@@ -609,3 +612,65 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - the placed layout's loop paths and the clock step's setup slack
      - full-19: +27.1 ps after the clock step, against at least +11 ps; the broadcast's wire cost stays
        13.9 ps over its budget
+
+   * - C-01
+     - After a core reset the resend of the applied set arrives about 14 ns after the release and is taken
+       only at a frame's end, while det_ready rises at once, so a frame that starts at once runs wholly on
+       the defaults; the plan said that the applied set is in place before the first frame.
+     - high
+     - The specification now says that such a frame runs on the defaults and that a detection source that
+       needs the applied set waits until APPLY_PENDING reads 0 after a core reset. The frame control does
+       not wait for the resend, as before the crossing change, which left this timing unchanged.
+     - the crossing bench's core reset alone, which brings the applied set back
+     - the crossing bench passes in make unit and unit-all; no bench run sends a frame at once after a core
+       reset, so the rule is not tested at the ports
+
+   * - C-02
+     - A core reset 1 ns after a capture, before the request toggle reaches the fab side's second
+       synchronizer stage, loses that frame's status, while the plan's new text said that a status request
+       already crossing still delivers its own word.
+     - medium
+     - The sentence is removed; the status of a frame that ends less than four fab_clk cycles before a reset
+       may be lost, and one that arrives is that frame's.
+     - the crossing bench's status sweep (core resets from 0 to 12 core_clk cycles after a capture, at
+       900 MHz and 1 GHz)
+     - the bench passes: STATUS only ever shows the frame's own word or the previous one, and no frame is
+       lost when the reset comes four or more fab_clk cycles after its capture
+
+   * - C-03
+     - The crossing change edits stepping A's RTL, Change 2's patch and the ECO script, which the plan held
+       unchanged for a further metal-only revision of stepping A, and which the guard of stepping A's build
+       lists.
+     - medium
+     - The fault is in both steppings, so stepping A's RTL takes the change and its layouts and revision A1
+       are built again from it; the plan says so, and the guards of both steppings are renewed. Release
+       1.2's layouts of stepping A keep the faults, which a metal-only revision of them would have to mend
+       with spare cells; none is built.
+     - check-stepping-a-inputs in CI, and check-stepping-a and check-stepping-b0 on the release run
+     - full-20
+
+   * - C-04
+     - ahb_hresetn asserted just before one fab_clk edge and released just after it can leave some fab-side
+       crossing flops reset and others not, and a status toggle seen as changed then gives a false
+       frame-done.
+     - medium
+     - The interface asks for ahb_hresetn to be held low for at least two rising edges of fab_clk.
+     - none; it is a rule for the integrator
+     - not tested
+
+   * - C-05
+     - The new rule that trk_valid stays high until its word is accepted ignored the core reset, which
+       lowers trk_valid at once.
+     - medium
+     - The rule now ends at the assertion of core_rst_n as well.
+     - the testbench's port monitor, which checks the held word outside core reset and trk_valid low in it
+     - the sign-off's bench check on the RTL of both steppings
+
+   * - C-06
+     - An APPLY whose data phase falls in the fab_clk cycle in which the core reset is asserted still finds
+       the request outstanding and goes to the snapshot, so APPLY_QUEUED reads 1 for one cycle, against
+       the new row that says 0.
+     - low
+     - The row now allows that cycle; the set reaches the hold register a cycle later and is resent.
+     - the crossing bench's apply while the core is in reset
+     - the bench passes; the first cycle of the reset is not swept

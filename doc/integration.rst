@@ -303,7 +303,8 @@ Clocks and resets
    * - core_rst_n
      - asynchronous assertion, any release; the block synchronizes the release itself
    * - ahb_hresetn
-     - released synchronously to fab_clk, as AMBA requires; it is not synchronized inside the block
+     - asserted at any time and held low for at least two rising edges of fab_clk, released synchronously
+       to fab_clk, as AMBA requires; it is not synchronized inside the block
 
 Both clocks must run while their reset is asserted.
 Either domain can be reset alone; the outcome is given in the specification (Carnelian-MOT specification,
@@ -378,7 +379,7 @@ lanes side by side, one for each of stepping A and stepping B0 in each grade, ea
 placement (the 900 MHz grade's of stepping A already run), the equivalence check of the placed netlist
 against the RTL, ``signoff run --early`` on the placed layout and, in the 900 MHz lanes, the floorplan
 and scan check; the 1 GHz lane of stepping A also compares stepping A's placed layouts with release
-1.2's. Each step's verdict is kept, a step that leaves none counts as failed, and the run ends with a
+1.5's. Each step's verdict is kept, a step that leaves none counts as failed, and the run ends with a
 line ``N passed, N failed``.
 
 The main targets are ``make synth``, ``make layout`` (through detailed placement), ``make final`` and ``make gds``
@@ -439,10 +440,10 @@ sign-off's instance table) and an idle simulation's by group, unit and Vt (``mak
 the same for a revision A1). ``make signoff-b0`` builds stepping A's views once and signs off B0 of both
 grades, two side by side. ``PIN_TRIAL=1`` builds a level again in a folder of its own with the pin
 placer's own pins.
-``make check-stepping-a`` rebuilds stepping A's four routed DEFs and compares them with release 1.2's
+``make check-stepping-a`` rebuilds stepping A's four routed DEFs and compares them with release 1.5's
 (tests/guard); CI compares the placed ones and the list of files that stepping A's layout reads, which
 ``make stepping-a-inputs`` renews after such a comparison.
-``make check-stepping-b0`` does the same for stepping B0's two routed DEFs against release 1.3's, CI
+``make check-stepping-b0`` does the same for stepping B0's two routed DEFs against release 1.5's, CI
 compares the placed ones (``make check-stepping-b0-placed``), and ``make check-stepping-b0-bad`` shows a
 moved cell failing.
 
@@ -457,5 +458,6 @@ own checks, check-pins against the tall outline's edges, layers and die, and ``m
 for the derivative also compares power by group with B0's wide layout and the routed wire length of the
 clock and of the solver's nets in both (``make power-compare``). ``make loop-wires`` gives the wire cost of
 the solver loop's worst paths on a placed layout (Carnelian-MOT specification, Solver loop). The
-derivative's layout has one stage more than the wide one's, 5_repair, which mends slew and load on the
-extracted routes and routes the touched nets again.
+layout's stage 5_repair is an ECO on the routed database that routes only the nets it touches: in the
+wide outline it holds the focus check's floors and the gated banks (Carnelian-MOT specification, Focus
+paths), and in the derivative it mends slew and load on the extracted routes.

@@ -600,6 +600,19 @@ The gated banks are held there as well (Gated banks).
      - 0 ps
      - the changed path on the solver's loop
 
+The wide outline's layout holds these floors with an ECO stage on the routed database (5_repair), since
+setup repair during the layout works to each path's whole budget and the clock tree's gated banks drift
+from where the clock step left them.
+The stage times the extracted routes, moves the clock pin of a gate whose bank lies more than 17 ps from
+the free registers' mean to the net of the tree whose driver brings it nearest (a gate fed from an input
+port only when its bank is late), shortens each port budget by its floor and 10 ps and gives a focus path
+with a floor of its own a maximum delay of the period less that floor and 10 ps, lets setup repair mend
+the paths that then fail and hold repair follow on the real budgets, twice, and routes the touched nets
+again.
+The layouts of release 1.5 needed it: rebuilt with the crossing change, one gated bank lay 25.3 and one
+26.9 ps off, and the detection inputs kept +24.7 ps and end_at_dummy +602.4 ps at 1 GHz (Carnelian-MOT
+runs, xing-6).
+
 In a base the hook holds the abandon net constant, so no timed path runs through the hook's loads, and
 repair may leave them slow.
 The focus check of a base therefore runs the ECO's estimate first: Change 1 is connected to the base's
@@ -999,7 +1012,7 @@ an inverter.
        of bits 23 to 16 and an OR of the inverted cost bits (NAND2 and NOR2 trees), and one AO22 that gives
        abandon = greater OR (high AND cost below 0xFF)
    * - 2
-     - one spare flop and 4 gates: INV, 2 NAND2, AOI21
+     - one spare flop and 4 gates: INV, 2 NAND2, AOI21 (5 where the reset comes released: INV, 3 NAND2, AO22)
      - the flag flop's D is NOT(reset OR (NOT drop AND NOT(flag AND NOT clear))), from the QN pins of the
        drop, clear and reset synchronizer flops; bit 24 takes NOT(NOT flag AND NOT drop)
 
@@ -1016,11 +1029,13 @@ grade's base has them.
 The grade has the spare clusters of the 900 MHz grade, legalized a few sites apart, and the script picks
 spares by the same query: for Change 1 the free spares of the clusters nearest the centre of the
 running minimum's flops, and for Change 2 those nearest the status word's capture flop.
-Change 1 then takes 27 gates from cluster 9 (seven stages of the compare of bits 15 to 8, and both OR
-trees) and 3 from cluster 8 (the last compare stage, the test of the cost against 0xFF and the abandon
-gate), and Change 2 takes its spare flop and 4 gates from cluster 11, as in the 900 MHz grade.
-Cluster 9 holds seven AO22 of the ten that Change 1 needs, so the last compare stage and the abandon gate
-stand in cluster 8, about 28 um south of the hook's loads, and those two stages take about 110 ps.
+On the base of release 1.5 (run ``full-20``), Change 1 takes 27 gates from cluster 8 and 3 from cluster
+9 (the last compare stage, the test of the cost against 0xFF and the abandon gate), and Change 2 takes its
+spare flop and 5 gates from cluster 11.
+In the 900 MHz grade Change 1 takes clusters 8 and 49 and Change 2 cluster 11 with 4 gates.
+Cluster 8 lies about 70 um from the running minimum's farthest flops, and Change 1 keeps +46.6 ps at the
+ECO's route stage, against +90.1 ps on release 1.2's base, where it took 27 gates from cluster 9 and 3
+from cluster 8.
 
 The expected timing at 1.000 ns comes from the ECO's estimate on the grade's routed database, which
 connects the changes and times them on placement parasitics before any routing (make eco-estimate
@@ -1065,9 +1080,13 @@ the flag flop's clock arrives about 45 ps after it, so the direct path into the 
 The two extra loads on that flop also delayed the whole core reset tree, and det_ready and the track
 outputs lost about 20 ps.
 The grade's file therefore lets Change 2 take the reset from the synchronizer's buffer tree instead, at
-the buffer nearest the capture flop (found by query; ``rebuffer2005``, 23.7 um away), which has the same
-polarity, arrives later and does not load the synchronizer flop.
-The ECO's route stage reports the hold slack of the changed paths over both corners.
+the buffer nearest the capture flop, which arrives later and does not load the synchronizer flop.
+On release 1.2's base that was a buffer of the same polarity (``rebuffer2005``, 23.7 um away).
+On release 1.5's base the synchronizer drives only the inverter of the released reset, so the flag's gate
+takes the nearest copy of the released reset (that inverter's output, 21.0 um away) and an AO22 ANDs it
+in, which adds a NAND2; bit 24 no longer takes the reset.
+The ECO's route stage reports the hold slack of the changed paths over both corners: +37.5 ps into the
+flag and +29.7 ps into bit 24 on release 1.5's base.
 
 Revision A1 of the grade differs from the 900 MHz grade's revision A1 as follows.
 
@@ -1084,12 +1103,12 @@ Revision A1 of the grade differs from the 900 MHz grade's revision A1 as follows
      - 1.111 ns
      - 1.000 ns, from the grade's file, in the constraints, the design description and the synthesis that
        the routed netlist is proved against
-   * - spare cells used
-     - clusters 8, 9 and 11
-     - the same clusters and types, found by the same query on the grade's spare map
+   * - spare cells used on release 1.5's base
+     - clusters 8, 49 and 11
+     - clusters 8, 9 and 11, found by the same query on the grade's spare map
    * - Change 2's reset term
      - the reset synchronizer's output
-     - the nearest buffered copy of it
+     - the nearest buffered copy of it, or of the released reset with an AO22 in place of the AOI21
    * - sign-off
      - the 900 MHz limits, frozen against the 900 MHz base
      - the 1 GHz limits, frozen against the grade's base
@@ -1523,8 +1542,10 @@ Gated banks' clock plan
 
 The tree builder is given what stepping A gives it: a 25 ps skew target, BUFx12 alone, the data paths
 unseen, and every register clock gate (ICGx3) at its bank with a subtree of its own.
-In stepping A the gated banks came within 25 ps of the free registers by chance: 23.1 ps in the 1 GHz
-grade, and 26.5 ps on a trial with other pins.
+In stepping A's layouts of releases 1.0 to 1.2 the gated banks came within 25 ps of the free registers by
+chance: 23.1 ps in the 1 GHz grade, and 26.5 ps on a trial with other pins.
+Rebuilt with the crossing change, stepping A's banks lay 27.3 and 30.7 ps off, so from release 1.5 stepping
+A takes B0's step below as well.
 B0 adds 37 gates and, in the solver, leaves only 80 flops free, so the bound rests on fewer free
 registers and more subtrees.
 B0 therefore mends every gated bank after the tree is built and before timing repair, towards 12 ps of
