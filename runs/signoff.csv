@@ -1,32 +1,32 @@
 name,figure,value
 carnelian_mot,bench_frame_cycles,28940
-carnelian_mot,cell_area_um2,8982.45
+carnelian_mot,cell_area_um2,9036.17
 carnelian_mot,core_area_um2,34020.1
 carnelian_mot,die_area_um2,35676.6
-carnelian_mot,excepted_endpoints,2804
+carnelian_mot,excepted_endpoints,2376
 carnelian_mot,exceptions,25
-carnelian_mot,hold_slack_ns,0.006479
+carnelian_mot,hold_slack_ns,0.010557
 carnelian_mot,max_delays_ns,3.611
 carnelian_mot,period_ns,1.111
-carnelian_mot,power_mw,31.1473
-carnelian_mot,setup_slack_ns,0.056763
-carnelian_mot,synth_cells,51273
-carnelian_mot,timed_endpoints,46465
-carnelian_mot,wire_length_um,611985
+carnelian_mot,power_mw,31.26
+carnelian_mot,setup_slack_ns,0.047877
+carnelian_mot,synth_cells,51274
+carnelian_mot,timed_endpoints,46469
+carnelian_mot,wire_length_um,598117
 carnelian_mot_1ghz,bench_frame_cycles,28940
-carnelian_mot_1ghz,cell_area_um2,9069.49
+carnelian_mot_1ghz,cell_area_um2,9083.06
 carnelian_mot_1ghz,core_area_um2,34020.1
 carnelian_mot_1ghz,die_area_um2,35676.6
-carnelian_mot_1ghz,excepted_endpoints,2804
+carnelian_mot_1ghz,excepted_endpoints,2376
 carnelian_mot_1ghz,exceptions,25
-carnelian_mot_1ghz,hold_slack_ns,0.007543
+carnelian_mot_1ghz,hold_slack_ns,0.010173
 carnelian_mot_1ghz,max_delays_ns,3.5
 carnelian_mot_1ghz,period_ns,1
-carnelian_mot_1ghz,power_mw,32.3257
-carnelian_mot_1ghz,setup_slack_ns,0.043444
-carnelian_mot_1ghz,synth_cells,53125
-carnelian_mot_1ghz,timed_endpoints,46465
-carnelian_mot_1ghz,wire_length_um,593028
+carnelian_mot_1ghz,power_mw,32.3675
+carnelian_mot_1ghz,setup_slack_ns,0.047789
+carnelian_mot_1ghz,synth_cells,52449
+carnelian_mot_1ghz,timed_endpoints,46469
+carnelian_mot_1ghz,wire_length_um,614395
 carnelian_mot_1ghz_a1,bench_frame_cycles,29299
 carnelian_mot_1ghz_a1,cell_area_um2,9069.49
 carnelian_mot_1ghz_a1,core_area_um2,34020.1
