@@ -647,7 +647,8 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
        1.2's layouts of stepping A keep the faults, which a metal-only revision of them would have to mend
        with spare cells; none is built.
      - check-stepping-a-inputs in CI, and check-stepping-a and check-stepping-b0 on the release run
-     - full-20
+     - full-21: both pass on the release's checkouts (four DEFs of stepping A, revision A1 included, and
+       two of B0); CI passes check-stepping-a-inputs
 
    * - C-04
      - ahb_hresetn asserted just before one fab_clk edge and released just after it can leave some fab-side

@@ -199,7 +199,7 @@ stepping A, so it drops into stepping A's slot in either grade (make check-pins 
 Its views are written by make views STEPPING=b0 into build/b0/layout/views, and by make views GRADE=1ghz
 STEPPING=b0 into build/1ghz/b0/layout/views, under the same names as stepping A's, with the spare map
 of its own layout.
-Release 1.3 signs B0 off in both grades (run ``full-18``); its views are those that make signoff-b0
+Release 1.5 signs B0 off in both grades (run ``full-21``); its views are those that make signoff-b0
 writes on a checkout of the release commit, since B0's layouts are rebuilt byte for byte from it.
 The two steppings differ as follows.
 
@@ -214,10 +214,10 @@ The two steppings differ as follows.
      - revision A1's, in the RTL
    * - power of the workload at TT (SRAMs at their estimate)
      - 31.15 and 32.33 mW (full-13)
-     - 29.32 and 30.16 mW (full-15 and full-18)
+     - 29.33 and 30.12 mW (full-21)
    * - idle power beside the SRAM estimate
      - 6.74 and 7.54 mW (b0-baseline)
-     - 4.23 and 4.68 mW (full-15 and full-18)
+     - 4.23 and 4.68 mW (full-15 and full-18, before the crossing change)
    * - flops behind register clock gates
      - 7,627 of 10,636, behind 218 gates
      - 9,330 of 10,644, behind 255 gates
@@ -285,8 +285,8 @@ The derivative differs from stepping B0 as follows.
      - mean 0.281 ns at SS, port registers within 14.2 ps of it (run full-18)
      - mean 0.277 ns at SS, port registers within 9.2 ps of it (run full-19)
    * - sign-off
-     - run ``full-18``, release 1.3
-     - run ``full-19``, release 1.4
+     - run ``full-21``, release 1.5
+     - run ``full-19``, release 1.4; not signed off at release 1.5 (56.3% utilization in full-21)
 
 Clocks and resets
 -----------------
