@@ -28,19 +28,19 @@ carnelian_mot_1ghz,synth_cells,52449
 carnelian_mot_1ghz,timed_endpoints,46469
 carnelian_mot_1ghz,wire_length_um,614395
 carnelian_mot_1ghz_a1,bench_frame_cycles,29299
-carnelian_mot_1ghz_a1,cell_area_um2,9069.49
+carnelian_mot_1ghz_a1,cell_area_um2,9083.06
 carnelian_mot_1ghz_a1,core_area_um2,34020.1
 carnelian_mot_1ghz_a1,die_area_um2,35676.6
-carnelian_mot_1ghz_a1,excepted_endpoints,2804
+carnelian_mot_1ghz_a1,excepted_endpoints,2376
 carnelian_mot_1ghz_a1,exceptions,25
-carnelian_mot_1ghz_a1,hold_slack_ns,0.002435
+carnelian_mot_1ghz_a1,hold_slack_ns,0.010173
 carnelian_mot_1ghz_a1,max_delays_ns,3.5
 carnelian_mot_1ghz_a1,period_ns,1
-carnelian_mot_1ghz_a1,power_mw,32.3282
-carnelian_mot_1ghz_a1,setup_slack_ns,0.043444
-carnelian_mot_1ghz_a1,synth_cells,53078
-carnelian_mot_1ghz_a1,timed_endpoints,46469
-carnelian_mot_1ghz_a1,wire_length_um,594078
+carnelian_mot_1ghz_a1,power_mw,32.3733
+carnelian_mot_1ghz_a1,setup_slack_ns,0.047789
+carnelian_mot_1ghz_a1,synth_cells,53390
+carnelian_mot_1ghz_a1,timed_endpoints,46473
+carnelian_mot_1ghz_a1,wire_length_um,615982
 carnelian_mot_1ghz_b0,bench_frame_cycles,29299
 carnelian_mot_1ghz_b0,cell_area_um2,9168.79
 carnelian_mot_1ghz_b0,core_area_um2,34020.1
@@ -56,19 +56,19 @@ carnelian_mot_1ghz_b0,synth_cells,53153
 carnelian_mot_1ghz_b0,timed_endpoints,46577
 carnelian_mot_1ghz_b0,wire_length_um,604444
 carnelian_mot_a1,bench_frame_cycles,29299
-carnelian_mot_a1,cell_area_um2,8982.45
+carnelian_mot_a1,cell_area_um2,9036.17
 carnelian_mot_a1,core_area_um2,34020.1
 carnelian_mot_a1,die_area_um2,35676.6
-carnelian_mot_a1,excepted_endpoints,2804
+carnelian_mot_a1,excepted_endpoints,2376
 carnelian_mot_a1,exceptions,25
-carnelian_mot_a1,hold_slack_ns,0.006479
+carnelian_mot_a1,hold_slack_ns,0.010557
 carnelian_mot_a1,max_delays_ns,3.611
 carnelian_mot_a1,period_ns,1.111
-carnelian_mot_a1,power_mw,31.1516
-carnelian_mot_a1,setup_slack_ns,0.056487
-carnelian_mot_a1,synth_cells,51302
-carnelian_mot_a1,timed_endpoints,46469
-carnelian_mot_a1,wire_length_um,613076
+carnelian_mot_a1,power_mw,31.264
+carnelian_mot_a1,setup_slack_ns,0.04705
+carnelian_mot_a1,synth_cells,50970
+carnelian_mot_a1,timed_endpoints,46473
+carnelian_mot_a1,wire_length_um,599616
 carnelian_mot_b0,bench_frame_cycles,29299
 carnelian_mot_b0,cell_area_um2,9092.64
 carnelian_mot_b0,core_area_um2,34020.1
