@@ -444,6 +444,52 @@ if {[info exists gated_bank_target]} {
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# early clock for broadcast registers
+# an outline may name registers whose outputs fan out over a whole unit: each takes the clock from the
+# net ahead of its leaf buffer, one level up the tree, so that the paths from it to its loads gain the
+# leaf's delay, and hold repair pads the few short paths that leave it
+if {[info exists outline_early_registers]} {
+    set early_report [open $reports/4_cts_early_registers.txt w]
+    set moved 0
+    foreach pattern $outline_early_registers {
+        set matched 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            incr matched
+            set clock_pin [$inst findITerm CLK]
+            set leaf_net [$clock_pin getNet]
+            set leaf_buffer ""
+            foreach iterm [$leaf_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set leaf_buffer [$iterm getInst]
+                }
+            }
+            if {$leaf_buffer eq "" || [[$leaf_buffer getMaster] getName] ne $clock_buffer} {
+                error "early registers: [$inst getName] hangs on [$leaf_net getName], which no $clock_buffer drives"
+            }
+            set upper_net [[$leaf_buffer findITerm A] getNet]
+            set pin_name "[$inst getName]/CLK"
+            set before [late_arrival [get_pins $pin_name]]
+            $clock_pin disconnect
+            $clock_pin connect $upper_net
+            estimate_parasitics -placement
+            set after [late_arrival [get_pins $pin_name]]
+            puts $early_report [format "%-40s %s -> %s, clock arrival %.1f -> %.1f ps" [$inst getName] \
+                [$leaf_net getName] [$upper_net getName] $before $after]
+            incr moved
+        }
+        if {$matched == 0} {
+            close $early_report
+            error "early registers: no register matches $pattern"
+        }
+    }
+    close $early_report
+    puts "clock tree: $moved broadcast registers take the clock one level up the tree"
+}
+
 report_stage $reports/4_cts_before_repair.txt
 report_hold_ends $reports/4_cts_before_repair.txt
 

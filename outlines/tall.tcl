@@ -57,3 +57,9 @@ set spares_avoid_regions 1
 # setup repair aims at 10 ps in hand, not the flow's 15: the core is 0.25% smaller than the wide one, and
 # repair at 15 ps rebuilt enough of the solver to route at 56.1% utilization, over the band's 56%
 set outline_setup_margin 10
+
+# the solver's lane group selects, in every lane, the column that the lane reads, so that its two
+# registers reach all 64 columns through the lanes: behind the tree they were clocked 11 ps after the
+# columns' mean and began 2,047 of the 2,216 paths that missed setup (TNS -107.8 of -113.4 ns), which
+# setup repair mended with 2.5% of cell area; the tree gives them the clock one level up
+set outline_early_registers {u_solver/lane_group*}
