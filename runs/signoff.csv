@@ -84,16 +84,16 @@ carnelian_mot_b0,synth_cells,51451
 carnelian_mot_b0,timed_endpoints,46577
 carnelian_mot_b0,wire_length_um,604256
 carnelian_mot_tall,bench_frame_cycles,29299
-carnelian_mot_tall,cell_area_um2,9320.99
+carnelian_mot_tall,cell_area_um2,9136.09
 carnelian_mot_tall,core_area_um2,33935.1
 carnelian_mot_tall,die_area_um2,35589.5
 carnelian_mot_tall,excepted_endpoints,2376
 carnelian_mot_tall,exceptions,25
-carnelian_mot_tall,hold_slack_ns,0.008861
+carnelian_mot_tall,hold_slack_ns,0.008538
 carnelian_mot_tall,max_delays_ns,3.611
 carnelian_mot_tall,period_ns,1.111
-carnelian_mot_tall,power_mw,29.416
-carnelian_mot_tall,setup_slack_ns,0.046545
+carnelian_mot_tall,power_mw,29.3524
+carnelian_mot_tall,setup_slack_ns,0.047112
 carnelian_mot_tall,synth_cells,51451
 carnelian_mot_tall,timed_endpoints,46569
-carnelian_mot_tall,wire_length_um,620667
+carnelian_mot_tall,wire_length_um,616284
