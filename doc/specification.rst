@@ -1906,8 +1906,8 @@ fab_clk drives only the west strip and needs no trunk.
 The solver's lane group selects, in every lane, the column that the lane reads, so its two registers reach
 all 64 columns through the lanes.
 Behind the tree they were clocked about 11 ps after the solver columns' mean, and before repair they began
-2,047 of the 2,216 paths that missed setup (TNS -107.8 of -113.4 ns); setup repair mended these with about
-2.5% of the cell area, and the layout routed at 56.3% (Carnelian-MOT runs, full-21).
+2,047 of the 2,216 paths that missed setup (-107.8 of -113.4 ns of TNS); setup repair mended these with
+about 3% of the cell area, and the layout routed at 56.3% (Carnelian-MOT runs, full-21 and tall-15).
 Once the tree stands, these two registers therefore take the clock from the net ahead of their leaf buffer,
 one level up the tree: their clock comes about 60 ps earlier, the paths from them gain as much, and hold
 repair pads the short paths that leave them, in both modes.
