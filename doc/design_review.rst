@@ -568,7 +568,9 @@ What each test or run has shown so far is recorded in the runs table (Carnelian-
      - the placed layout's loop paths against their wire budgets, and the routed setup slack
      - tall-4: placed at -45.3 ps (-58.1 ps before), loop wire cost 113.6, 126.7 and 183.9 ps against budgets
        of 140, 180 and 170 ps (the broadcast over by 13.9 ps), but setup repair rebuilt more of the solver
-       and the layout routed at 56.1%; with repair at 10 ps (tall-6, full-19) 55.9% and +32.5 ps at sign-off
+       and the layout routed at 56.1%; with repair at 10 ps (tall-6, full-19) 55.9% and +32.5 ps at sign-off;
+       rebuilt with the crossing change 56.3% (full-21), and with the solver's lane group clocked one level
+       up the tree 55.7% and +47.1 ps (tall-15, full-22)
 
    * - T-02
      - The scan swap after the floorplan destroys every plain flop of the register slave's strip and

@@ -286,7 +286,7 @@ The derivative differs from stepping B0 as follows.
      - mean 0.277 ns at SS, port registers within 9.2 ps of it (run full-19)
    * - sign-off
      - run ``full-21``, release 1.5
-     - run ``full-19``, release 1.4; not signed off at release 1.5 (56.3% utilization in full-21)
+     - run ``full-22``, release 1.6
 
 Clocks and resets
 -----------------

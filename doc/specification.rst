@@ -1912,6 +1912,8 @@ Once the tree stands, these two registers therefore take the clock from the net 
 one level up the tree: their clock comes about 60 ps earlier, the paths from them gain as much, and hold
 repair pads the short paths that leave them, in both modes.
 The flow's report 4_cts_early_registers.txt lists each register's nets and arrivals.
+With it, TNS before repair is -20.8 ns by the flow's report, and the layout routes at 55.7% with setup
++47.1 ps at sign-off (Carnelian-MOT runs, tall-15 and full-22).
 
 Expected figures at placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
